@@ -84,6 +84,25 @@ proc port_net {name} {
   return $net
 }
 
+# Buffer at an output port for a net that would otherwise drive it directly.
+# The buffer stands at the pin, inside the core, and the placer legalizes it.
+proc port_buffer {port net} {
+  global block
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set name   [string map {[ _ ] {}} [$port getName]]_buffer
+  set buffer [odb::dbInst_create $block $master $name]
+  set core   [$block getCoreArea]
+  set pin    [$port getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
 # The RTL ties each scan output low. Walk back from the port through buffers to
 # the tie cell, hand its load to the chain, and remove the tie.
 proc drive_output {name net} {
@@ -104,6 +123,10 @@ proc drive_output {name net} {
     }
     set load [lindex [inputs $inst] 0]
     set tied [$load getNet]
+  }
+  set port [$block findBTerm $name]
+  if {$load eq $port} {
+    set net [port_buffer $port $net]
   }
   $load disconnect
   $load connect $net
