@@ -64,7 +64,8 @@ FLOW_SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_ROOT)/design.json $(FLOW_DIR)/config.
 FLOW_FLOORPLAN_INPUTS = $(sort $(wildcard $(FLOW_DIR)/floorplan/*.tcl $(FLOW_DIR)/scan/*.tcl) $(FLOW_DIE_SCRIPT))
 FLOW_PLACE_INPUTS     = $(wildcard $(FLOW_DIR)/scan/*.tcl) $(FLOW_DIR)/hooks/supply.tcl
 FLOW_CTS_INPUTS       = $(FLOW_DIR)/hooks/cts.tcl $(sort $(wildcard $(FLOW_DIR)/clock/*.tcl))
-FLOW_ROUTE_INPUTS     = $(addprefix $(FLOW_DIR)/hooks/,pre_grt.tcl post_grt.tcl supply.tcl grt_record.tcl)
+FLOW_ROUTE_INPUTS     = $(addprefix $(FLOW_DIR)/hooks/,pre_grt.tcl post_grt.tcl supply.tcl grt_record.tcl) \
+                        $(FLOW_DIR)/eco/timing_edits.tcl
 
 FLOW_DIE_SIZE    = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIE_SCRIPT) RUN_LOG_NAME_STEM=2_0_die_size
 
@@ -97,7 +98,7 @@ route: cts
 # pass over the changed nets went wrong (over a million markers) and was
 # stopped.
 eco: route
-	$(call flow_stage,eco,route,$(FLOW_DIR)/eco/eco.tcl,$(FLOW_RESULTS)/5_4_eco.odb,$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call flow_stage,eco,route,$(FLOW_DIR)/eco/eco.tcl $(FLOW_DIR)/eco/timing_edits.tcl,$(FLOW_RESULTS)/5_4_eco.odb,$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 finish: route
 	$(call flow_stage,finish,route,,$(FLOW_RESULTS)/6_final.gds,$(FLOW_ORFS) do-finish do-gds)

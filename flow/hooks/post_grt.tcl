@@ -1,7 +1,24 @@
 # ------------------------------------------------------------------------------
 # post_grt.tcl
-# Supply connections and arrival record after global routing
+# Timing edits, supplies and arrival record after global routing
 # ------------------------------------------------------------------------------
 
 source $::env(PROJECT_DIR)/flow/hooks/supply.tcl
+
+# ------------------------------------------------------------------------------
+# Delay cells and hold buffers
+# ------------------------------------------------------------------------------
+
+# The repair after the tree leaves HB delay cells on fabric inputs that cost
+# setup at SS, and the repair here leaves hold misses at FF (run P9). Both are
+# mended before detailed routing, so that the router sees every net once. The
+# hold floor is the flow's hold margin, which covers the loss from global
+# routing to extraction.
+set ::hold_floor_ps $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+source $::env(PROJECT_DIR)/flow/eco/timing_edits.tcl
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_timing_edits.rpt
+global_connect
+report_slacks edited
+
 source $::env(PROJECT_DIR)/flow/hooks/grt_record.tcl

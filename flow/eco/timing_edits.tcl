@@ -1,0 +1,169 @@
+# ------------------------------------------------------------------------------
+# timing_edits.tcl
+# Delay-cell swaps and hold buffers on timed paths
+# ------------------------------------------------------------------------------
+
+# The caller brackets this file with global_route -start_incremental and
+# -end_incremental, has the design timed with its parasitics, and sets
+# ::hold_floor_ps, the hold slack that every edit must leave.
+set block         [ord::get_db_block]
+set hold_floor_ps $::hold_floor_ps
+
+proc report_slacks {label} {
+  puts [format "timing edits: %-7s setup WNS %8.1f ps TNS %9.1f ps, hold WNS %8.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+report_slacks before
+
+# Instance masters and places before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# ------------------------------------------------------------------------------
+# Delay cells on the fabric inputs
+# ------------------------------------------------------------------------------
+
+# Hold repair after the tree used the HB delay cells, whose delay at SS is
+# about 3.7 times their delay at FF. On a fabric input, whose setup budget is
+# tight, that breaks setup at SS while hold at FF has room. Each delay cell on
+# a failing input path is replaced by a faster cell of no greater width, one
+# at a time, as long as the endpoint keeps its hold slack.
+set faster_cells  {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set swapped 0
+# The path objects do not survive an edit, so the endpoint pins and their
+# delay cells are collected first
+set targets {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+  set start [get_full_name [get_property $path startpoint]]
+  if {[string first "/" $start] >= 0} {
+    continue
+  }
+  set delay_cells {}
+  foreach pin [[$path path] pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [string match HB* [get_property $cell ref_name]]} {
+      lappend delay_cells $cell
+    }
+  }
+  lappend targets [list [get_property $path endpoint] [lsort -unique $delay_cells]]
+}
+
+foreach target $targets {
+  lassign $target endpoint delay_cells
+  foreach cell $delay_cells {
+    set setup [sta::time_sta_ui [get_property $endpoint slack_max]]
+    if {$setup >= 0} {
+      break
+    }
+    set original   [get_property $cell ref_name]
+    set best       $original
+    set best_setup $setup
+    foreach candidate $faster_cells {
+      replace_cell $cell $candidate
+      set new_setup [sta::time_sta_ui [get_property $endpoint slack_max]]
+      set new_hold  [sta::time_sta_ui [get_property $endpoint slack_min]]
+      if {$new_hold >= $hold_floor_ps && $new_setup > $best_setup} {
+        set best       $candidate
+        set best_setup $new_setup
+      }
+    }
+    replace_cell $cell $best
+    if {$best ne $original} {
+      incr swapped
+    }
+  }
+}
+puts "timing edits: $swapped delay cells replaced on fabric inputs"
+
+report_slacks swapped
+
+# ------------------------------------------------------------------------------
+# Hold misses left at FF
+# ------------------------------------------------------------------------------
+
+# The resizer refuses to edit once cells have changed under annotated
+# parasitics (EST-0104), and on placement estimates it moved thousands of cells
+# and lost setup. Each hold miss therefore gets buffers ahead of its endpoint,
+# written directly into the database one at a time, only while the endpoint
+# has setup room for one more.
+set hold_master   [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set setup_room_ps 60
+set hold_targets {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[string first "/" [get_full_name $pin]] >= 0} {
+    lappend hold_targets $pin
+  }
+}
+set inserted 0
+set index    0
+foreach pin $hold_targets {
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set count 0} {$count < 4} {incr count} {
+    set hold  [sta::time_sta_ui [get_property $pin slack_min]]
+    set setup [sta::time_sta_ui [get_property $pin slack_max]]
+    if {$hold >= $hold_floor_ps || $setup < $setup_room_ps} {
+      break
+    }
+    set net    [$iterm getNet]
+    while {[$block findInst hold_edit_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $hold_master hold_edit_$index]
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set load_net [odb::dbNet_create $block hold_edit_net_$index]
+    $iterm disconnect
+    $iterm connect $load_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $load_net
+    incr inserted
+  }
+}
+puts "timing edits: $inserted hold buffers on [llength $hold_targets] endpoints"
+report_slacks hold
+
+# ------------------------------------------------------------------------------
+# Legalization and routing of the changed nets
+# ------------------------------------------------------------------------------
+
+# Only the new cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set changed 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $net 1
+    }
+  }
+}
+foreach net [dict keys $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "timing edits: $changed instances changed, [dict size $nets] nets to route again"
