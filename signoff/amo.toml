@@ -143,18 +143,43 @@ reason = "CONTROL is the only writable register and uses write data bits 1 and 0
 # ------------------------------------------------------------------------------
 
 # The block is fed through its M9 straps. Fed along their whole length they
-# show almost no drop, so the feed is taken at bump points instead: a 25 um
-# checkerboard in rows 50 um apart, each rail's bumps 50 um apart, each point on
-# the nearest strap of its rail. The points must follow the parent's bump map
-# once it exists, and the straps if the die changes.
+# show almost no drop, so the feed is taken at bumps instead: a 25 um
+# checkerboard in rows 50 um apart, each rail's bumps 50 um apart, each bump on
+# the nearest strap of its rail. A bump's pad is about 16 um across and joins
+# that strap along most of its width, so each bump feeds three points 6 um
+# apart on the strap. A single point would add the strap's
+# spreading resistance around it, which no real pad has. The points must
+# follow the parent's bump map once it exists, and the straps if the die
+# changes.
 [power.sources]
 VDD = [
-  ["M9",  18.36,  22.4], ["M9",  61.56,  22.4], ["M9", 115.56,  22.4], ["M9", 169.56,  22.4], ["M9", 212.76,  22.4],
-  ["M9",  39.96,  72.4], ["M9",  93.96,  72.4], ["M9", 137.16,  72.4], ["M9", 191.16,  72.4],
-  ["M9",  18.36, 122.4], ["M9",  61.56, 122.4], ["M9", 115.56, 122.4], ["M9", 169.56, 122.4], ["M9", 212.76, 122.4],
+  ["M9",   18.36,   16.4], ["M9",   18.36,   22.4], ["M9",   18.36,   28.4],
+  ["M9",   61.56,   16.4], ["M9",   61.56,   22.4], ["M9",   61.56,   28.4],
+  ["M9",  115.56,   16.4], ["M9",  115.56,   22.4], ["M9",  115.56,   28.4],
+  ["M9",  169.56,   16.4], ["M9",  169.56,   22.4], ["M9",  169.56,   28.4],
+  ["M9",  212.76,   16.4], ["M9",  212.76,   22.4], ["M9",  212.76,   28.4],
+  ["M9",   39.96,   66.4], ["M9",   39.96,   72.4], ["M9",   39.96,   78.4],
+  ["M9",   93.96,   66.4], ["M9",   93.96,   72.4], ["M9",   93.96,   78.4],
+  ["M9",  137.16,   66.4], ["M9",  137.16,   72.4], ["M9",  137.16,   78.4],
+  ["M9",  191.16,   66.4], ["M9",  191.16,   72.4], ["M9",  191.16,   78.4],
+  ["M9",   18.36,  116.4], ["M9",   18.36,  122.4], ["M9",   18.36,  128.4],
+  ["M9",   61.56,  116.4], ["M9",   61.56,  122.4], ["M9",   61.56,  128.4],
+  ["M9",  115.56,  116.4], ["M9",  115.56,  122.4], ["M9",  115.56,  128.4],
+  ["M9",  169.56,  116.4], ["M9",  169.56,  122.4], ["M9",  169.56,  128.4],
+  ["M9",  212.76,  116.4], ["M9",  212.76,  122.4], ["M9",  212.76,  128.4],
 ]
 VSS = [
-  ["M9",  37.26,  22.4], ["M9",  91.26,  22.4], ["M9", 134.46,  22.4], ["M9", 188.46,  22.4],
-  ["M9",  15.66,  72.4], ["M9",  69.66,  72.4], ["M9", 112.86,  72.4], ["M9", 166.86,  72.4], ["M9", 210.06,  72.4],
-  ["M9",  37.26, 122.4], ["M9",  91.26, 122.4], ["M9", 134.46, 122.4], ["M9", 188.46, 122.4],
+  ["M9",   37.26,   16.4], ["M9",   37.26,   22.4], ["M9",   37.26,   28.4],
+  ["M9",   91.26,   16.4], ["M9",   91.26,   22.4], ["M9",   91.26,   28.4],
+  ["M9",  134.46,   16.4], ["M9",  134.46,   22.4], ["M9",  134.46,   28.4],
+  ["M9",  188.46,   16.4], ["M9",  188.46,   22.4], ["M9",  188.46,   28.4],
+  ["M9",   15.66,   66.4], ["M9",   15.66,   72.4], ["M9",   15.66,   78.4],
+  ["M9",   69.66,   66.4], ["M9",   69.66,   72.4], ["M9",   69.66,   78.4],
+  ["M9",  112.86,   66.4], ["M9",  112.86,   72.4], ["M9",  112.86,   78.4],
+  ["M9",  166.86,   66.4], ["M9",  166.86,   72.4], ["M9",  166.86,   78.4],
+  ["M9",  210.06,   66.4], ["M9",  210.06,   72.4], ["M9",  210.06,   78.4],
+  ["M9",   37.26,  116.4], ["M9",   37.26,  122.4], ["M9",   37.26,  128.4],
+  ["M9",   91.26,  116.4], ["M9",   91.26,  122.4], ["M9",   91.26,  128.4],
+  ["M9",  134.46,  116.4], ["M9",  134.46,  122.4], ["M9",  134.46,  128.4],
+  ["M9",  188.46,  116.4], ["M9",  188.46,  122.4], ["M9",  188.46,  128.4],
 ]
