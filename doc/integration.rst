@@ -144,6 +144,12 @@ macros) and the logic power from the workload activity. The drop in the
 parent's grid adds to it, so the parent must budget its own share of the rail
 separately.
 
+The block's drop is computed with the supply fed at bumps in a 25 um
+checkerboard, each rail's bumps 50 um apart in rows 50 um apart. Each bump is
+taken as a pad of about 16 um on one M9 strap of its rail, entered as three
+feed points 6 um apart along the strap. A parent whose bump map is sparser,
+or whose pads land elsewhere, must compute the drop again with its own map.
+
 8 Scan
 ======
 

@@ -707,7 +707,24 @@ Each macro's M4 power pins are joined by a macro grid to the stripes above.
 Signals route on M2 to M7. The static IR drop must stay within 3% per rail,
 with 2 mW per line-buffer or old-data macro and 0.5 mW per lock macro (36 mW
 of macros in all), and the logic power taken from the workload run's
-activity. The stripe and strap pitches are set from the first IR analysis.
+activity. The stripe and strap pitches are set from the first IR analysis
+and are listed in the table below. Each pitch holds one VDD and one VSS
+stripe.
+
+=====  ============  =========  ================================================
+Layer  Width (um)    Pitch      Connection
+=====  ============  =========  ================================================
+M1/M2  0.018         0.54       rails under the rows
+M5     0.216         5.4        joined to the rails, and every 2.16 um over a
+                                 macro, joined to its M4 pins
+M6     0.16          10.8       joined to M5
+M8     1.5           5.4        joined to M5 by via stacks of seven cut rows
+M9     1.5           5.4        block supply pins, joined to M8
+=====  ============  =========  ================================================
+
+A stack from M5 to M8 under a full 1.5 um strap would leave M6 landing pads
+1.46 um tall, over the 640 nm maximum width of M6, so each stack keeps seven
+rows of cuts (pads of 500 and 522 nm).
 
 10.6 Clock tree
 ---------------
