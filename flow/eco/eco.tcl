@@ -19,10 +19,11 @@ foreach corner {slow fast} {
 remove_fillers
 global_route -start_incremental
 
-# Instance masters and places before any edit
-set original [dict create]
+# Instance masters and places before any edit, under a name that the timing
+# edits do not use
+set unedited [dict create]
 foreach inst [$block getInsts] {
-  dict set original [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set unedited [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 # ------------------------------------------------------------------------------
@@ -36,8 +37,8 @@ repair_design
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $original $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [dict get $original $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[dict exists $unedited $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [dict get $unedited $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -57,8 +58,8 @@ source $::env(PROJECT_DIR)/flow/eco/timing_edits.tcl
 # The nets of the slew repair join those of the timing edits
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $original $name] &&
-      [dict get $original $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[dict exists $unedited $name] &&
+      [dict get $unedited $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -73,6 +74,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [dict size $nets] nets to route again"
+
+# An ECO touches a few thousand nets at most. More means that the comparison
+# above went wrong, and the router would route the whole block again.
+if {[dict size $nets] > 0.05 * [llength [$block getNets]]} {
+  utl::error FLW 960 "The ECO would route [dict size $nets] nets again, over 5% of the block."
+}
 
 global_route -end_incremental
 
