@@ -94,17 +94,17 @@ route: cts
 	$(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(FLOW_ROUTE))
 
 # The timing ECO starts from the route stage's own result, 5_3_fillcell.odb,
-# and writes 5_4_eco.odb, which then stands as 5_route.odb for the finish.
-# It can therefore run again without applying its edits twice.
+# writes 5_4_eco.odb beside it and leaves 5_route.odb as it is. It is not yet
+# part of finish: in run P11 its router stopped on a pin of an untouched net
+# that had lost its access point (DRT-1231).
 FLOW_ECO = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
-           && $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-           && cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+           && $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 eco: route
 	$(call flow_stage,eco,route,$(addprefix $(FLOW_DIR)/eco/,extract.tcl eco.tcl timing_edits.tcl),$(FLOW_RESULTS)/5_4_eco.odb,$(FLOW_ECO))
 
-finish: eco
-	$(call flow_stage,finish,eco,,$(FLOW_RESULTS)/6_final.gds,$(FLOW_ORFS) do-finish do-gds)
+finish: route
+	$(call flow_stage,finish,route,,$(FLOW_RESULTS)/6_final.gds,$(FLOW_ORFS) do-finish do-gds)
 
 # ------------------------------------------------------------------------------
 # CI gate on the placed block

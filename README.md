@@ -86,7 +86,7 @@ bad case. Other entry points:
 | `make mutants` | the same with the mutant and coverage checks |
 | `make model` | the two Murphi models (rumur), outside CI |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, stage by stage, each redone only when the content of its inputs changes; global routing ends with the delay-cell swaps and hold buffers of `flow/eco/timing_edits.tcl` |
-| `make eco` | the timing ECO on the routed block (slew repair, delay-cell swaps, hold buffers, routing of the changed nets), whose result the finish stage takes |
+| `make eco` | the timing ECO on the routed block (slew repair, delay-cell swaps, hold buffers, routing of the changed nets) into `5_4_eco.odb`; not yet part of the flow (run P11) |
 | `make flow-ci` | the flow through placement and its CI gate |
 | `make views` | the hand-off views from the final database: GDS, LEF, netlist, SDCs, SPEF and Liberty per corner |
 | `make own-checks` | scan shift through every chain, four-state reset, floorplan and pin sides, SLVT share, RC correlation, stage margins |
