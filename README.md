@@ -119,12 +119,14 @@ with a C compiler for `make model`.
 
 Every miss of the sign-off run stands in `signoff/pending` with its figure. In short:
 
-- Setup at SS misses by 16.8 ps on 59 fabric-input endpoints and hold at FF by 1.6 ps on one (run P10,
-  before the ECO stage). The hold repair after the clock tree puts HB delay cells on the fabric inputs,
-  which are much slower at SS than at FF (3.7 times on the worst path of run P9). The delay-cell swaps after global routing and the ECO on
-  the routed block recover most of it. The per-stage setup margins are still zero.
+- Setup at SS misses by 16.8 ps on 59 fabric-input endpoints and hold at FF by 1.6 ps on one (run P10).
+  The hold repair after the clock tree puts HB delay cells on the fabric inputs, which are much slower at
+  SS than at FF (3.7 times on the worst path of run P9). The delay-cell swaps after global routing recover
+  most of it. The per-stage setup margins are still zero.
 - 870 pins exceed the 320 ps slew limit at SS, most of them scan-enable pins on nets of about 100 loads,
   which the global-route estimate puts under the limit. One clock pin sees 153 ps of slew at TT against 60.
+- The timing ECO on the routed block (`make eco`) stopped in its router on a pin of an untouched net
+  that lost its access point (run P11), so the finish stage still follows the route stage.
 - RC correlation: the global-route estimate is pessimistic by 2.36% on average against 2% (worst path
   3.97%). The per-layer RC was fitted to run P9 and has not been fitted again.
 - The double-width trunk rule was dropped after it broke the M4 and M5 rectangle rule (run P8), so the
