@@ -56,54 +56,12 @@ set ::hold_floor_ps 5
 source $::env(PROJECT_DIR)/flow/eco/timing_edits.tcl
 
 # The nets of the slew repair join those of the timing edits
-set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $unedited $name] &&
       [dict get $unedited $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     continue
   }
-  lappend changed_insts $inst
-}
-
-# A new or resized cell can take the access point of a neighbour's pin. The
-# router then rips up that neighbour's net and, with no guides left on it,
-# stops on DRT-1231 (run P11). The nets of the cells beside a changed cell in
-# its row and in the rows above and below are therefore routed again as well.
-set dbu        [$block getDbUnitsPerMicron]
-set reach_x    [expr {round(0.5 * $dbu)}]
-set reach_y    [expr {round(0.3 * $dbu)}]
-set bin        [expr {5 * $dbu}]
-set bins       [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
-}
-set neighbours [dict create]
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach_x}]
-  set y0 [expr {[$box yMin] - $reach_y}]
-  set x1 [expr {[$box xMax] + $reach_x}]
-  set y1 [expr {[$box yMax] + $reach_y}]
-  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $bins [list $bx $by]]} {
-        continue
-      }
-      foreach other [dict get $bins [list $bx $by]] {
-        if {[[$other getMaster] isBlock]} {
-          continue
-        }
-        set near [$other getBBox]
-        if {[$near xMax] >= $x0 && [$near xMin] <= $x1 && [$near yMax] >= $y0 && [$near yMin] <= $y1} {
-          dict set neighbours $other 1
-        }
-      }
-    }
-  }
-}
-foreach inst [concat $changed_insts [dict keys $neighbours]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets $net]} {
@@ -115,13 +73,12 @@ foreach inst [concat $changed_insts [dict keys $neighbours]] {
     }
   }
 }
-puts "eco: [llength $changed_insts] cells changed, [dict size $neighbours] cells near them,\
-  [dict size $nets] nets to route again"
+puts "eco: [dict size $nets] nets to route again"
 
-# An ECO changes a few hundred cells. Far more means that the comparison above
-# went wrong, and the router would route the whole block again.
-if {[llength $changed_insts] > 0.02 * [llength [$block getInsts]]} {
-  utl::error FLW 960 "The ECO counts [llength $changed_insts] cells as changed, over 2% of the block."
+# An ECO touches a few thousand nets at most. More means that the comparison
+# above went wrong, and the router would route the whole block again.
+if {[dict size $nets] > 0.05 * [llength [$block getNets]]} {
+  utl::error FLW 960 "The ECO would route [dict size $nets] nets again, over 5% of the block."
 }
 
 global_route -end_incremental
