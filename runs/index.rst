@@ -16,19 +16,20 @@ figure.
 
 The table lists each run, the RTL it used and the figures of the last stage it reached.
 
-===  =============================  ============  ======  ======  ======  ========  ===  ========================
-Run  RTL                            Stage         WNS     TNS     Hold    Overflow  DRC  Area (standard cells)
-===  =============================  ============  ======  ======  ======  ========  ===  ========================
-P1   first full RTL, lock stand-in  placement     -1837   -10909  \-      \-        \-   \-
-P2   first full RTL, lock stand-in  placement     -102.5  -21.6   \-      \-        \-   15,268 um2, 52%
-P3   commit 151ca4d                 clock tree    +0.2    0.0     -120.6  \-        \-   16,234 um2 (placed), 51%
-P4   commit 96028b9                 clock tree    +1.1    0.0     -113.2  \-        \-   16,119 um2 (placed), 51%
-P5   full RTL, lock stand-in        global route  -57.8   -2.19   +2.4    0         \-   \-
-P7   commit 96028b9 (P4 database)   route, stop   \-      \-      \-      0         6    \-
-P8   96028b9, tree of 1052cf3       route, stop   -122.4  -2.57   -45.7   0         \-   19,111 um2 (GRT), 60%
-P9   96028b9, tree of 1052cf3       sign-off      -153.0  -14.38  -66.6   0         6    14,133 um2 (cells), 60%
-P10  flow 25919c8, RTL 96028b9     sign-off      -16.8   -0.27   -1.6    0         0    13,739 um2 (cells), 59%
-P11  flow d0ba99c, P10 database   ECO, stop     -14.8   -0.21   +0.1    \-        738  \-
-===  =============================  ============  ======  ======  ======  ========  ===  ========================
+===  =============================  ============  ======  ======  ======  ========  ====  ========================
+Run  RTL                            Stage         WNS     TNS     Hold    Overflow  DRC   Area (standard cells)
+===  =============================  ============  ======  ======  ======  ========  ====  ========================
+P1   first full RTL, lock stand-in  placement     -1837   -10909  \-      \-        \-    \-
+P2   first full RTL, lock stand-in  placement     -102.5  -21.6   \-      \-        \-    15,268 um2, 52%
+P3   commit 151ca4d                 clock tree    +0.2    0.0     -120.6  \-        \-    16,234 um2 (placed), 51%
+P4   commit 96028b9                 clock tree    +1.1    0.0     -113.2  \-        \-    16,119 um2 (placed), 51%
+P5   full RTL, lock stand-in        global route  -57.8   -2.19   +2.4    0         \-    \-
+P7   commit 96028b9 (P4 database)   route, stop   \-      \-      \-      0         6     \-
+P8   96028b9, tree of 1052cf3       route, stop   -122.4  -2.57   -45.7   0         \-    19,111 um2 (GRT), 60%
+P9   96028b9, tree of 1052cf3       sign-off      -153.0  -14.38  -66.6   0         6     14,133 um2 (cells), 60%
+P10  flow 25919c8, RTL 96028b9      sign-off      -16.8   -0.27   -1.6    0         0     13,739 um2 (cells), 59%
+P11  flow d0ba99c, P10 database     ECO, stop     -14.8   -0.21   +0.1    \-        738   \-
+P12  flow d1d8317, P10 database     ECO, stop     -13.5   -0.17   +0.2    \-        1473  \-
+===  =============================  ============  ======  ======  ======  ========  ====  ========================
 
-Records: ``p1_scan_enable.rst``, ``p2_first_placement.rst``, ``p3_clock_tree.rst``, ``p4_placement.rst``, ``p5_global_route.rst``, ``p6_scan_input_bound.rst`` (a clock-tree experiment on the database of P4, not in the table), ``p7_trial_route.rst``, ``p8_own_clock_tree.rst``, ``p9_route_signoff.rst``, ``p10_make_signoff.rst``, ``p11_eco.rst``. Runs P8 and P9 used 10 and 12 threads for detailed routing, and run P10 used 8 threads for every stage and 12 for routing. Their slacks at global route are from global-route parasitics, and those of P9 and P10 from ``signoff run`` on the extracted layout (setup at SS, hold at FF). The DRC column of P10 counts the markers that the sign-off deck judges. The figures of P11 are the ECO's own, on the SPEF of P10, and its DRC column is the router's count when it stopped.
+Records: ``p1_scan_enable.rst``, ``p2_first_placement.rst``, ``p3_clock_tree.rst``, ``p4_placement.rst``, ``p5_global_route.rst``, ``p6_scan_input_bound.rst`` (a clock-tree experiment on the database of P4, not in the table), ``p7_trial_route.rst``, ``p8_own_clock_tree.rst``, ``p9_route_signoff.rst``, ``p10_make_signoff.rst``, ``p11_eco.rst``, ``p12_eco_neighbours.rst``. Runs P8 and P9 used 10 and 12 threads for detailed routing, and run P10 used 8 threads for every stage and 12 for routing. Their slacks at global route are from global-route parasitics, and those of P9 and P10 from ``signoff run`` on the extracted layout (setup at SS, hold at FF). The DRC column of P10 counts the markers that the sign-off deck judges. The figures of P11 and P12 are the ECO's own, on the SPEF of P10, and their DRC column is the router's count when it stopped.

@@ -4,9 +4,9 @@
    Run P10: make signoff from a clean checkout
    ------------------------------------------------------------------------------
 
-=========================================
+===========================================
 Run P10: make signoff from a clean checkout
-=========================================
+===========================================
 
 Run P10 is the first ``make signoff`` from a clean checkout (commit 25919c8), with 8 threads for every
 stage but routing and 12 for global and detailed routing (``make signoff NUM_CORES=8 ROUTE_CORES=12

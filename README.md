@@ -86,7 +86,7 @@ bad case. Other entry points:
 | `make mutants` | the same with the mutant and coverage checks |
 | `make model` | the two Murphi models (rumur), outside CI |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, stage by stage, each redone only when the content of its inputs changes; global routing ends with the delay-cell swaps and hold buffers of `flow/eco/timing_edits.tcl` |
-| `make eco` | the timing ECO on the routed block (slew repair, delay-cell swaps, hold buffers, routing of the changed nets) into `5_4_eco.odb`; not yet part of the flow (run P11) |
+| `make eco` | the timing ECO on the routed block (slew repair, delay-cell swaps, hold buffers, routing of the changed nets) into `5_4_eco.odb`; not yet part of the flow (runs P11 and P12) |
 | `make flow-ci` | the flow through placement and its CI gate |
 | `make views` | the hand-off views from the final database: GDS, LEF, netlist, SDCs, SPEF and Liberty per corner |
 | `make own-checks` | scan shift through every chain, four-state reset, floorplan and pin sides, SLVT share, RC correlation, stage margins |
@@ -125,8 +125,8 @@ Every miss of the sign-off run stands in `signoff/pending` with its figure. In s
   most of it. The per-stage setup margins are still zero.
 - 870 pins exceed the 320 ps slew limit at SS, most of them scan-enable pins on nets of about 100 loads,
   which the global-route estimate puts under the limit. One clock pin sees 153 ps of slew at TT against 60.
-- The timing ECO on the routed block (`make eco`) stopped in its router on a pin of an untouched net
-  that lost its access point (run P11), so the finish stage still follows the route stage.
+- The timing ECO on the routed block (`make eco`) stops in its router on a pin of an unchanged net that
+  has lost its access points (runs P11 and P12), so the finish stage still follows the route stage.
 - RC correlation: the global-route estimate is pessimistic by 2.36% on average against 2% (worst path
   3.97%). The per-layer RC was fitted to run P9 and has not been fitted again.
 - The double-width trunk rule was dropped after it broke the M4 and M5 rectangle rule (run P8), so the
