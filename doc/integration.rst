@@ -38,15 +38,16 @@ The port budgets are counted from the mean arrival of ``clk`` at the block's
 port registers, which lie within 55 ps of it. The parent must deliver ``clk``
 to the neighbouring transaction layer and memory controller with the skew
 that those budgets assume. The table below gives the insertion delay of
-``clk`` at the registers, from the tree of run P8 with placement parasitics
-(an estimate until the extracted figures of the routed block replace it).
+``clk`` at the port registers of the routed block of run P10, from
+``signoff run`` on the extracted layout.
 
-========  ===========================  ===========================
-Corner    Mean arrival at registers    Standard deviation
-========  ===========================  ===========================
-SS        409 ps                       24.5 ps
-FF        248 ps                       19.8 ps
-========  ===========================  ===========================
+========  ================================  ================================
+Corner    Mean arrival at port registers    Largest distance from the mean
+========  ================================  ================================
+SS        377 ps                            42 ps
+TT        284 ps                            43 ps
+FF        233 ps                            44 ps
+========  ================================  ================================
 
 3 Resets
 ========
@@ -187,8 +188,10 @@ Liberty              ``amo_slow.lib``,       ``write_timing_model`` from the fun
 ASAP7 has one set of extraction rules, so both SPEF files carry the same RC.
 The timing models keep the SDC's derates, so a parent that derates the block
 again counts them twice, and they list VDD and VSS as plain inputs. The LEF
-obstructs every metal layer over the block, M8 and M9 included. On run P9 the
-views were written and read back, and the netlist linked with 2,596 ports.
+obstructs every metal layer over the block, M8 and M9 included. In run P10
+``make signoff`` wrote the views and read them back: the netlist linked with
+2,596 ports and 91,077 instances, and both SPEF files annotate every loaded
+driver.
 
 The SRAM macros have typical-only timing views, with a 10% derate. Timing of
 the block that passes through a macro is therefore an estimate at the SS and
