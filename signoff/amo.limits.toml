@@ -103,3 +103,13 @@ max    = 2.0
 [[goal]]
 figure = "bench_cas2_interval_cycles"
 max    = 5.0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 1.6:1 at 50% starting utilization of the frozen netlist
+# gives a die of 229.4 x 144.7 um
+[[goal]]
+figure = "die_area_um2"
+max    = 33200
