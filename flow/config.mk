@@ -94,7 +94,7 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan/stitch.tcl
-export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/hooks/supply.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/hooks/post_place.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree and timing repair
@@ -104,7 +104,11 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/hooks/supply.tcl
 # ahead of the registers. Leaves and clock gates are then moved to taps of
 # matching latency (flow/clock).
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock/pre_cts.tcl
-export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets \
+# No non-default rule on the tree: the estimate after global routing cannot see
+# the rule's double spacing, and in run P10 the tree's upper nets read 15 to 25%
+# more capacitance there than extracted, which put most of the RC correlation's
+# 2.4% bias into every clock arrival.
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                      -distance_between_buffers 30 -sink_clustering_max_diameter 30 -sink_clustering_size 20 \
                      -buf_list {BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 
@@ -113,9 +117,18 @@ export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/hooks/cts.tcl
 
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 20
-export TNS_END_PERCENT    = 100
+# Each stage repairs setup to its own margin, which covers the loss that the
+# next stage showed in run P10 (place to tree 16.1 ps, tree to global route 1.5,
+# global route to detailed route 14.6, routed to final 0). The hold margin
+# covers the hold loss from global routing to extraction at FF in that run
+# (13.3 ps at the 99th percentile, 21.8 at most).
+export PLACE_SETUP_SLACK_MARGIN = 25
+export CTS_SETUP_SLACK_MARGIN   = 10
+export GRT_SETUP_SLACK_MARGIN   = 20
+export ROUTE_SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN       = 0
+export HOLD_SLACK_MARGIN        = 20
+export TNS_END_PERCENT          = 100
 
 # ------------------------------------------------------------------------------
 # Routing

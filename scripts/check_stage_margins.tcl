@@ -55,16 +55,20 @@ foreach {stage key prefix} $stages {
   }
 }
 
-# The flow records the tree stage's metrics before POST_CTS_TCL, which is where
-# timing repair runs here. The hook prints the slack once it is done, so that
-# line stands for the end of the stage.
-set cts_log [file join $logs 4_1_cts.log]
-if {[file exists $cts_log]} {
-  set channel [open $cts_log]
+# The flow records a stage's metrics before its closing hook, and here the
+# hooks after placement, the tree and global routing repair or edit timing. Each
+# prints the slack once it is done, so its last such line stands for the end of
+# the stage.
+foreach {stage log} {place 3_5_place_dp.log cts 4_1_cts.log grt 5_1_grt.log} {
+  set log [file join $logs $log]
+  if {![file exists $log]} {
+    continue
+  }
+  set channel [open $log]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^worst slack max (\S+)} $line -> value] && [string is double -strict $value]} {
-      dict set wns    cts $value
-      dict set source cts [file tail $cts_log]
+      dict set wns    $stage $value
+      dict set source $stage [file tail $log]
     }
   }
   close $channel

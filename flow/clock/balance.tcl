@@ -257,10 +257,30 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
 }
 set mean [expr {$total / $count}]
 
+# A net that also drives two or more tree cells is an upper net of the tree.
+# Its wire spans many leaves, so a register there sees a slow clock edge (153 ps
+# at TT in run P10, against 60). Such a net takes no register, and a register
+# that the tree builder left on one moves to a leaf whatever its latency.
+proc tree_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([is_tree_buffer $inst] || [string match ICG* [[$inst getMaster] getName]])} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set leaves {}
+set upper  [dict create]
 dict for {net sum} $leaf_sum {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
+    continue
+  }
+  if {[tree_loads $net] >= 2} {
+    dict set upper $net 1
     continue
   }
   lassign [[$driver getInst] getLocation] x y
@@ -268,16 +288,18 @@ dict for {net sum} $leaf_sum {
 }
 
 set moved 0
+set lifted 0
 set added [dict create]
 foreach sink $sinks {
   lassign $sink iterm net arrival
-  if {abs($arrival - $mean) <= $sink_window_ps} {
+  set on_upper [dict exists $upper $net]
+  if {!$on_upper && abs($arrival - $mean) <= $sink_window_ps} {
     continue
   }
   set root [tree_root $net]
   lassign [[$iterm getInst] getLocation] sx sy
   set best ""
-  set best_score [expr {abs($arrival - $mean)}]
+  set best_score [expr {$on_upper ? 1e9 : abs($arrival - $mean)}]
   foreach leaf $leaves {
     lassign $leaf leaf_net leaf_root x y latency
     if {$leaf_net eq $net || $leaf_root ne $root} {
@@ -287,7 +309,7 @@ foreach sink $sinks {
       continue
     }
     set distance [expr {(abs($x - $sx) + abs($y - $sy)) / double($dbu)}]
-    if {$distance > $sink_radius_um} {
+    if {!$on_upper && $distance > $sink_radius_um} {
       continue
     }
     set score [expr {abs($latency - $mean) + $tap_weight_ps_um * $distance}]
@@ -296,6 +318,12 @@ foreach sink $sinks {
       set best $leaf_net
     }
   }
+  if {$on_upper && $best eq ""} {
+    utl::warn FLW 970 "[[$iterm getInst] getName] stays on upper tree net [$net getName]: no leaf of its root"
+  }
+  if {$on_upper && $best ne ""} {
+    incr lifted
+  }
   if {$best ne ""} {
     $iterm disconnect
     $iterm connect $best
@@ -303,6 +331,6 @@ foreach sink $sinks {
     incr moved
   }
 }
-puts [format "balance: %d registers moved to leaves nearer the mean of %.1f ps" $moved $mean]
+puts [format "balance: %d registers moved to leaves nearer the mean of %.1f ps, %d of them off upper nets" $moved $mean $lifted]
 
 estimate_parasitics -placement

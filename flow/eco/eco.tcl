@@ -52,7 +52,8 @@ foreach inst $locked {
 # Setup and hold
 # ------------------------------------------------------------------------------
 
-set ::hold_floor_ps 5
+set ::hold_floor_ps  5
+set ::setup_floor_ps 0
 source $::env(PROJECT_DIR)/flow/eco/timing_edits.tcl
 
 # The nets of the slew repair join those of the timing edits

@@ -5,9 +5,11 @@
 
 # The caller brackets this file with global_route -start_incremental and
 # -end_incremental, has the design timed with its parasitics, and sets
-# ::hold_floor_ps, the hold slack that every edit must leave.
+# ::hold_floor_ps, the hold slack that every edit must leave, and
+# ::setup_floor_ps, the setup slack at which the swaps stop.
 set block         [ord::get_db_block]
 set hold_floor_ps $::hold_floor_ps
+set setup_floor_ps $::setup_floor_ps
 
 proc report_slacks {label} {
   puts [format "timing edits: %-7s setup WNS %8.1f ps TNS %9.1f ps, hold WNS %8.1f ps" $label \
@@ -37,7 +39,7 @@ set swapped 0
 # The path objects do not survive an edit, so the endpoint pins and their
 # delay cells are collected first
 set targets {}
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max $setup_floor_ps -group_path_count 5000 -endpoint_path_count 1] {
   set start [get_full_name [get_property $path startpoint]]
   if {[string first "/" $start] >= 0} {
     continue
@@ -56,7 +58,7 @@ foreach target $targets {
   lassign $target endpoint delay_cells
   foreach cell $delay_cells {
     set setup [sta::time_sta_ui [get_property $endpoint slack_max]]
-    if {$setup >= 0} {
+    if {$setup >= $setup_floor_ps} {
       break
     }
     set original   [get_property $cell ref_name]

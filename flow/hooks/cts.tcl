@@ -23,6 +23,7 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_SLACK_MARGIN)
 repair_timing_helper -setup
 
 # Delay cells serve hold repair only

@@ -14,7 +14,8 @@ source $::env(PROJECT_DIR)/flow/hooks/supply.tcl
 # mended before detailed routing, so that the router sees every net once. The
 # hold floor is the flow's hold margin, which covers the loss from global
 # routing to extraction.
-set ::hold_floor_ps $::env(HOLD_SLACK_MARGIN)
+set ::hold_floor_ps  $::env(HOLD_SLACK_MARGIN)
+set ::setup_floor_ps $::env(GRT_SETUP_SLACK_MARGIN)
 global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/eco/timing_edits.tcl
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_timing_edits.rpt
@@ -22,3 +23,9 @@ global_connect
 report_slacks edited
 
 source $::env(PROJECT_DIR)/flow/hooks/grt_record.tcl
+
+# The flow records this stage's metrics before the hook, so the slack after the
+# edits is printed for the stage-margin check
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min

@@ -11,3 +11,9 @@ set_global_routing_layer_adjustment M2    0.50
 set_global_routing_layer_adjustment M3    0.35
 set_global_routing_layer_adjustment M4-M7 0.25
 
+# ------------------------------------------------------------------------------
+# Repair margin
+# ------------------------------------------------------------------------------
+
+# The stage's repair after global routing works to its own setup margin
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)

@@ -231,3 +231,9 @@ foreach domain $domains {
 puts "Scan chains: $chain on $ports ports, at most $longest_chain flops each"
 puts "Chain Clock Flops First and last flop"
 puts [join $report \n]
+
+# ------------------------------------------------------------------------------
+# Scan-enable tree
+# ------------------------------------------------------------------------------
+
+source $::env(PROJECT_DIR)/flow/scan/enable_tree.tcl
