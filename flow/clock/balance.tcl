@@ -257,10 +257,13 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
 }
 set mean [expr {$total / $count}]
 
-# A net that also drives two or more tree cells is an upper net of the tree.
+# A net that also drives four or more tree cells is an upper net of the tree.
 # Its wire spans many leaves, so a register there sees a slow clock edge (153 ps
 # at TT in run P10, against 60). Such a net takes no register, and a register
-# that the tree builder left on one moves to a leaf whatever its latency.
+# that the tree builder left on one moves to the best leaf of its root within
+# the move radius. A leaf may carry one moved unit, so nets with fewer tree
+# loads stay as they are: lifting those too moved 230 registers and left hold
+# misses of 160 ps between gated trees.
 proc tree_loads {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -279,7 +282,7 @@ dict for {net sum} $leaf_sum {
   if {$driver eq "NULL"} {
     continue
   }
-  if {[tree_loads $net] >= 2} {
+  if {[tree_loads $net] >= 4} {
     dict set upper $net 1
     continue
   }
@@ -309,7 +312,7 @@ foreach sink $sinks {
       continue
     }
     set distance [expr {(abs($x - $sx) + abs($y - $sy)) / double($dbu)}]
-    if {!$on_upper && $distance > $sink_radius_um} {
+    if {$distance > ($on_upper ? $tap_radius_um : $sink_radius_um)} {
       continue
     }
     set score [expr {abs($latency - $mean) + $tap_weight_ps_um * $distance}]
@@ -319,7 +322,7 @@ foreach sink $sinks {
     }
   }
   if {$on_upper && $best eq ""} {
-    utl::warn FLW 970 "[[$iterm getInst] getName] stays on upper tree net [$net getName]: no leaf of its root"
+    utl::warn FLW 970 "[[$iterm getInst] getName] stays on upper tree net [$net getName]: no leaf of its root nearby"
   }
   if {$on_upper && $best ne ""} {
     incr lifted

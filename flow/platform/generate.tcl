@@ -114,11 +114,7 @@ foreach name $cells {
     if {![dict exists $vt_of_tag $tag]} continue
     set vt [dict get $vt_of_tag $tag]
     set reason [barred_reason $name $vt]
-    # Hold repair takes the delay cell with the most delay per area. That was
-    # HB4xp67 (49 ps at FF, 100 ps at SS, at 20 ps slew and 1.5 fF), which left
-    # fabric inputs up to 30 ps over the hold target at FF and short of setup at
-    # SS. HB1xp67 (21 ps at FF, 40 ps at SS) repairs in finer steps.
-    if {[string match HB1xp67_* $name] && $vt ne "SLVT"} {
+    if {[string match HB*xp67_* $name] && $vt ne "SLVT"} {
         lappend hold_buffers $name
     }
     if {$reason eq ""} {
