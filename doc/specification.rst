@@ -759,7 +759,9 @@ The tree is built in four steps, each a script of the flow.
    A net takes at most one moved unit, so that no upper net of the tree
    gathers the extra wire of many moves. A register still more than 35 ps from
    the mean is then moved to a nearby leaf of the same gate whose registers
-   sit at the mean.
+   sit at the mean. A register that the tree builder left on an upper net (one
+   that drives four or more tree cells) is moved to a leaf within 40 um,
+   because the upper net's long wire gives its clock pin a slow edge.
 4. Each macro gets a ``BUFx24`` at its clock pins, fed by a ``BUFx12f``
    beside a tap of the free tree that is ahead of every clock gate. The taps
    are chosen 135 ps ahead of the mean arrival at SS, and corrected twice by
@@ -769,8 +771,11 @@ The tree is built in four steps, each a script of the flow.
 Clock nets route on M4 to M7 with the default width and spacing. A rule of
 double width and spacing on the trunk (the tree nets that drive only other
 tree cells) left over 5,000 rectangle-only violations on M4 and M5 after the
-router's second pass in run P8, so it is not applied until a rule of spacing
-alone has been tried.
+router's second pass in run P8. The tree builder's own rule of double spacing
+on its upper nets, which runs up to P10 kept, is turned off as well, because
+the timing estimate after global routing cannot see it. In run P10 those nets
+read 15 to 25% more capacitance there than extracted, which made most of the
+global-route arrival error at the worst endpoints.
 The table below gives the tree of run P8 after these steps, with placement
 parasitics and M5 clock wires. Its figures are estimates until extraction.
 
@@ -829,9 +834,26 @@ register to register, one transport    1078         up to 200 um, 460 to 560 wit
 The register-to-macro figure is 1,111 ps less a 135 ps advance at SS, 55 ps
 of macro setup, 33 ps of uncertainty and about 50 ps of clock-to-output. The
 macro-to-register figure is 1,111 ps plus the advance, less 240 ps (218 ps
-with the derate), 33 ps of uncertainty and about 30 ps of setup. The per-stage
-setup margins of the flow are set from the measured slack loss of the next
-stage, and the per-layer RC from the block's own extraction.
+with the derate), 33 ps of uncertainty and about 30 ps of setup.
+
+Each stage of the flow repairs setup to a margin that covers the slack that
+the next stage loses. The losses were measured in run P10, where each stage's
+slack is read where its closing hook ends. A margin is the measured loss plus
+5 ps, rounded up to 5 ps, and at least 10 ps, as derived below.
+
+==========================  ==============  ===============  ===========
+Stage                       Next stage      Loss, P10 (ps)   Margin (ps)
+==========================  ==============  ===============  ===========
+placement                   clock tree      16.1             25
+clock tree                  global route    1.5              10
+global route                detailed route  14.6             20
+detailed route              final           0.0              10
+==========================  ==============  ===============  ===========
+
+The hold margin is 20 ps at every stage. It covers the hold loss from global
+routing to the extracted block at FF, which in run P10 was 13.3 ps at the 99th
+percentile and 21.8 ps at most over the 3,095 endpoints that ended within 25 ps
+of a miss. The per-layer RC is fitted to the block's own extraction.
 
 12 Protocol models
 ==================

@@ -84,18 +84,50 @@ if {[dict size $nets] > 0.05 * [llength [$block getNets]]} {
 
 global_route -end_incremental
 
-# The detailed router routes every net that has guides again, over the wires
-# that it already has, so only the nets that the edits touched keep theirs.
-set kept 0
+# Every net keeps its guides and every signal wire is destroyed, so the router
+# routes the whole block again from the guides. With guides on the edited nets
+# only (runs P11 and P12), the router later ripped up a net that had no guides
+# and stopped on DRT-1231 at one of its pins.
+set destroyed 0
 foreach net [$block getNets] {
-  if {[dict exists $nets $net]} {
-    incr kept
-  } else {
-    $net clearGuides
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "eco: guides kept on $kept nets"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 12 -or_seed $::env(OR_SEED) -verbose 1
+puts "eco: wires of $destroyed nets destroyed, guides kept on every net"
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+# The settings of the flow's own route stage
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode                -db_process_node 1
+append_env_var route_args OR_SEED                      -or_seed 1
+append_env_var route_args OR_K                         -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER         -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER         -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN              -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER         -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+
+if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set antenna_rounds 1
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
