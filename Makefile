@@ -56,7 +56,7 @@ own-checks:
 test-checks:
 	@failed=""; \
 	for test in test-check-floorplan test-check-scan-shift test-check-reset-x test-check-slvt \
-	            test-check-rc-correlation test-check-stage-margins; do \
+	            test-check-rc-correlation test-check-stage-margins test-views-check; do \
 	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test-checks: failed in:$$failed"; exit 1; fi; \

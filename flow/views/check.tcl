@@ -213,6 +213,73 @@ foreach corner $corners {
     puts "check.tcl: amo_$corner.lib has [dict size [liberty_bits $cell]] ports and [dict get $arcs $corner] arc sets"
 }
 
+# ------------------------------------------------------------------------------
+# Timing of the written SDCs
+# ------------------------------------------------------------------------------
+
+# Worst setup and hold slack in ps of a sign-off table, or the reason there is none
+proc signoff_slacks {table} {
+    if {![file exists $table]} { return {"no file" "no file"} }
+    set worst {max "" min ""}
+    set channel [open $table r]
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] ne "slack"} continue
+        set side  [lindex $fields 1]
+        set slack [lindex $fields 4]
+        if {![dict exists $worst $side] || ![string is double -strict $slack]} {
+            close $channel
+            fail "$table line $number: not a max or min slack line"
+            return {unread unread}
+        }
+        if {[dict get $worst $side] eq "" || $slack < [dict get $worst $side]} { dict set worst $side $slack }
+    }
+    close $channel
+
+    set found {}
+    dict for {side slack} $worst {
+        if {$slack eq ""} {
+            fail "$table: no $side slack lines"
+            lappend found unread
+        } else {
+            lappend found [format %.1f [expr {$slack * 1000}]]
+        }
+    }
+    return $found
+}
+
+set signoff_corners {slow SS fast FF}
+set timing_rows {}
+foreach mode $::env(VIEWS_MODES) {
+    foreach corner $corners {
+        set result $::env(LOG_DIR)/timing_${mode}_$corner.txt
+        if {![file exists $result]} {
+            fail "amo_$mode.sdc: no timing result at $corner in $result"
+            continue
+        }
+        set channel [open $result r]
+        set fields [split [string trim [read $channel]]]
+        close $channel
+        lassign $fields result_mode result_corner setup hold
+        if {$result_mode ne $mode || $result_corner ne $corner
+            || ![string is double -strict $setup] || ![string is double -strict $hold]} {
+            fail "$result: not a timing result of $mode at $corner"
+            continue
+        }
+
+        set table $::env(VIEWS_SIGNOFF)/$mode/[dict get $signoff_corners $corner]/sta.tsv
+        lappend timing_rows [list $mode $corner [format %.1f $setup] [format %.1f $hold] {*}[signoff_slacks $table]]
+    }
+}
+
+puts "check.tcl: worst slack in ps of the written SDCs on amo.v and the SPEF views, sign-off from $::env(VIEWS_SIGNOFF)"
+puts [format "%-6s %-6s %9s %9s %15s %15s" mode corner setup hold signoff_setup signoff_hold]
+foreach row $timing_rows {
+    puts [format "%-6s %-6s %9s %9s %15s %15s" {*}$row]
+}
+
 if {[llength $errors]} {
     error "check.tcl: [llength $errors] failed checks"
 }
@@ -232,8 +299,9 @@ set rows {}
 lappend rows [list Layout             amo.gds       "Copy of 6_final.gds from the flow"]
 lappend rows [list Abstract           amo.lef       "write_abstract_lef -bloat_occupied_layers"]
 lappend rows [list Netlist            amo.v         "write_verilog without supplies, fill, decap and tap cells"]
-lappend rows [list "Functional SDC"   amo_func.sdc  "Copy of constraints/amo_func.sdc"]
-lappend rows [list "Shift SDC"        amo_shift.sdc "Copy of constraints/amo_shift.sdc"]
+lappend rows [list "Functional SDC"   amo_func.sdc  "write_sdc after constraints/amo_func.sdc on the extracted block"]
+lappend rows [list "Shift SDC"        amo_shift.sdc "write_sdc after constraints/amo_shift.sdc on the extracted block"]
+lappend rows [list "Insertion delay"  insertion_delay.txt "Clock arrival at the reference pins and mean register arrival"]
 foreach corner $corners {
     lappend rows [list "Parasitics, $corner" amo_$corner.spef $parasitics]
 }
@@ -258,6 +326,11 @@ append text "the derates of the SDC and list VDD and VSS as plain inputs. The LE
 append text "on [join $supply_layers {, }], and one obstruction over the block on every layer that holds a shape. The netlist keeps "
 append text "the tie cells, buffers, hold delay cells, clock gates, dummy loads of the clock tree and the SRAM macros.\n\n"
 
+append text "The SDCs hold plain SDC only. Their port delays refer to a register clock pin near the mean clock "
+append text "arrival of both corners (-reference_pin), so a timer with the SPEF views times the ports from that "
+append text "pin's arrival. insertion_delay.txt gives the arrival at each reference pin and the mean over the "
+append text "edge-triggered register clock pins, per mode, corner and clock.\n\n"
+
 append text "The read-back checks found the following.\n\n"
 append text "| Check | Result |\n|---|---|\n"
 append text "| Netlist links | [dict size $ports] ports, $instances instances, with the $first Liberty |\n"
@@ -267,6 +340,13 @@ foreach corner $corners {
 }
 foreach corner $corners {
     append text "| amo_$corner.lib | every port of the netlist, [dict get $arcs $corner] arc sets |\n"
+}
+
+append text "\nThe written SDCs read with amo.v and one corner's SPEF at a time give the following worst slack "
+append text "in ps, beside the sign-off run's figures where they were found.\n\n"
+append text "| Mode | Corner | Setup | Hold | Sign-off setup | Sign-off hold |\n|---|---|---|---|---|---|\n"
+foreach row $timing_rows {
+    append text "| [join $row { | }] |\n"
 }
 
 set channel [open $views/README.txt w]

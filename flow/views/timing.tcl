@@ -27,7 +27,7 @@ set channel [open $sdc r]
 set number 0
 foreach line [split [read $channel] "\n"] {
     incr number
-    if {[regexp {(^|[;\[{])\s*(source|proc)\s} $line]} {
+    if {[regexp {(^|[;\[\{])\s*(source|proc)\s} $line]} {
         fail "[file tail $sdc] line $number: [string trim $line]"
     }
 }
