@@ -1,0 +1,432 @@
+..
+   ------------------------------------------------------------------------------
+   flow.rst
+   Implementation flow of the amo block
+   ------------------------------------------------------------------------------
+
+==================
+Boehmite-AMO Flow
+==================
+
+1 Flow
+======
+
+``amo`` is implemented with OpenROAD-flow-scripts (ORFS, ``$FLOW_HOME``) on
+ASAP7 at a 1.111 ns clock (900 MHz) at SS. The block's own settings are in
+``flow/config.mk``, and ``flow/flow.mk`` runs the ORFS steps as stages of the
+top Makefile, each redone only when the content of its inputs changes (section
+7.1). The technology set-up is generated from the installed kit by the first
+stage (section 3). ``make finish`` runs every stage to GDS, ``make views``
+writes the hand-off views, and ``make signoff`` runs both, then ``signoff
+run`` and the own checks.
+
+The stages, the ORFS steps they call and the project scripts (under ``flow/``)
+that run within them are listed below in order.
+
+==============  ==========================  ==================================================================
+Target          ORFS step                   Project scripts, in order
+==============  ==========================  ==================================================================
+``platform``    none                        ``platform/generate.tcl`` (with ``platform/layer_rc.tcl``)
+``synth``       yosys, ``1_synth``          ``hooks/synth_report.tcl``
+``floorplan``   ``2_0_die_size``            ``floorplan/die_size.tcl``
+                floorplan                   ``floorplan/pins.tcl``, ``scan/swap.tcl``, ``floorplan/macros.tcl``,
+                                            the kit's ``tapcell.tcl``, ``floorplan/pdn.tcl``
+``place``       place                       ``scan/stitch.tcl`` (with ``scan/enable_tree.tcl``) after global
+                                            placement, ``hooks/post_place.tcl`` after detailed placement
+``cts``         cts                         ``clock/pre_cts.tcl``, tree builder with ``CTS_ARGS``,
+                                            ``hooks/cts.tcl`` (``clock/balance.tcl``, ``clock/macro_clock.tcl``)
+``route``       global and detailed route   ``hooks/pre_grt.tcl``, ORFS repair, ``hooks/post_grt.tcl``
+                                            (``eco/timing_edits.tcl``, ``hooks/grt_record.tcl``), router
+``finish``      finish, GDS                 none
+``views``       ``run`` sessions            ``views/abstract.tcl``, ``views/corner.tcl`` per corner,
+                                            ``views/check.tcl``
+==============  ==========================  ==================================================================
+
+The floorplan, power grid and clock tree are described in the specification,
+sections 10.1 to 10.6. Every stage reads ``flow/flow.sdc``, which releases
+``scan_en`` so that repair also sees the scan and clock-gate test paths.
+``make flow-ci`` runs the flow through placement, then
+``flow/hooks/check_placed.tcl`` in each mode and the floorplan check.
+
+2 Project scripts
+=================
+
+Each project script of the flow is listed below with its function. The checks
+in ``scripts/`` are described with their subjects in sections 4 to 6.
+
+==================================  ========================================================================
+Script                              Function
+==================================  ========================================================================
+``flow/platform/generate.tcl``      production copy of the kit in ``build/platform/asap7`` (section 3)
+``flow/platform/layer_rc.tcl``      per-layer wire RC fitted to the block's extraction (section 5)
+``flow/flow.sdc``                   functional constraints with ``scan_en`` left free
+``flow/hooks/synth_report.tcl``     cell, flop, area and Vt summary, and a stop on any barred cell
+``flow/floorplan/die_size.tcl``     die and core outline from the synthesized area, into ``build/flow/die.mk``
+``flow/floorplan/pins.tcl``         ports by edge, in register bit order
+``flow/floorplan/macros.tcl``       zones from register counts, lane and lock macros, halos
+``flow/floorplan/pdn.tcl``          power grid from the M1 and M2 rails to the M9 straps
+``flow/scan/swap.tcl``              every plain flop rebuilt as its scan twin
+``flow/scan/stitch.tcl``            chains stitched by placement, one clock per chain, scan-output buffers
+``flow/scan/enable_tree.tcl``       scan-enable buffer tree built by sink location
+``flow/hooks/post_place.tcl``       setup repair to the placement margin
+``flow/hooks/supply.tcl``           supply connections of the cells that a stage adds
+``flow/clock/pre_cts.tcl``          clock wires estimated on M5, SRAM clock pins taken off the clock net
+``flow/clock/balance.tcl``          leaf buffers, clock gates and outlying registers moved to matching taps
+``flow/clock/macro_clock.tcl``      SRAM clock pins driven from taps ahead of the registers
+``flow/hooks/cts.tcl``              tree scripts, then setup and hold repair with the tree in place
+``flow/hooks/pre_grt.tcl``          global-routing layer adjustments and the global-route margin
+``flow/hooks/post_grt.tcl``         timing edits, supplies and the arrival record after global routing
+``flow/eco/timing_edits.tcl``       delay-cell swaps on fabric inputs and hold buffers on timed paths
+``flow/hooks/grt_record.tcl``       slow-corner arrivals at the 500 worst setup endpoints
+``flow/hooks/check_placed.tcl``     CI checks of the placed block in one mode
+``flow/eco/extract.tcl``            extraction of the routed block in a session of its own
+``flow/eco/eco.tcl``                timing ECO on the routed block (section 8)
+``flow/views/abstract.tcl``         abstract LEF and netlist
+``flow/views/corner.tcl``           SPEF and Liberty timing model of one corner (``views.sdc``)
+``flow/views/sdc.tcl``              plain SDC and insertion delays of one mode
+``flow/views/timing.tcl``           written SDC of one mode timed on the netlist view
+``flow/views/check.tcl``            read-back checks of the hand-off views
+``flow/report/*``                   layout pictures of the placed and the routed block
+==================================  ========================================================================
+
+3 Technology set-up
+===================
+
+3.1 Generated platform
+----------------------
+
+The ``platform`` stage runs ``flow/platform/generate.tcl`` on the installed
+kit (``$FLOW_HOME/platforms/asap7``) and writes ``build/platform/asap7``, the
+``PLATFORM_DIR`` of the flow. Every view of the kit is linked unchanged: LEF,
+GDS, Liberty, the KLayout technology and DRC deck and the extraction rules.
+The kit's decks therefore apply to the block as they stand. Only
+``config.mk``, ``setRC.tcl`` and ``openRoad/make_tracks.tcl`` are rewritten,
+and ``cells.mk``, ``production_cells.txt`` and ``derate.tcl`` are added. Each
+edit must match exactly one line of the kit's file, so a changed kit stops the
+generator instead of passing unedited.
+
+The changes to the kit's settings are listed below.
+
+======================  ============================================  ==========================================
+Setting                 Generated value                               Reason
+======================  ============================================  ==========================================
+``DONT_USE_CELLS``      306 barred cells from ``cells.mk``            production cell list (section 3.2)
+``HOLD_BUFFER_CELLS``   ``HB1xp67`` to ``HB4xp67``, LVT and RVT       delay cells for hold repair only
+routing layers          ``=`` in place of ``?=``                      fixed against design settings
+``LIB_FILES``           SLVT libraries left out                       synthesis maps into LVT and RVT only
+``make_tracks.tcl``     Pad tracks removed                            no pad layer in the block
+``setRC.tcl``           M8 and M9 resistance added                    drop analysis of the straps there
+``setRC.tcl``           ``layer_rc.tcl`` appended when present        block's own fit of M2 to M7 (section 5)
+``derate.tcl``          5% on cells and nets, 10% on the SRAMs        sign-off derates at every stage
+======================  ============================================  ==========================================
+
+The kit gives M8 and M9 no resistance, which stops the drop analysis, so the
+values of the extraction rules (8.4 and 8.9 ohm/um) are added. The derates are
+applied again in ``derate.tcl`` because the stages read the SDC that
+``write_sdc`` left, which has lost ``set_timing_derate``. The SRAMs carry 10%
+because they have a typical view only.
+
+3.2 Barred cells
+----------------
+
+The generator reads every cell of the LVT, RVT and SLVT libraries at SS and
+bars the classes listed below, 306 cells in all. The other 300 cells form the
+production list (section 4).
+
+============================================  =====  ==================================================
+Class                                         Cells  Reason
+============================================  =====  ==================================================
+weak drive (``*xp*``, ``*x1p*``)              189    poor pin access, HB delay cells included
+SLVT flops, buffers, inverters, ties          40     SLVT only in logic gates
+clock gates other than ``ICGx1_ASAP7_75t_R``  29     the RTL instantiates that one alone
+falling-edge flops (``DFFL*``, ``SDFL*``)     21     falling edge
+latches (``DHL*``, ``DLL*``)                  18     latch
+``DFFHQx4``, ``DFFLQx4``                      6      no scan twin
+``DFFASRHQNx1``                               3      asynchronous set and reset
+============================================  =====  ==================================================
+
+The HB delay cells fall under the weak-drive bar. ``flow/hooks/cts.tcl``
+releases ``HB1xp67`` to ``HB4xp67`` in LVT and RVT (``HOLD_BUFFER_CELLS``) for
+the hold repair after the tree and bars them again after that repair.
+
+3.3 Routing layers and tracks
+-----------------------------
+
+Signals route on M2 to M7 and clocks on M4 to M7, and M8 and M9 carry only the
+power straps. The tracks of the kit's ``make_tracks.tcl`` are kept, without
+the pad layer. The global router's capacity is reduced by layer in
+``flow/hooks/pre_grt.tcl``, because M2 holds the pin access and the rails and
+took two thirds of the router's first-pass violations while M5 to M7 stayed
+nearly empty. The seven M2 tracks of a 270 nm row are 36 nm apart, with 45 nm
+steps on either side of the track at the row edge. The layers are listed
+below.
+
+=====  ==========  =============  ==============  ====================================
+Layer  Direction   Pitch (nm)     GRT adjustment  Use
+=====  ==========  =============  ==============  ====================================
+M1     vertical    36             none            cell pins and rails, no routing
+M2     horizontal  36, 7 a row    0.50            signals, rails
+M3     vertical    36             0.35            signals
+M4     horizontal  48             0.25            signals, clocks, pins
+M5     vertical    48             0.25            signals, clocks, power stripes
+M6     horizontal  64             0.25            signals, clocks, pins, power stripes
+M7     vertical    64             0.25            signals, clocks
+M8     horizontal  80             none            power straps
+M9     vertical    80             none            power straps, supply pins
+=====  ==========  =============  ==============  ====================================
+
+3.4 Taps, ties and fill
+-----------------------
+
+LVT is the primary Vt (``ASAP7_USE_VT = LVT RVT SLVT``), so the kit's settings
+give ``TAPCELL_ASAP7_75t_L`` as tap and end cap, ``TIEHIx1_ASAP7_75t_L`` and
+``TIELOx1_ASAP7_75t_L`` as ties, and ``BUFx2_ASAP7_75t_L`` as the synthesis
+buffer. The kit's ``tapcell.tcl`` places taps 25 um apart and keeps the rows
+2.16 um (x) and 1.08 um (y) from the macros (``MACRO_ROWS_HALO_X`` and
+``_Y``). Fill and decap cells are taken in all three Vts.
+
+4 Vt mix
+========
+
+SLVT is held to at most 25% of the standard-cell instances and is allowed only
+in logic gates. The production list
+(``build/platform/asap7/production_cells.txt``, one cell and its Vt a line)
+holds the cells given below.
+
+=====  =====  ===============================================================
+Vt     Cells  Contents
+=====  =====  ===============================================================
+LVT    113    logic gates, flops, buffers, inverters, ties
+RVT    114    the same classes as LVT, and ``ICGx1_ASAP7_75t_R``
+SLVT   73     logic gates only (AND, AO, AOI, FA, MAJ, NAND, NOR, OA, OAI, OR,
+              XNOR, XOR)
+=====  =====  ===============================================================
+
+The generator bars SLVT flops, buffers, inverters, delay cells and ties.
+Synthesis reads no SLVT library (``SYNTH_EXCLUDED_VT = SLVT``), while timing
+repair sees every Vt through the corner lists, so only repair can place an
+SLVT gate. ``synth_report.tcl`` stops the flow when synthesis has used a
+barred cell. The share is checked on the placed block by ``make flow-ci`` and
+on the final block by ``scripts/check_slvt.tcl`` (``make check-slvt``), which
+counts every core instance except fillers, decaps, taps and antenna cells and
+fails above ``SLVT_LIMIT_PCT`` (25). In run P10 the share was 0.17% of 91,053
+standard cells.
+
+5 Wire RC
+=========
+
+5.1 Per-layer table
+-------------------
+
+The signal layers are timed with RC fitted to the block's own extraction
+(``flow/platform/layer_rc.tcl``), which the generator appends to the kit's
+``setRC.tcl`` (section 3.1). Layers and cuts that the fit does not list keep
+the kit's values. The fitted values are listed below beside the kit's, in ohm
+and fF.
+
+==============  ============  ============  ============  ============
+Layer or cut    R fit         R kit         C fit         C kit
+                (ohm/um)      (ohm/um)      (fF/um)       (fF/um)
+==============  ============  ============  ============  ============
+M2              29.71         46.23         0.1500        0.1845
+M3              31.28         36.33         0.1687        0.1540
+M4              18.02         20.31         0.1955        0.1894
+M5              18.98         19.30         0.1598        0.1716
+M6              11.87         11.86         0.1867        0.1761
+M7              12.50         12.53         0.1876        0.1470
+V1 (ohm/cut)    17.98         17.2
+V2 (ohm/cut)    18.31         17.2
+V3 (ohm/cut)    18.19         17.2
+V4 (ohm/cut)    12.70         11.8
+V5 (ohm/cut)    12.69         11.8
+V6 (ohm/cut)    9.05          8.2
+signal wires    21.54         32.32         0.1778        0.1733
+clock wires     25.01         51.40         0.1684        0.1445
+==============  ============  ============  ============  ============
+
+The fit was made by ``scripts/layer_rc_fit.py`` (``make layer-rc``) on the
+final database of run P10 and the SPEF that the RC correlation check extracted
+from it. Each routed signal net of at least 5 um on M1 to M7 gives one
+equation, in which its total resistance is fitted against its length per layer
+and its cuts per via layer, and its total capacitance, coupling included,
+against its length per layer. The fit records an r2 of 1.0000 and an rms error
+of 0.2% a net for resistance, and an r2 of 0.9777 and an rms error of 15.7% a
+net for capacitance. The signal and clock rows, used where no layer is known,
+weight the fitted layers by each class's length on them.
+
+5.2 Correlation
+---------------
+
+``flow/hooks/grt_record.tcl`` runs at the end of global routing, after the
+timing edits, and writes the slow-corner arrival at the 500 worst setup
+endpoints with each path's start point and end edge. ``make grt-record`` takes
+the same record from a saved ``5_1_grt.odb`` (``scripts/grt_replay.tcl``).
+``scripts/check_rc_correlation.tcl`` (``make check-rc-correlation``) times
+each recorded path from the same start point to the same end edge on the
+extracted final layout. Every path must be found, every arrival must lie
+within 5% of the extracted one (``RC_ARRIVAL_PCT``), and the mean error must
+be under 2% (``RC_BIAS_PCT``). The records are given below.
+
+=====================================================  ======  =========  ===========
+Case                                                   Worst   Mean bias  Result
+=====================================================  ======  =========  ===========
+run P10, fit of run P9                                 3.97%   2.36%      bias misses
+run P10 global-route database, timed with present fit  3.60%   2.08%      bias misses
+=====================================================  ======  =========  ===========
+
+The global-route estimate is pessimistic on average in both cases. The present
+fit moves the bias from 2.36% to 2.08%, which is still over the 2% limit, so
+the check fails until the bias is brought below it.
+
+5.3 Clock wires
+---------------
+
+The tree builder estimates clock wires on M5 (``flow/clock/pre_cts.tcl``),
+because the kit's averaged clock resistance is 2.7 times higher and made the
+builder insert extra levels. The tree is built without a non-default rule
+(``-apply_ndr none`` in ``CTS_ARGS``), because the estimate after global
+routing cannot see the rule's double spacing. In run P10 that estimate gave
+the tree's upper nets 15 to 25% more capacitance than the extraction, which
+put most of the 2.4% correlation bias into every clock arrival.
+
+6 Stage margins
+===============
+
+Each stage repairs setup to a margin of its own, sized to cover the setup
+slack that the next stage loses. The settings of ``flow/config.mk`` are listed
+below with the losses of run P10 that they cover.
+
+==============================  ======  ===============================================================
+Setting                         Value   Covers (run P10)
+==============================  ======  ===============================================================
+``PLACE_SETUP_SLACK_MARGIN``    25 ps   placement to clock tree, 16.1 ps
+``CTS_SETUP_SLACK_MARGIN``      10 ps   clock tree to global route, 1.5 ps
+``GRT_SETUP_SLACK_MARGIN``      20 ps   global route to detailed route, 14.6 ps
+``ROUTE_SETUP_SLACK_MARGIN``    10 ps   detailed route to final, 0 ps
+``SETUP_SLACK_MARGIN``          0 ps    every other repair
+``HOLD_SLACK_MARGIN``           20 ps   hold loss from global route to extraction at FF, 13.3 ps at
+                                        the 99th percentile and 21.8 ps at most
+==============================  ======  ===============================================================
+
+``flow/hooks/post_place.tcl`` repairs setup to the placement margin with ideal
+clocks and placement parasitics. ORFS's repair after the tree is skipped
+(``SKIP_CTS_REPAIR_TIMING = 1``), and ``flow/hooks/cts.tcl`` reads the SDC
+again with the tree in place, because the port budgets count from the mean
+clock arrival, then repairs setup to the tree margin and hold with the delay
+cells released. ``flow/hooks/pre_grt.tcl`` sets the margin of the repair that
+ORFS runs after global routing. ``flow/hooks/post_grt.tcl`` then runs
+``flow/eco/timing_edits.tcl``, which replaces each HB delay cell on a
+fabric-input path below the global-route margin by a faster cell of no greater
+width while the endpoint keeps ``HOLD_SLACK_MARGIN`` of hold slack, and gives
+each hold miss up to four ``BUFx2`` buffers while the endpoint keeps 60 ps of
+setup slack. No stage repairs to ``ROUTE_SETUP_SLACK_MARGIN``, which the check
+reads as the margin of the routed block against the final stage.
+``HOLD_SLACK_MARGIN`` and ``TNS_END_PERCENT`` (100) reach every repair that
+ORFS runs through its helper.
+
+``scripts/check_stage_margins.tcl`` (``make check-stage-margins``) reads the
+setup WNS at the end of each stage from the flow's metrics. Detailed routing
+records no timing metric, so ``scripts/route_slack.tcl`` extracts the routed
+database and writes its WNS under the flow's key first. ORFS records the
+metrics of placement, the tree and global routing before their closing hook,
+so for these stages the check takes the last slack that the hook prints in its
+log. A stage's loss is its WNS less the next stage's WNS, and never less than
+zero. A stage passes when its own margin, or ``SETUP_SLACK_MARGIN`` when it
+has none, is at least its loss. A missing figure fails the check.
+
+The stage table of run P10 is given below. All margins were 0 in that run. The
+global-route figure was taken before the hook's edits (-51.25 ps), so the
+check charged the tree with a loss of 52.50 ps. After the edits the slack was
+-0.20 ps, and the losses from that figure are given in parentheses.
+
+==============  ===============  ===================  ===============  ===============
+Stage           Setup WNS (ps)   Loss to next (ps)    P10 margin (ps)  Margin now (ps)
+==============  ===============  ===================  ===============  ===============
+placement       17.39            16.14                0                25
+clock tree      1.25             52.50 (1.45)         0                10
+global route    -51.25 (-0.20)   0 (14.59)            0                20
+detailed route  -14.79           0                    0                10
+final           -14.79
+==============  ===============  ===================  ===============  ===============
+
+The table of the final run replaces this one once that run is done.
+
+7 Running the flow
+==================
+
+7.1 Content stamps
+------------------
+
+A stage runs again when its result is missing or when the content of its
+inputs, or the stamp of the stage before it, has changed. File dates are not
+used, because every checkout is laid down afresh. The key of a stage is a hash
+of the previous stage's stamp, its input files and their names, and, after the
+platform, every setting given on the command line except ``NUM_CORES``. It is
+written to ``build/flow/stamps`` when the stage ends without error. The inputs
+of each stage (under ``flow/``, the RTL and ``constraints/`` aside) are listed
+below.
+
+=============  ======================================================================================================
+Stage          Inputs besides the previous stamp
+=============  ======================================================================================================
+platform       ``platform/generate.tcl``, the kit's ``config.mk``, ``platform/layer_rc.tcl``
+synth          RTL, ``design.json``, ``config.mk``, ``flow.sdc``, ``constraints/amo_func.sdc``, ``hooks/synth_report.tcl``
+floorplan      ``floorplan/*.tcl``, ``scan/*.tcl``
+place          ``scan/*.tcl``, ``hooks/post_place.tcl``, ``hooks/supply.tcl``
+cts            ``hooks/cts.tcl``, ``clock/*.tcl``
+route          ``hooks/pre_grt.tcl``, ``post_grt.tcl``, ``supply.tcl``, ``grt_record.tcl``, ``eco/timing_edits.tcl``
+finish         none
+=============  ======================================================================================================
+
+``flow/config.mk`` is an input of synthesis, so a change of any setting,
+margins included, runs every stage from synthesis again. A new
+``layer_rc.tcl`` does the same from the platform.
+
+7.2 Thread counts and seed
+--------------------------
+
+Runs are repeated with the thread counts of run P10, which are ``NUM_CORES=8``
+for every stage and ``ROUTE_CORES=12`` for global and detailed routing, and
+with ``OR_SEED = 1``, which ``flow/config.mk`` fixes. The defaults in
+``flow/flow.mk`` are 4 and 10, so the counts are given on the command line
+(``make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8``). Because the
+stamps include every setting on the command line but ``NUM_CORES``, a later
+target must be called with the same ``ROUTE_CORES`` and ``SIGNOFF_JOBS``, or
+every stage from synthesis runs again.
+
+7.3 Time and memory
+-------------------
+
+``make signoff`` from a clean checkout took 3 h 00 min of wall time with a
+peak of 37.8 GB in run P10, for the flow, the views, ``signoff run`` and the
+own checks. The flow stages took the times below.
+
+==============  ========  ==================================================
+Stage           Time      Note
+==============  ========  ==================================================
+synthesis       2 min     69,872 cells
+floorplan       2 min     49.8% utilization
+placement       13 min
+clock tree      10 min    4,555 hold buffers
+global route    30 min    overflow 0
+detailed route  83 min    12 threads, peak 36.9 GB, no violation after pass 5
+finish and GDS  6 min
+==============  ========  ==================================================
+
+8 Timing ECO
+============
+
+``make eco`` (``flow/eco/``) starts from the route stage's
+``5_3_fillcell.odb``, extracts it in a session of its own, repairs slew and
+applies the timing edits of section 6 with the extracted parasitics. It then
+routes the nets that its edits touch and writes ``5_4_eco.odb``, and it stops
+when more than 5% of the nets would be routed again. It is outside the chain,
+and ``finish`` follows ``route`` directly. In run P11 its router stopped on
+``DRT-1231`` at a pin of a net that the ECO had not touched and that had lost
+its access point. Run P12 also routed the nets of every neighbouring cell
+(4,161 nets) and stopped at the same pin, so the neighbours' guides were not
+the cause. Run P12 found 54 slew nets where run P11 found 57 with the same
+SPEF and thread count, so the slew repair does not repeat exactly. The ECO can
+join the chain once it computes pin access before routing and frees the wires
+around every pin left without an access point, or once it routes the whole
+block again from its guides (83 min at 12 threads in run P10).
