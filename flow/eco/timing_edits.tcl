@@ -103,6 +103,7 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5
 }
 set inserted 0
 set index    0
+set hold_edits [dict create]
 foreach pin $hold_targets {
   set iterm [sta::sta_to_db_pin $pin]
   for {set count 0} {$count < 4} {incr count} {
@@ -119,6 +120,11 @@ foreach pin $hold_targets {
     $buffer setLocation {*}[[$iterm getInst] getLocation]
     $buffer setPlacementStatus PLACED
     set load_net [odb::dbNet_create $block hold_edit_net_$index]
+    if {![dict exists $hold_edits $iterm]} {
+      dict set hold_edits $iterm [list $net {}]
+    }
+    lassign [dict get $hold_edits $iterm] source_net buffers
+    dict set hold_edits $iterm [list $source_net [concat $buffers [list $buffer $load_net]]]
     $iterm disconnect
     $iterm connect $load_net
     [$buffer findITerm A] connect $net
@@ -133,19 +139,38 @@ report_slacks hold
 # Legalization and routing of the changed nets
 # ------------------------------------------------------------------------------
 
-# Only the new cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# The legalizer may shift neighbours to seat a new buffer. With every other
+# cell locked it seated some 20 to 40 um away in the dense west zone, and the
+# long wire cost up to 110 ps of setup at SS (run P13).
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement
+
+# A buffer still seated more than 5 um from its endpoint is taken out again,
+# with the others on the same endpoint
+set dbu       [$block getDbUnitsPerMicron]
+set reverted  0
+dict for {iterm edit} $hold_edits {
+  lassign $edit source_net chain
+  lassign [[$iterm getInst] getLocation] x y
+  set far 0
+  foreach {buffer load_net} $chain {
+    lassign [$buffer getLocation] bx by
+    if {abs($bx - $x) + abs($by - $y) > 5 * $dbu} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $source_net
+  foreach {buffer load_net} $chain {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $load_net
+  }
+  incr reverted
+}
+puts "timing edits: hold buffers taken out again on $reverted endpoints, seated over 5 um away"
 set changed 0
 set nets [dict create]
 foreach inst [$block getInsts] {
