@@ -177,8 +177,10 @@ View                 File                    How it is made
 GDS                  ``amo.gds``             the flow's final GDS
 LEF                  ``amo.lef``             ``write_abstract_lef``, pins, obstructions, VDD and VSS on M9
 netlist              ``amo.v``               Verilog without supplies, fill and tap cells
-SDC                  ``amo_func.sdc``,       the constraints of the two modes
-                     ``amo_shift.sdc``
+SDC                  ``amo_func.sdc``,       ``write_sdc`` after the constraints of each mode are
+                     ``amo_shift.sdc``       read on the final database with both corners' SPEF
+insertion delays     ``insertion_delay.txt`` reference-pin and mean register arrivals by mode and
+                                             corner
 SPEF                 ``amo_slow.spef``,      ``extract_parasitics`` with the platform's rules
                      ``amo_fast.spef``
 Liberty              ``amo_slow.lib``,       ``write_timing_model`` from the functional SDC without
@@ -192,6 +194,36 @@ obstructs every metal layer over the block, M8 and M9 included. In run P10
 ``make signoff`` wrote the views and read them back: the netlist linked with
 2,596 ports and 91,077 instances, and both SPEF files annotate every loaded
 driver.
+
+The SDCs hold plain constraints only. The port delays of the block's own
+constraints count from the mean clock arrival at the registers, which
+``at_mean_arrival`` resolves to the clock pin of one register near that mean.
+The written SDCs keep that pin as the ``-reference_pin`` of every port delay,
+so a timer of the parent that reads them with the netlist and SPEF times the
+ports against the same arrival. The table below gives the insertion delay that
+the port delays of ``func`` assume, read from the final database of run P10
+(both corners loaded, as the written SDC was made). Early and late are the
+derated arrivals at the reference pin.
+
+========  ======  ==================  ==================  ========================================
+Corner    Clock   Reference, early    Reference, late     Register mean, early to late
+========  ======  ==================  ==================  ========================================
+SS        clk     349.6 ps            405.4 ps            346.6 to 407.5 ps (16,272 registers)
+FF        clk     215.8 ps            249.1 ps            214.6 to 250.6 ps
+SS        pclk    156.3 ps            187.9 ps            152.9 to 181.7 ps (77 registers)
+FF        pclk    88.3 ps             104.1 ps            88.0 to 102.8 ps
+========  ======  ==================  ==================  ========================================
+
+``make views`` times each written SDC again with ``amo.v`` and one corner's
+SPEF in a fresh session, and fails on an object that is not found. On run P10
+that gave the sign-off's figures to within 3 ps in ``func`` (setup -13.7 ps at
+SS against -16.8, hold -1.8 ps at FF against -1.6). In ``shift`` the kit's
+Liberty gives the clock-gate arc of ``ICGx1`` the condition ``ENA + !ENA * SE``,
+which OpenSTA reads as no clock edge through the gate once ``scan_en`` is held
+at 1. A timer with the kit's Liberty therefore clocks only the 5,726 ungated
+``clk`` registers and 30 ``pclk`` registers in ``shift``, and the ``shift``
+SDC's reference pins are chosen among those. ``signoff run`` times the gated
+registers in ``shift`` as well.
 
 The SRAM macros have typical-only timing views, with a 10% derate. Timing of
 the block that passes through a macro is therefore an estimate at the SS and
