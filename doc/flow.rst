@@ -34,7 +34,8 @@ Target          ORFS step                   Project scripts, in order
 ``place``       place                       ``scan/stitch.tcl`` (with ``scan/enable_tree.tcl``) after global
                                             placement, ``hooks/post_place.tcl`` after detailed placement
 ``cts``         cts                         ``clock/pre_cts.tcl``, tree builder with ``CTS_ARGS``,
-                                            ``hooks/cts.tcl`` (``clock/balance.tcl``, ``clock/macro_clock.tcl``)
+                                            ``hooks/cts.tcl`` (``clock/balance.tcl``, ``clock/macro_clock.tcl``,
+                                            ``scan/reorder.tcl``)
 ``route``       global and detailed route   ``hooks/pre_grt.tcl``, ORFS repair, ``hooks/post_grt.tcl``
                                             (``eco/timing_edits.tcl``, ``hooks/grt_record.tcl``), router
 ``finish``      finish, GDS                 none
@@ -68,6 +69,7 @@ Script                              Function
 ``flow/scan/swap.tcl``              every plain flop rebuilt as its scan twin
 ``flow/scan/stitch.tcl``            chains stitched by placement, one clock per chain, scan-output buffers
 ``flow/scan/enable_tree.tcl``       scan-enable buffer tree built by sink location
+``flow/scan/reorder.tcl``           scan chains reordered by clock leaf once the tree is built
 ``flow/hooks/post_place.tcl``       setup repair to the placement margin
 ``flow/hooks/supply.tcl``           supply connections of the cells that a stage adds
 ``flow/clock/pre_cts.tcl``          clock wires estimated on M5, SRAM clock pins taken off the clock net
@@ -319,7 +321,10 @@ ORFS runs after global routing. ``flow/hooks/post_grt.tcl`` then runs
 fabric-input path below the global-route margin by a faster cell of no greater
 width while the endpoint keeps ``HOLD_SLACK_MARGIN`` of hold slack, and gives
 each hold miss up to four ``BUFx2`` buffers while the endpoint keeps 60 ps of
-setup slack. No stage repairs to ``ROUTE_SETUP_SLACK_MARGIN``, which the check
+setup slack. The legalizer may shift neighbours to seat a new buffer, and an
+endpoint whose buffer still sits more than 5 um away gets its buffers taken
+out again, because in run P13 buffers seated 20 to 40 um away cost up to
+110 ps of setup. No stage repairs to ``ROUTE_SETUP_SLACK_MARGIN``, which the check
 reads as the margin of the routed block against the final stage.
 ``HOLD_SLACK_MARGIN`` and ``TNS_END_PERCENT`` (100) reach every repair that
 ORFS runs through its helper.
@@ -418,15 +423,12 @@ finish and GDS  6 min
 
 ``make eco`` (``flow/eco/``) starts from the route stage's
 ``5_3_fillcell.odb``, extracts it in a session of its own, repairs slew and
-applies the timing edits of section 6 with the extracted parasitics. It then
-routes the nets that its edits touch and writes ``5_4_eco.odb``, and it stops
-when more than 5% of the nets would be routed again. It is outside the chain,
-and ``finish`` follows ``route`` directly. In run P11 its router stopped on
-``DRT-1231`` at a pin of a net that the ECO had not touched and that had lost
-its access point. Run P12 also routed the nets of every neighbouring cell
-(4,161 nets) and stopped at the same pin, so the neighbours' guides were not
-the cause. Run P12 found 54 slew nets where run P11 found 57 with the same
-SPEF and thread count, so the slew repair does not repeat exactly. The ECO can
-join the chain once it computes pin access before routing and frees the wires
-around every pin left without an access point, or once it routes the whole
-block again from its guides (83 min at 12 threads in run P10).
+applies the timing edits of section 6 with the extracted parasitics. It is
+outside the chain, and ``finish`` follows ``route`` directly. In runs P11 and
+P12 it routed only the nets that its edits touched, after clearing the guides
+of every other net, and its router stopped on ``DRT-1231`` at a pin of a net
+that it had not touched, most likely after ripping that net up with no guide
+to route it by. Run P12 also routed the nets of every neighbouring cell (4,161 nets)
+and stopped at the same pin. The ECO now keeps every net's guides, destroys
+every signal wire and routes the whole block again with the route stage's own
+settings (83 min at 12 threads in run P10). That form has not been run yet.

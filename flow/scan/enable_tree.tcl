@@ -3,15 +3,10 @@
 # Scan-enable buffer tree built by sink location
 # ------------------------------------------------------------------------------
 
-# stitch.tcl sources this file at its end, before the flow's repair_design.
-# It works on the unbuffered net that stitch.tcl made, and leaves a net that is
-# already buffered (by an earlier run or by repair_design) as it is.
+# Runs at the end of stitch.tcl, before the flow's repair_design, on the
+# unbuffered net that the stitching made. A net that is buffered already is
+# left as it is.
 #
-# The sinks are split by recursive bisection until each cluster keeps within a
-# fan-out and a half-perimeter bound, and each cluster gets one buffer at its
-# centroid. The buffers' inputs are clustered the same way for the next level,
-# and the last few inputs go to a single buffer at their centroid, which alone
-# hangs on the original net beside the port buffer.
 # Bounds measured on amo at SS with placement parasitics, aiming at 150 ps at
 # most at the SE pins, as the extraction reads some 30% above the estimate:
 #   leaf BUFx4, at most 24 loads   136 ps;  16 loads  98 ps (1,040 buffers)
