@@ -16,7 +16,7 @@ ASAP7 at a 1.111 ns clock (900 MHz) at SS. The block's own settings are in
 ``flow/config.mk``, and ``flow/flow.mk`` runs the ORFS steps as stages of the
 top Makefile, each redone only when the content of its inputs changes (section
 7.1). The technology set-up is generated from the installed kit by the first
-stage (section 3). ``make finish`` runs every stage to GDS, ``make views``
+stage (section 3). ``make finish`` runs every stage to GDS, the timing ECO on the routed block included, ``make views``
 writes the hand-off views, and ``make signoff`` runs both, then ``signoff
 run`` and the own checks.
 
@@ -38,6 +38,8 @@ Target          ORFS step                   Project scripts, in order
                                             ``scan/reorder.tcl``)
 ``route``       global and detailed route   ``hooks/pre_grt.tcl``, ORFS repair, ``hooks/post_grt.tcl``
                                             (``eco/timing_edits.tcl``, ``hooks/grt_record.tcl``), router
+``eco``         ``run`` sessions            ``eco/extract.tcl``, then ``eco/eco.tcl`` (``eco/timing_edits.tcl``),
+                                            whose result becomes ``5_route.odb``
 ``finish``      finish, GDS                 none
 ``views``       ``run`` sessions            ``views/abstract.tcl``, ``views/corner.tcl`` per corner,
                                             ``views/check.tcl``
@@ -366,8 +368,9 @@ A stage runs again when its result is missing or when the content of its
 inputs, or the stamp of the stage before it, has changed. File dates are not
 used, because every checkout is laid down afresh. The key of a stage is a hash
 of the previous stage's stamp, its input files and their names, and, after the
-platform, every setting given on the command line except ``NUM_CORES``. It is
-written to ``build/flow/stamps`` when the stage ends without error. The inputs
+platform, every setting given on the command line except ``NUM_CORES`` and
+``SIGNOFF_JOBS``, sorted, because a sub-make lists them in another order than
+the make that called it. It is written to ``build/flow/stamps`` when the stage ends without error. The inputs
 of each stage (under ``flow/``, the RTL and ``constraints/`` aside) are listed
 below.
 
@@ -380,6 +383,7 @@ floorplan      ``floorplan/*.tcl``, ``scan/*.tcl``
 place          ``scan/*.tcl``, ``hooks/post_place.tcl``, ``hooks/supply.tcl``
 cts            ``hooks/cts.tcl``, ``clock/*.tcl``
 route          ``hooks/pre_grt.tcl``, ``post_grt.tcl``, ``supply.tcl``, ``grt_record.tcl``, ``eco/timing_edits.tcl``
+eco            ``eco/extract.tcl``, ``eco/eco.tcl``, ``eco/timing_edits.tcl``
 finish         none
 =============  ======================================================================================================
 
@@ -395,28 +399,34 @@ for every stage and ``ROUTE_CORES=12`` for global and detailed routing, and
 with ``OR_SEED = 1``, which ``flow/config.mk`` fixes. The defaults in
 ``flow/flow.mk`` are 4 and 10, so the counts are given on the command line
 (``make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8``). Because the
-stamps include every setting on the command line but ``NUM_CORES``, a later
-target must be called with the same ``ROUTE_CORES`` and ``SIGNOFF_JOBS``, or
-every stage from synthesis runs again.
+stamps include ``ROUTE_CORES``, a later target must be called with the same
+value, or every stage from synthesis runs again. Before the settings were
+sorted, a direct ``make eco`` after ``make signoff`` in run P14 started
+synthesis again.
 
 7.3 Time and memory
 -------------------
 
-``make signoff`` from a clean checkout took 3 h 00 min of wall time with a
-peak of 37.8 GB in run P10, for the flow, the views, ``signoff run`` and the
-own checks. The flow stages took the times below.
+``make signoff`` from a clean checkout took 1 h 30 min of wall time with a
+peak of 17.3 GB in run P14, for the flow without the ECO stage, the views,
+``signoff run`` and the own checks. Run P10, whose tree still had the tree
+builder's non-default rule, took 3 h 00 min and 37.8 GB. The flow stages took
+the times below.
 
-==============  ========  ==================================================
-Stage           Time      Note
-==============  ========  ==================================================
-synthesis       2 min     69,872 cells
-floorplan       2 min     49.8% utilization
-placement       13 min
-clock tree      10 min    4,555 hold buffers
-global route    30 min    overflow 0
-detailed route  83 min    12 threads, peak 36.9 GB, no violation after pass 5
-finish and GDS  6 min
-==============  ========  ==================================================
+==============  ========  ========  ===================================================
+Stage           P10       P14       Note on run P14
+==============  ========  ========  ===================================================
+synthesis       2 min     1.5 min   69,872 cells
+floorplan       2 min     1 min     49.8% utilization
+placement       13 min    10 min    with the setup repair to the placement margin
+clock tree      10 min    7 min     with the chain reorder
+global route    30 min    13 min    overflow 0
+detailed route  83 min    18 min    12 threads, peak 17.3 GB, no violation after pass 5
+finish and GDS  6 min     5 min
+==============  ========  ========  ===================================================
+
+The ECO stage took 23 min at 12 threads on the routed block of run P14 (run
+P15), most of it in detailed routing.
 
 8 Timing ECO
 ============

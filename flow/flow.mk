@@ -28,8 +28,9 @@ FLOW_RTL = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(addprefix $(FLOW_ROOT)/,$(sh
 # ------------------------------------------------------------------------------
 
 # Settings given on the command line count as inputs of every stage after the
-# platform, the thread count aside
-FLOW_OVERRIDES = $(subst ',,$(filter-out NUM_CORES=%,$(MAKEOVERRIDES)))
+# platform, the thread count and the sign-off jobs aside. They are sorted,
+# because a sub-make lists them in another order than the make that called it.
+FLOW_OVERRIDES = $(sort $(subst ',,$(filter-out NUM_CORES=% SIGNOFF_JOBS=%,$(MAKEOVERRIDES))))
 
 # A stage runs again only when the content of its inputs, or the stamp of the
 # stage before it, has changed. File dates are useless here because every
@@ -94,17 +95,19 @@ route: cts
 	$(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(FLOW_ROUTE))
 
 # The timing ECO starts from the route stage's own result, 5_3_fillcell.odb,
-# writes 5_4_eco.odb beside it and leaves 5_route.odb as it is. It is not yet
-# part of finish: in run P11 its router stopped on a pin of an untouched net
-# that had lost its access point (DRT-1231).
+# repairs slew and timing on the extracted block and routes the whole block
+# again from its guides. Its result then stands as 5_route.odb, the input of the
+# finish stage, while 5_3_fillcell.odb keeps the route stage's own.
 FLOW_ECO = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
-           && $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+           && $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+           && cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb \
+           && cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 
 eco: route
 	$(call flow_stage,eco,route,$(addprefix $(FLOW_DIR)/eco/,extract.tcl eco.tcl timing_edits.tcl),$(FLOW_RESULTS)/5_4_eco.odb,$(FLOW_ECO))
 
-finish: route
-	$(call flow_stage,finish,route,,$(FLOW_RESULTS)/6_final.gds,$(FLOW_ORFS) do-finish do-gds)
+finish: eco
+	$(call flow_stage,finish,eco,,$(FLOW_RESULTS)/6_final.gds,$(FLOW_ORFS) do-finish do-gds)
 
 # ------------------------------------------------------------------------------
 # CI gate on the placed block

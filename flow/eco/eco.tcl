@@ -6,15 +6,21 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set spef  $::env(RESULTS_DIR)/5_4_eco.spef
 
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# The SDC picks the port budgets' reference pin from the arrivals that it
+# finds, so it is read once the parasitics are in. Read before them, it took a
+# register about 12 ps off the mean at FF, and the ECO saw setup on the fabric
+# inputs 20 ps better and hold 20 ps worse than sign-off (run P16).
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 remove_fillers
 global_route -start_incremental

@@ -30,11 +30,12 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 # Hold repair after the tree used the HB delay cells, whose delay at SS is
-# about 3.7 times their delay at FF. On a fabric input, whose setup budget is
-# tight, that breaks setup at SS while hold at FF has room. Each delay cell on
-# a failing input path is replaced by a faster cell of no greater width, one
-# at a time, as long as the endpoint keeps its hold slack.
-set faster_cells  {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+# two to three times their delay at FF. On a fabric input, whose setup budget
+# is tight, that breaks setup at SS while hold at FF has room. Each delay cell
+# on a failing input path is replaced by a faster cell of no greater width, one
+# at a time, as long as the endpoint keeps its hold slack. The smaller HB cells
+# allow a partial step where HB1 or a buffer would take too much hold (run P15).
+set faster_cells  {HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set swapped 0
 # The path objects do not survive an edit, so the endpoint pins and their
 # delay cells are collected first

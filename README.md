@@ -8,24 +8,27 @@ valid/ready 512-bit memory-controller port, and an APB slave holds configuration
 block is one flat level, `amo`, with 24 SRAM macros, built on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid, scan and repair scripts.
 
-![Routed amo, metal layers M1 to M7](runs/amo_routed.png)
+![Placed amo, cells coloured by unit, SRAM macros in dark grey](runs/amo_placed.png)
 
-The picture shows the routed block of run P10, drawn from its GDS by `flow/report/routed_picture.py`
-(M2 blue, M3 green, M4 orange, M5 teal, M6 violet, M7 yellow). The SRAM macros show as the open areas
-along the north and south edges and as the 2 x 4 lock array in the control zone. The placement picture
-of run P4, coloured by unit, is `runs/amo_placed.png`.
+The picture shows the final block of run P14, drawn from its database by `flow/report/dump_instances.tcl`
+and `flow/report/layout_picture.py`. The fabric ports and their registers sit on the west edge (ingress
+blue, egress cyan), the control zone holds the context table (orange) and the 2 x 4 lock array (red), the
+eight word lanes (green) run between the line-buffer macros on the north edge and the old-data macros on
+the south edge, and the memory port (violet) fills the east zone. APB and registers (olive, pink) sit
+under the north-west pins. Grey cells carry no unit in their names: most synthesized gates, the clock
+tree and the repair buffers. The routed
+layout of the same run is `runs/amo_routed.png`.
 
 ## Status
 
 **The block is not signed off.** The RTL (frozen, see below), the testbench, the protocol models and the
-flow to GDS are complete. `make signoff` has been run from a clean checkout (run P10): routing, DRC, LVS
-and IR drop pass, and the routed block misses setup by 16.8 ps at SS on 59 endpoints and hold by 1.6 ps
-at FF on one, with slew misses on the scan-enable nets and one clock pin: see "Open items" and
-`signoff/pending`.
+flow to GDS are complete. The latest `make signoff` from a clean checkout (run P14, commit 041cec0) passes
+routing, DRC, LVS, IR drop, hold, clocks and port skew, and the RC correlation, scan, reset, SLVT and
+floorplan checks. It misses setup by 28.9 ps at SS on 68 fabric-input endpoints, the slew limit on 41
+pins at SS, and the clock tree's stage margin: see "Open items" and `signoff/pending`.
 
-**RTL freeze** is declared at commit 96028b9, the last change to `rtl/`. The sign-off run of P9 called
-for no RTL change. After it, an RTL change needs a reason from a report, a review or a failing test,
-written in its commit message.
+**RTL freeze** is declared at commit 96028b9, the last change to `rtl/`. After it, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit message.
 
 ## Targets and measured results
 
@@ -38,25 +41,25 @@ typical-only SRAM views are estimates.
 | Two-line CAS rate | 1 per 5 cycles | 5.000 cycles | bench `+test=workload` |
 | Round trip covered at full rate | 47 cycles | 47 (credit at edge 61 of 62) | bench `+test=workload` |
 | Uncontended abort latency | within 6 cycles of the header | in the egress register at edge 5, taken at 6 | bench `+test=contention` |
-| Core clock, setup at SS with OCV | 1.111 ns | WNS -16.8 ps, 59 of 34,305 endpoints (extracted, fabric inputs worst); +122 ps at TT | P10 |
-| Hold at FF | met | WNS -1.6 ps, 1 endpoint; +26 ps at SS | P10 |
-| Port registers against the mean clock arrival | within 55 ps | within 42 ps at every corner; mean arrival 377 ps SS, 233 ps FF | P10 |
+| Core clock, setup at SS with OCV | 1.111 ns | WNS -28.9 ps, 68 of 34,305 endpoints (extracted, fabric inputs); +116 ps at TT | P14 |
+| Hold at FF | met | +4.7 ps (+19.5 ps at SS) | P14 |
+| Port registers against the mean clock arrival | within 55.5 ps | within 47 ps at every corner; mean arrival 391 ps SS, 294 ps TT, 239 ps FF | P14 |
 | Macro clock advance at FF | at least 60 ps | 75 to 106 ps (placement parasitics) | P8 |
-| Instances | about 50,000 (estimate) | 69,872 cells after synthesis, 91,053 standard cells placed in the final block | P10 |
+| Instances | about 50,000 (estimate) | 69,872 cells after synthesis, 87,230 standard cells in the final block (specification, section 7.1) | P14 |
 | NUM_CONTEXTS | 24 to 32, nearest 50,000 | 32 (see below) | |
-| Utilization at the first floorplan | 50% | 49.8% | P10 |
-| Outline | 1.6:1, long side east-west | 229.4 x 144.7 um (1.585:1) | P10 |
-| Scan | full scan, at most 400 flops a chain | 44 chains (1 pclk, 43 clk), longest 378; shift simulation of the final netlist passes | P10 |
-| Reset | no control output unknown after reset | four-state simulation of the final netlist passes | P10 |
-| SLVT share | at most 25% of instances | 0.17% | P10 |
-| Static IR drop (estimate, typical SRAM views) | within 3% per rail | 2.29% VDD, 2.11% VSS (feed at assumed bumps, 50 um apart per rail) | P10 |
-| Signal layers | M2 to M7; M8, M9 for power | signals on M2 to M7 only, 784 mm of wire; no router marker | P10 |
-| Slew, capacitance, port buffers | Liberty limits, a buffer at every port | 870 pins over 320 ps at SS, mostly scan-enable pins; capacitance and port buffers pass | P10 |
-| Clock-pin slew at TT | at most 60 ps | 153 ps on one pin, the other 16,324 within | P10 |
-| RC correlation | 500 worst endpoints within 5%, bias under 2% | all within 5%, worst 3.97%, bias 2.36% | P10 |
-| Stage margins | each at least the next stage's loss | margins 0; loss 16.1 ps after placement, 52.5 ps after the clock tree | P10 |
-| DRC and LVS | clean | no marker outside the rules that stock blocks break; LVS passes | P10 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack, clocks and electrical open; routing, ir and drc fail only on pending rows of run P9 that no longer applied, record on figures that moved | P10 |
+| Utilization at the first floorplan | 50% | 49.8%; die area 33,198 um2 against the 33,200 goal | P14 |
+| Outline | 1.6:1, long side east-west | 229.4 x 144.7 um (1.585:1) | P14 |
+| Scan | full scan, at most 400 flops a chain | 44 chains (1 pclk, 43 clk), longest 378; shift simulation of the final netlist passes | P14 |
+| Reset | no control output unknown after reset | four-state simulation of the final netlist passes | P14 |
+| SLVT share | at most 25% of instances | 0.09% | P14 |
+| Static IR drop (estimate, typical SRAM views) | within 3% per rail | 2.25% VDD, 2.13% VSS (feed at assumed bumps, 50 um apart per rail) | P14 |
+| Signal layers | M2 to M7; M8, M9 for power | signals on M2 to M7 only, 806 mm of wire; no router marker | P14 |
+| Slew, capacitance, port buffers | Liberty limits, a buffer at every port | 41 pins over 320 ps at SS (worst 357 ps), none at TT or FF; capacitance and port buffers pass | P14 |
+| Clock-pin slew at TT | at most 60 ps | 51.4 ps, no pin over | P14 |
+| RC correlation | 500 worst endpoints within 5%, bias under 2% | all within 5%, worst -2.55%, bias 0.21% | P14 |
+| Stage margins | each at least the next stage's loss | placement 25 ps against 16.3, tree 10 ps against 21.6 (miss), global route 20 ps against 12.2, route 10 ps against 0 | P14 |
+| DRC and LVS | clean | no marker outside the rules that stock blocks break; LVS passes | P14 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack and electrical open; clocks fails only on its stale pending row, record on figures that moved | P14 |
 
 Zone widths and densities after placement in run P4 (commit 96028b9), from the floorplan check:
 
@@ -85,8 +88,7 @@ bad case. Other entry points:
 | `make bench` | `signoff run` of the lock, design and bench checks |
 | `make mutants` | the same with the mutant and coverage checks |
 | `make model` | the two Murphi models (rumur), outside CI |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, stage by stage, each redone only when the content of its inputs changes; global routing ends with the delay-cell swaps and hold buffers of `flow/eco/timing_edits.tcl` |
-| `make eco` | the timing ECO on the routed block (slew repair, delay-cell swaps, hold buffers, routing of the changed nets) into `5_4_eco.odb`; not yet part of the flow (runs P11 and P12) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow, stage by stage, each redone only when the content of its inputs changes; global routing ends with the delay-cell swaps and hold buffers of `flow/eco/timing_edits.tcl`, and the ECO stage repairs slew and timing on the extracted block and routes it again before the finish stage |
 | `make flow-ci` | the flow through placement and its CI gate |
 | `make views` | the hand-off views from the final database: GDS, LEF, netlist, SDCs, SPEF and Liberty per corner |
 | `make own-checks` | scan shift through every chain, four-state reset, floorplan and pin sides, SLVT share, RC correlation, stage margins |
