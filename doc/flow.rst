@@ -431,14 +431,21 @@ P15), most of it in detailed routing.
 8 Timing ECO
 ============
 
-``make eco`` (``flow/eco/``) starts from the route stage's
-``5_3_fillcell.odb``, extracts it in a session of its own, repairs slew and
-applies the timing edits of section 6 with the extracted parasitics. It is
-outside the chain, and ``finish`` follows ``route`` directly. In runs P11 and
-P12 it routed only the nets that its edits touched, after clearing the guides
-of every other net, and its router stopped on ``DRT-1231`` at a pin of a net
-that it had not touched, most likely after ripping that net up with no guide
-to route it by. Run P12 also routed the nets of every neighbouring cell (4,161 nets)
-and stopped at the same pin. The ECO now keeps every net's guides, destroys
-every signal wire and routes the whole block again with the route stage's own
-settings (83 min at 12 threads in run P10). That form has not been run yet.
+The ``eco`` stage (``flow/eco/``) starts from the route stage's
+``5_3_fillcell.odb`` and extracts it in a session of its own
+(``flow/eco/extract.tcl``), because extraction in the routing session left
+wires that the router read as tens of thousands of markers (run P9).
+``flow/eco/eco.tcl`` then reads that SPEF for both corners before it sources
+the SDC, so that the port budgets' reference pin is chosen from extracted
+arrivals, repairs slew, and applies the timing edits of section 6 with a hold
+floor of 5 ps. It keeps every net's guides, destroys every signal wire and
+routes the whole block again with the route stage's own settings, and its
+result ``5_4_eco.odb`` is copied to ``5_route.odb`` for the finish stage.
+
+Runs P11 and P12 routed only the nets that the edits touched, after clearing
+the guides of every other net, and their router stopped on ``DRT-1231`` at a
+pin of a net that the ECO had not touched, most likely after ripping that net
+up with no guide to route it by. The whole-block route converged on the routed
+block of run P14 in runs P15 and P17, with no router marker and clean DRC and
+LVS, in 23 to 26 minutes at 12 threads. The results of the ECO are given in
+its run record. No full ``make signoff`` has run with the ECO stage yet.

@@ -143,6 +143,8 @@ object. With ``amo.v`` and one corner's SPEF they gave setup -27.7 ps at SS and 
 ``func``, against -28.9 and +4.7 ps from ``signoff run``. The views check found no sign-off table
 then, because the views are built before ``signoff run`` in ``make signoff``.
 
+The routed block holds 14,999 instances named ``hold*``, against 19,063 in run P10.
+
 5 Open and unchecked
 ====================
 

@@ -22,6 +22,10 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# load_design leaves the production list to each stage, and without it the
+# slew repair of run P17 took HB1xp67 delay cells as buffers
+set_dont_use $::env(DONT_USE_CELLS)
+
 remove_fillers
 global_route -start_incremental
 

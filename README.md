@@ -25,7 +25,11 @@ layout of the same run is `runs/amo_routed.png`.
 flow to GDS are complete. The latest `make signoff` from a clean checkout (run P14, commit 041cec0) passes
 routing, DRC, LVS, IR drop, hold, clocks and port skew, and the RC correlation, scan, reset, SLVT and
 floorplan checks. It misses setup by 28.9 ps at SS on 68 fabric-input endpoints, the slew limit on 41
-pins at SS, and the clock tree's stage margin: see "Open items" and `signoff/pending`.
+pins at SS, and the clock tree's stage margin: see "Open items" and `signoff/pending`. The timing ECO on
+the routed block of that run (run P17) takes the fabric inputs to -4.9 ps and the slew misses to one, and
+`signoff run` on its result gives SIGNOFF OPEN with 26 checks passing: setup -45.6 ps on a reset path that
+its slew repair slowed, and hold -0.08 ps on one endpoint. The ECO has since joined `make signoff`, and no
+full run has been made with it.
 
 **RTL freeze** is declared at commit 96028b9, the last change to `rtl/`. After it, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -121,18 +125,26 @@ with a C compiler for `make model`.
 
 Every miss of the sign-off run stands in `signoff/pending` with its figure. In short:
 
-- Setup at SS misses by 16.8 ps on 59 fabric-input endpoints and hold at FF by 1.6 ps on one (run P10).
-  The hold repair after the clock tree puts HB delay cells on the fabric inputs, which are much slower at
-  SS than at FF (3.7 times on the worst path of run P9). The delay-cell swaps after global routing recover
-  most of it. The per-stage setup margins are still zero.
-- 870 pins exceed the 320 ps slew limit at SS, most of them scan-enable pins on nets of about 100 loads,
-  which the global-route estimate puts under the limit. One clock pin sees 153 ps of slew at TT against 60.
-- The timing ECO on the routed block (`make eco`) stops in its router on a pin of an unchanged net that
-  has lost its access points (runs P11 and P12), so the finish stage still follows the route stage.
-- RC correlation: the global-route estimate is pessimistic by 2.36% on average against 2% (worst path
-  3.97%). The per-layer RC was fitted to run P9 and has not been fitted again.
-- The double-width trunk rule was dropped after it broke the M4 and M5 rectangle rule (run P8), so the
-  clock trunk has no non-default rule.
+- Setup at SS misses by 28.9 ps on 68 fabric-input endpoints in run P14. Those paths carry two `HB4xp67`
+  delay cells from the hold repair after the tree (about 240 ps of a 320 ps path at SS), which the port
+  registers need because they are clocked 66 to 83 ps after the derated launch reference at FF. The
+  ECO's delay-cell swaps on the extracted block take part of it back (run P17).
+- 41 pins exceed the 320 ps slew limit at SS in run P14 (none at TT or FF), on ordinary nets that the
+  global-route estimate put under the limit. The ECO's slew repair on the extracted block takes 11 of the
+  nets that it sees.
+- Stage margins: the tree stage loses 21.6 ps to global routing against its 10 ps margin, because the
+  global-route repair stops short of its own margin on the fabric inputs. The port budgets' reference pin
+  is chosen once, after the tree, with placement parasitics.
+- The timing ECO now routes the whole block again from its guides and converges (runs P15 and P17, no
+  router marker, DRC and LVS clean), and `make signoff` runs it between route and finish. No full
+  `make signoff` has run with it yet.
+- Hold buffers: the routed block of run P14 holds 14,999 against 19,063 in run P10, after the scan chains
+  were reordered by clock leaf. Most of the rest sit on scan-shift hops between flops of one leaf, where
+  the flat 20 ps hold margin, not skew, calls for them.
+- The clock balance chains the leaf buffers of the counters' shadow tree, so those registers are clocked
+  about 144 ps late at SS and their SI pins need hold repair after global routing.
+- The trunk rule of double spacing on M5 to M7 has not been tried again. The tree routes without any
+  non-default rule, which the RC correlation needs (specification, section 10.6).
 - The IR figure rests on assumed bumps (50 um apart per rail, 16 um pads) and on the typical-only SRAM
   views, so it is an estimate until the parent's bump map exists.
 - The lock unit does not yet treat a release that it has accepted but not written as free. A request sent
