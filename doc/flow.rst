@@ -356,7 +356,21 @@ detailed route  -14.79           0                    0                10
 final           -14.79
 ==============  ===============  ===================  ===============  ===============
 
-The table of the final run replaces this one once that run is done.
+Run P14 is the latest full run. Its table is given below, with the slack at
+the end of each stage as the check reads it.
+
+==============  ===========  ================  =====================  =========  ======
+Stage           Margin (ps)  Slack after (ps)  Slack after next (ps)  Loss (ps)  Result
+==============  ===========  ================  =====================  =========  ======
+placement       25           26.77             10.45                  16.32      ok
+clock tree      10           10.45             -11.11                 21.56      miss
+global route    20           -11.11            -23.31                 12.20      ok
+detailed route  10           -23.31            -23.31                 0          ok
+==============  ===========  ================  =====================  =========  ======
+
+The tree's loss comes from the repair after global routing, which stops short
+of its own 20 ps margin on the fabric inputs, where hold and setup compete for
+the same delay cells.
 
 7 Running the flow
 ==================
