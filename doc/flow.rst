@@ -276,11 +276,13 @@ Case                                                   Worst   Mean bias  Result
 =====================================================  ======  =========  ===========
 run P10, fit of run P9                                 3.97%   2.36%      bias misses
 run P10 global-route database, timed with present fit  3.60%   2.08%      bias misses
+run P14, present fit, tree without non-default rule    -2.55%  0.21%      pass
 =====================================================  ======  =========  ===========
 
-The global-route estimate is pessimistic on average in both cases. The present
-fit moves the bias from 2.36% to 2.08%, which is still over the 2% limit, so
-the check fails until the bias is brought below it.
+The global-route estimate was pessimistic on average in run P10, mostly on
+the upper tree nets, which carried the tree builder's double spacing. With
+the fit of run P10 and no non-default rule on the tree, the bias of run P14 is
+0.21% and every path lies within 2.6%.
 
 5.3 Clock wires
 ---------------
