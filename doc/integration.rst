@@ -35,18 +35,18 @@ Clock     ``func``    ``shift``   Pin                   Note
 ========  ==========  ==========  ====================  ==================================
 
 The port budgets are counted from the mean arrival of ``clk`` at the block's
-port registers, which lie within 55 ps of it. The parent must deliver ``clk``
+registers, and the port registers lie within 55 ps of it. The parent must deliver ``clk``
 to the neighbouring transaction layer and memory controller with the skew
 that those budgets assume. The table below gives the insertion delay of
-``clk`` at the port registers of the routed block of run P10, from
+``clk`` at the port registers of the routed block of run P14, from
 ``signoff run`` on the extracted layout.
 
 ========  ================================  ================================
-Corner    Mean arrival at port registers    Largest distance from the mean
+Corner    Mean arrival at the registers     Largest distance of a port register
 ========  ================================  ================================
-SS        377 ps                            42 ps
-TT        284 ps                            43 ps
-FF        233 ps                            44 ps
+SS        391 ps                            46.0 ps
+TT        294 ps                            46.2 ps
+FF        239 ps                            47.0 ps
 ========  ================================  ================================
 
 3 Resets
@@ -171,21 +171,21 @@ insertion, and ``CONFIG[15:8]`` reports the chain count.
 final database, each corner in an openroad session of its own with only that
 corner's Liberty loaded, and reads each one back.
 
-===================  ======================  =========================================================
-View                 File                    How it is made
-===================  ======================  =========================================================
-GDS                  ``amo.gds``             the flow's final GDS
-LEF                  ``amo.lef``             ``write_abstract_lef``, pins, obstructions, VDD and VSS on M9
-netlist              ``amo.v``               Verilog without supplies, fill and tap cells
-SDC                  ``amo_func.sdc``,       ``write_sdc`` after the constraints of each mode are
-                     ``amo_shift.sdc``       read on the final database with both corners' SPEF
-insertion delays     ``insertion_delay.txt`` reference-pin and mean register arrivals by mode and
-                                             corner
-SPEF                 ``amo_slow.spef``,      ``extract_parasitics`` with the platform's rules
+===================  ========================  =========================================================
+View                 File                      How it is made
+===================  ========================  =========================================================
+GDS                  ``amo.gds``               the flow's final GDS
+LEF                  ``amo.lef``               ``write_abstract_lef``, pins, obstructions, VDD and VSS on M9
+netlist              ``amo.v``                 Verilog without supplies, fill and tap cells
+SDC                  ``amo_func.sdc``,         ``write_sdc`` after the constraints of each mode are
+                     ``amo_shift.sdc``         read on the final database with both corners' SPEF
+insertion delays     ``insertion_delay.txt``   reference-pin and mean register arrivals by mode and
+                                               corner
+SPEF                 ``amo_slow.spef``,        ``extract_parasitics`` with the platform's rules
                      ``amo_fast.spef``
-Liberty              ``amo_slow.lib``,       ``write_timing_model`` from the functional SDC without
-                     ``amo_fast.lib``        its driving cells, with that corner's SPEF
-===================  ======================  =========================================================
+Liberty              ``amo_slow.lib``,         ``write_timing_model`` from the functional SDC without
+                     ``amo_fast.lib``          its driving cells, with that corner's SPEF
+===================  ========================  =========================================================
 
 ASAP7 has one set of extraction rules, so both SPEF files carry the same RC.
 The timing models keep the SDC's derates, so a parent that derates the block
@@ -193,7 +193,7 @@ again counts them twice, and they list VDD and VSS as plain inputs. The LEF
 obstructs every metal layer over the block, M8 and M9 included. In run P10
 ``make signoff`` wrote the views and read them back: the netlist linked with
 2,596 ports and 91,077 instances, and both SPEF files annotate every loaded
-driver.
+driver. In run P14 the netlist linked with 87,254 instances.
 
 The SDCs hold plain constraints only. The port delays of the block's own
 constraints count from the mean clock arrival at the registers, which
@@ -201,23 +201,23 @@ constraints count from the mean clock arrival at the registers, which
 The written SDCs keep that pin as the ``-reference_pin`` of every port delay,
 so a timer of the parent that reads them with the netlist and SPEF times the
 ports against the same arrival. The table below gives the insertion delay that
-the port delays of ``func`` assume, read from the final database of run P10
+the port delays of ``func`` assume, read from the final database of run P14
 (both corners loaded, as the written SDC was made). Early and late are the
 derated arrivals at the reference pin.
 
 ========  ======  ==================  ==================  ========================================
 Corner    Clock   Reference, early    Reference, late     Register mean, early to late
 ========  ======  ==================  ==================  ========================================
-SS        clk     349.6 ps            405.4 ps            346.6 to 407.5 ps (16,272 registers)
-FF        clk     215.8 ps            249.1 ps            214.6 to 250.6 ps
-SS        pclk    156.3 ps            187.9 ps            152.9 to 181.7 ps (77 registers)
-FF        pclk    88.3 ps             104.1 ps            88.0 to 102.8 ps
+SS        clk     361.9 ps            422.9 ps            360.9 to 423.2 ps (16,272 registers)
+FF        clk     222.0 ps            257.9 ps            221.7 to 258.4 ps
+SS        pclk    161.9 ps            194.0 ps            158.3 to 187.7 ps (77 registers)
+FF        pclk    90.9 ps             107.0 ps            90.5 to 105.7 ps
 ========  ======  ==================  ==================  ========================================
 
 ``make views`` times each written SDC again with ``amo.v`` and one corner's
-SPEF in a fresh session, and fails on an object that is not found. On run P10
-that gave the sign-off's figures to within 3 ps in ``func`` (setup -13.7 ps at
-SS against -16.8, hold -1.8 ps at FF against -1.6). In ``shift`` the kit's
+SPEF in a fresh session, and fails on an object that is not found. On run P14
+that gave setup -27.7 ps at SS and hold +2.8 ps at FF in ``func``, against
+-28.9 and +4.7 ps from ``signoff run``. In ``shift`` the kit's
 Liberty gives the clock-gate arc of ``ICGx1`` the condition ``ENA + !ENA * SE``,
 which OpenSTA reads as no clock edge through the gate once ``scan_en`` is held
 at 1. A timer with the kit's Liberty therefore clocks only the 5,726 ungated

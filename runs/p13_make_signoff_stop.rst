@@ -24,7 +24,7 @@ paths, in ps.
 Part                                             SS, setup        FF, hold
 ===============================================  ===============  ===============
 launch reference (mean arrival, derated)         408.5            216.0
-port register clock against the reference       -36 to -23       +66 to +83
+port register clock against the reference        -36 to -23       +66 to +83
 HB delay cells                                   130 to 245       52 to 86
 hold buffers (BUFx2)                             0 to 150         0 to 60
 port buffer                                      33 to 55         13 to 21

@@ -4,9 +4,9 @@
    Runs P15 to P17: timing ECO on the routed block of run P14
    ------------------------------------------------------------------------------
 
-=========================================================
+==========================================================
 Runs P15 to P17: timing ECO on the routed block of run P14
-=========================================================
+==========================================================
 
 Runs P11 and P12 routed only the nets that the ECO changed, after clearing the guides of every other
 net, and both stopped on DRT-1231 at a pin of a net that the ECO had not touched. The ECO of these runs
