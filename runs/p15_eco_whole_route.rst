@@ -1,11 +1,11 @@
 ..
    ------------------------------------------------------------------------------
    p15_eco_whole_route.rst
-   Runs P15 to P17: timing ECO on the routed block of run P14
+   Runs P15 to P18: timing ECO on the routed block of run P14
    ------------------------------------------------------------------------------
 
 ==========================================================
-Runs P15 to P17: timing ECO on the routed block of run P14
+Runs P15 to P18: timing ECO on the routed block of run P14
 ==========================================================
 
 Runs P11 and P12 routed only the nets that the ECO changed, after clearing the guides of every other
@@ -108,3 +108,45 @@ repair had inserted as buffers (``load_slew27105``, ``wire27104``, 258 ps betwee
 had no dont-use list, because ``load_design`` leaves it to each stage, so the repair took barred delay
 cells. Five egress paths from ``u_egress.abort_read_ptr_q[1]`` to ``abort_txid_q`` miss by 7.6 to
 15.6 ps after the whole-block route, and the rest are fabric and memory inputs within 8.2 ps.
+
+4 Run P18: production cells in the ECO
+======================================
+
+Run P18 used the ECO of commit a1dcb1f, which sets the production dont-use list, and reused the same
+extraction. The slew repair then inserted 13 buffers in 11 nets and resized one cell, the swaps were
+those of run P17, and the router went from 29,418 violations to 0 in eight passes, in 20 minutes.
+``signoff run`` on the result ended with SIGNOFF OPEN, 26 checks passing:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 190 s
+         fail slew/func/SS: 20 pins over; worst u_mem_port.g_read_entry[16].line_q[4]$_DFF_P_/D 0.325 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed, 192 s
+         fail setup/func/SS: -0.010397 ns (at least 0), mem_wr_ready to u_mem_port.mem_wr_data[23]$_DFFE_PP_/D; 48 of 34305 endpoints miss, by 0.1262 ns in all
+   SIGNOFF OPEN amo (not signed off): 26 passed; open: slack, electrical
+
+=========================  ======================  ======================
+Item                       P17                     P18
+=========================  ======================  ======================
+setup/func/SS              -45.6 ps, 28, 0.15 ns   -10.4 ps, 48, 0.13 ns
+hold/func/FF               -0.08 ps, 1             +0.85 ps
+slew over 320 ps at SS     1 pin                   20 pins, worst 325 ps
+port skew at SS            44.7 ps                 46.0 ps
+clock-pin slew at TT       50.2 ps                 50.4 ps
+drop/VDD, drop/VSS         2.25%, 2.13%            2.25%, 2.13%
+routing, DRC, LVS          pass                    pass
+=========================  ======================  ======================
+
+The 48 setup misses are 21 fabric data inputs and 4 parity inputs within 5.7 ps, 18 memory write-data
+registers behind ``mem_wr_ready`` within 10.4 ps, three egress abort registers within 6.1 ps and two
+internal paths. The 20 slew misses lie between 320 and 325 ps, most on the read queue's address bit 4
+behind one driver, which the ECO's own view, with the flow's Liberty and SDC, put under the limit. The
+result of run P18 is the best routed database so far. It is not from a full ``make signoff``, so the
+README keeps the figures of run P14 in its table and gives these beside them.
+
+5 Not run or unchecked
+======================
+
+No full ``make signoff`` has run with the ECO stage. The own checks were run on the result of run P17
+only for scan shift, four-state reset, SLVT share and floorplan, which passed, and not on run P18. The
+RC correlation and stage margins belong to the flow before the ECO and were not measured again.

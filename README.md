@@ -26,10 +26,10 @@ flow to GDS are complete. The latest `make signoff` from a clean checkout (run P
 routing, DRC, LVS, IR drop, hold, clocks and port skew, and the RC correlation, scan, reset, SLVT and
 floorplan checks. It misses setup by 28.9 ps at SS on 68 fabric-input endpoints, the slew limit on 41
 pins at SS, and the clock tree's stage margin: see "Open items" and `signoff/pending`. The timing ECO on
-the routed block of that run (run P17) takes the fabric inputs to -4.9 ps and the slew misses to one, and
-`signoff run` on its result gives SIGNOFF OPEN with 26 checks passing: setup -45.6 ps on a reset path that
-its slew repair slowed, and hold -0.08 ps on one endpoint. The ECO has since joined `make signoff`, and no
-full run has been made with it.
+the routed block of that run gives the best routed database so far (run P18): `signoff run` on it ends
+with SIGNOFF OPEN, 26 checks passing, setup -10.4 ps at SS on 48 fabric and memory-input endpoints, hold
++0.85 ps at FF, and 20 pins between 320 and 325 ps of slew at SS. The ECO has since joined `make signoff`,
+and no full run has been made with it.
 
 **RTL freeze** is declared at commit 96028b9, the last change to `rtl/`. After it, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -46,6 +46,7 @@ typical-only SRAM views are estimates.
 | Round trip covered at full rate | 47 cycles | 47 (credit at edge 61 of 62) | bench `+test=workload` |
 | Uncontended abort latency | within 6 cycles of the header | in the egress register at edge 5, taken at 6 | bench `+test=contention` |
 | Core clock, setup at SS with OCV | 1.111 ns | WNS -28.9 ps, 68 of 34,305 endpoints (extracted, fabric inputs); +116 ps at TT | P14 |
+| Core clock, setup at SS, after the ECO | 1.111 ns | WNS -10.4 ps, 48 endpoints, 0.13 ns TNS; +124 ps at TT | P18 (ECO on P14) |
 | Hold at FF | met | +4.7 ps (+19.5 ps at SS) | P14 |
 | Port registers against the mean clock arrival | within 55.5 ps | within 47 ps at every corner; mean arrival 391 ps SS, 294 ps TT, 239 ps FF | P14 |
 | Macro clock advance at FF | at least 60 ps | 75 to 106 ps (placement parasitics) | P8 |
@@ -59,6 +60,7 @@ typical-only SRAM views are estimates.
 | Static IR drop (estimate, typical SRAM views) | within 3% per rail | 2.25% VDD, 2.13% VSS (feed at assumed bumps, 50 um apart per rail) | P14 |
 | Signal layers | M2 to M7; M8, M9 for power | signals on M2 to M7 only, 806 mm of wire; no router marker | P14 |
 | Slew, capacitance, port buffers | Liberty limits, a buffer at every port | 41 pins over 320 ps at SS (worst 357 ps), none at TT or FF; capacitance and port buffers pass | P14 |
+| Slew after the ECO | Liberty limits | 20 pins over 320 ps at SS (worst 325 ps) | P18 (ECO on P14) |
 | Clock-pin slew at TT | at most 60 ps | 51.4 ps, no pin over | P14 |
 | RC correlation | 500 worst endpoints within 5%, bias under 2% | all within 5%, worst -2.55%, bias 0.21% | P14 |
 | Stage margins | each at least the next stage's loss | placement 25 ps against 16.3, tree 10 ps against 21.6 (miss), global route 20 ps against 12.2, route 10 ps against 0 | P14 |
@@ -128,15 +130,15 @@ Every miss of the sign-off run stands in `signoff/pending` with its figure. In s
 - Setup at SS misses by 28.9 ps on 68 fabric-input endpoints in run P14. Those paths carry two `HB4xp67`
   delay cells from the hold repair after the tree (about 240 ps of a 320 ps path at SS), which the port
   registers need because they are clocked 66 to 83 ps after the derated launch reference at FF. The
-  ECO's delay-cell swaps on the extracted block take part of it back (run P17).
+  ECO's delay-cell swaps on the extracted block take the fabric inputs to -5.7 ps at worst (run P18).
 - 41 pins exceed the 320 ps slew limit at SS in run P14 (none at TT or FF), on ordinary nets that the
-  global-route estimate put under the limit. The ECO's slew repair on the extracted block takes 11 of the
-  nets that it sees.
+  global-route estimate put under the limit. After the ECO, 20 pins remain between 320 and 325 ps, which
+  the ECO's own view, with the flow's Liberty and SDC, puts under the limit (run P18).
 - Stage margins: the tree stage loses 21.6 ps to global routing against its 10 ps margin, because the
   global-route repair stops short of its own margin on the fabric inputs. The port budgets' reference pin
   is chosen once, after the tree, with placement parasitics.
-- The timing ECO now routes the whole block again from its guides and converges (runs P15 and P17, no
-  router marker, DRC and LVS clean), and `make signoff` runs it between route and finish. No full
+- The timing ECO now routes the whole block again from its guides and converges (runs P15, P17 and P18,
+  no router marker, DRC and LVS clean), and `make signoff` runs it between route and finish. No full
   `make signoff` has run with it yet.
 - Hold buffers: the routed block of run P14 holds 14,999 against 19,063 in run P10, after the scan chains
   were reordered by clock leaf. Most of the rest sit on scan-shift hops between flops of one leaf, where
