@@ -453,8 +453,9 @@ The ``eco`` stage (``flow/eco/``) starts from the route stage's
 wires that the router read as tens of thousands of markers (run P9).
 ``flow/eco/eco.tcl`` then reads that SPEF for both corners before it sources
 the SDC, so that the port budgets' reference pin is chosen from extracted
-arrivals, repairs slew, and applies the timing edits of section 6 with a hold
-floor of 5 ps. It keeps every net's guides, destroys every signal wire and
+arrivals, sets the production dont-use list, which ``load_design`` leaves to
+each stage, repairs slew, and applies the timing edits of section 6 with a
+hold floor of 5 ps. It keeps every net's guides, destroys every signal wire and
 routes the whole block again with the route stage's own settings, and its
 result ``5_4_eco.odb`` is copied to ``5_route.odb`` for the finish stage.
 
@@ -462,6 +463,6 @@ Runs P11 and P12 routed only the nets that the edits touched, after clearing
 the guides of every other net, and their router stopped on ``DRT-1231`` at a
 pin of a net that the ECO had not touched, most likely after ripping that net
 up with no guide to route it by. The whole-block route converged on the routed
-block of run P14 in runs P15 and P17, with no router marker and clean DRC and
-LVS, in 23 to 26 minutes at 12 threads. The results of the ECO are given in
+block of run P14 in runs P15, P17 and P18, with no router marker and clean DRC
+and LVS, in 20 to 26 minutes at 12 threads. The results of the ECO are given in
 its run record. No full ``make signoff`` has run with the ECO stage yet.
