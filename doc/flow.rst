@@ -331,7 +331,7 @@ out again, because in run P13 buffers seated 20 to 40 um away cost up to
 110 ps of setup. No stage repairs to ``ROUTE_SETUP_SLACK_MARGIN``, which the check
 reads as the margin of the routed block against the final stage.
 ``HOLD_SLACK_MARGIN`` and ``TNS_END_PERCENT`` (100) reach every repair that
-ORFS runs through its helper.
+ORFS runs through ``repair_timing_helper``.
 
 ``scripts/check_stage_margins.tcl`` (``make check-stage-margins``) reads the
 setup WNS at the end of each stage from the flow's metrics. Detailed routing
