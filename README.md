@@ -28,8 +28,7 @@ floorplan checks. It misses setup by 28.9 ps at SS on 68 fabric-input endpoints,
 pins at SS, and the clock tree's stage margin: see "Open items" and `signoff/pending`. The timing ECO on
 the routed block of that run gives the best routed database so far (run P18): `signoff run` on it ends
 with SIGNOFF OPEN, 26 checks passing, setup -10.4 ps at SS on 48 endpoints, most of them fabric and
-memory inputs, hold
-+0.85 ps at FF, and 20 pins between 320 and 325 ps of slew at SS. The ECO has since joined `make signoff`,
+memory inputs, hold +0.85 ps at FF, and 20 pins between 320 and 325 ps of slew at SS. The ECO has since joined `make signoff`,
 and no full run has been made with it.
 
 **RTL freeze** is declared at commit 96028b9, the last change to `rtl/`. After it, an RTL change needs a
