@@ -119,12 +119,15 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/hooks/cts.tcl
 
 # Each stage repairs setup to its own margin, which covers the loss that the
 # next stage showed in run P10 (place to tree 16.1 ps, tree to global route 1.5,
-# global route to detailed route 14.6, routed to final 0). The hold margin
-# covers the hold loss from global routing to extraction at FF in that run
-# (13.3 ps at the 99th percentile, 21.8 at most).
+# global route to detailed route 14.6, routed to final 0). The global-route
+# margin also covers single paths, whose slack fell by up to 40.9 ps from the
+# global-route estimate to sign-off in run P14 (38.6 ps at the 99th percentile
+# of its 500 worst endpoints). The hold margin covers the hold loss from global
+# routing to extraction at FF in run P10 (13.3 ps at the 99th percentile, 21.8
+# at most).
 export PLACE_SETUP_SLACK_MARGIN = 25
 export CTS_SETUP_SLACK_MARGIN   = 10
-export GRT_SETUP_SLACK_MARGIN   = 20
+export GRT_SETUP_SLACK_MARGIN   = 40
 export ROUTE_SETUP_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN       = 0
 export HOLD_SLACK_MARGIN        = 20

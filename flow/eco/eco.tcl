@@ -43,7 +43,9 @@ foreach inst [$block getInsts] {
 # On the extracted block of run P9, 92 pins were over the 320 ps slew limit at
 # SS, most of them on long nets behind small drivers, and repair_design left 23
 # of them. Clock nets are left to the tree. Only the new and resized cells move.
-repair_design
+# The repair works to 10% under the limit, because sign-off read up to 325 ps on
+# 20 pins that this view had put under it (run P18).
+repair_design -slew_margin 10
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -62,8 +64,11 @@ foreach inst $locked {
 # Setup and hold
 # ------------------------------------------------------------------------------
 
-set ::hold_floor_ps  5
-set ::setup_floor_ps 0
+# Routing the whole block again moved the slack of untouched paths by up to
+# 12 ps, and sign-off read hold 4 ps under this view (runs P14 and P18), so the
+# edits leave room on both sides
+set ::hold_floor_ps  10
+set ::setup_floor_ps 15
 source $::env(PROJECT_DIR)/flow/eco/timing_edits.tcl
 
 # The nets of the slew repair join those of the timing edits
