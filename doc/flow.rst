@@ -34,8 +34,8 @@ Target          ORFS step                   Project scripts, in order
 ``place``       place                       ``scan/stitch.tcl`` (with ``scan/enable_tree.tcl``) after global
                                             placement, ``hooks/post_place.tcl`` after detailed placement
 ``cts``         cts                         ``clock/pre_cts.tcl``, tree builder with ``CTS_ARGS``,
-                                            ``hooks/cts.tcl`` (``clock/balance.tcl``, ``clock/macro_clock.tcl``,
-                                            ``scan/reorder.tcl``)
+                                            ``hooks/cts.tcl`` (``clock/balance.tcl``, ``clock/port_leaves.tcl``,
+                                            ``clock/macro_clock.tcl``, ``scan/reorder.tcl``)
 ``route``       global and detailed route   ``hooks/pre_grt.tcl``, ORFS repair, ``hooks/post_grt.tcl``
                                             (``eco/timing_edits.tcl``, ``hooks/grt_record.tcl``), router
 ``eco``         ``run`` sessions            ``eco/extract.tcl``, then ``eco/eco.tcl`` (``eco/timing_edits.tcl``),
@@ -76,6 +76,7 @@ Script                              Function
 ``flow/hooks/supply.tcl``           supply connections of the cells that a stage adds
 ``flow/clock/pre_cts.tcl``          clock wires estimated on M5, SRAM clock pins taken off the clock net
 ``flow/clock/balance.tcl``          leaf buffers, clock gates and outlying registers moved to matching taps
+``flow/clock/port_leaves.tcl``      late leaves of the fabric input registers fed from earlier taps
 ``flow/clock/macro_clock.tcl``      SRAM clock pins driven from taps ahead of the registers
 ``flow/hooks/cts.tcl``              tree scripts, then setup and hold repair with the tree in place
 ``flow/hooks/pre_grt.tcl``          global-routing layer adjustments and the global-route margin
@@ -300,18 +301,19 @@ put most of the 2.4% correlation bias into every clock arrival.
 
 Each stage repairs setup to a margin of its own, sized to cover the setup
 slack that the next stage loses. The settings of ``flow/config.mk`` are listed
-below with the losses of run P10 that they cover.
+below with the losses that they cover.
 
 ==============================  ======  ===============================================================
-Setting                         Value   Covers (run P10)
+Setting                         Value   Covers
 ==============================  ======  ===============================================================
-``PLACE_SETUP_SLACK_MARGIN``    25 ps   placement to clock tree, 16.1 ps
-``CTS_SETUP_SLACK_MARGIN``      10 ps   clock tree to global route, 1.5 ps
-``GRT_SETUP_SLACK_MARGIN``      20 ps   global route to detailed route, 14.6 ps
-``ROUTE_SETUP_SLACK_MARGIN``    10 ps   detailed route to final, 0 ps
+``PLACE_SETUP_SLACK_MARGIN``    25 ps   placement to clock tree, 16.1 ps (P10)
+``CTS_SETUP_SLACK_MARGIN``      10 ps   clock tree to global route, 1.5 ps (P10)
+``GRT_SETUP_SLACK_MARGIN``      40 ps   global route to sign-off on single paths, 38.6 ps at the 99th
+                                        percentile of the 500 worst endpoints and 40.9 ps at most (P14)
+``ROUTE_SETUP_SLACK_MARGIN``    10 ps   detailed route to final, 0 ps (P10)
 ``SETUP_SLACK_MARGIN``          0 ps    every other repair
 ``HOLD_SLACK_MARGIN``           20 ps   hold loss from global route to extraction at FF, 13.3 ps at
-                                        the 99th percentile and 21.8 ps at most
+                                        the 99th percentile and 21.8 ps at most (P10)
 ==============================  ======  ===============================================================
 
 ``flow/hooks/post_place.tcl`` repairs setup to the placement margin with ideal
@@ -321,9 +323,10 @@ again with the tree in place, because the port budgets count from the mean
 clock arrival, then repairs setup to the tree margin and hold with the delay
 cells released. ``flow/hooks/pre_grt.tcl`` sets the margin of the repair that
 ORFS runs after global routing. ``flow/hooks/post_grt.tcl`` then runs
-``flow/eco/timing_edits.tcl``, which replaces each HB delay cell on a
-fabric-input path below the global-route margin by a faster cell of no greater
-width while the endpoint keeps ``HOLD_SLACK_MARGIN`` of hold slack, and gives
+``flow/eco/timing_edits.tcl`` in two rounds, each from a fresh global-route
+estimate. The edits replace each HB delay cell on a fabric-input path below
+the global-route margin by a faster cell of no greater width while the
+endpoint keeps ``HOLD_SLACK_MARGIN`` of hold slack, and give
 each hold miss up to four ``BUFx2`` buffers while the endpoint keeps 60 ps of
 setup slack. The legalizer may shift neighbours to seat a new buffer, and an
 endpoint whose buffer still sits more than 5 um away gets its buffers taken
@@ -454,8 +457,12 @@ wires that the router read as tens of thousands of markers (run P9).
 ``flow/eco/eco.tcl`` then reads that SPEF for both corners before it sources
 the SDC, so that the port budgets' reference pin is chosen from extracted
 arrivals, sets the production dont-use list, which ``load_design`` leaves to
-each stage, repairs slew, and applies the timing edits of section 6 with a
-hold floor of 5 ps. It keeps every net's guides, destroys every signal wire and
+each stage, repairs slew, and applies the timing edits of section 6, which swap
+delay cells until 15 ps of setup while 10 ps of hold remain. The slew repair
+works 10% under the Liberty limit, because sign-off read 20 pins at up to
+325 ps after run P18 that the ECO's view had put under 320 ps, and the floors
+cover rerouting, which moved the slack of untouched paths by up to 12 ps,
+and the 4 ps by which sign-off read hold under the ECO's view in that run. It keeps every net's guides, destroys every signal wire and
 routes the whole block again with the route stage's own settings, and its
 result ``5_4_eco.odb`` is copied to ``5_route.odb`` for the finish stage.
 

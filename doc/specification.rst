@@ -753,7 +753,7 @@ of hold slack. An advance built as 70 ps at SS would shrink to about 40 ps at
 FF and leave about 7 ps. The paths into the macros are checked for setup with
 the advance (section 11).
 
-The tree is built in four steps, each a script of the flow.
+The tree is built in five steps, each a script of the flow.
 
 1. The SRAM clock pins are taken off the clock net, so that the tree builder
    balances registers and clock gates only.
@@ -765,12 +765,20 @@ The tree is built in four steps, each a script of the flow.
 3. Each leaf buffer and each clock gate is moved, as a whole, onto the tree
    net whose latency at its place brings its registers to the mean arrival.
    A net takes at most one moved unit, so that no upper net of the tree
-   gathers the extra wire of many moves. A register still more than 35 ps from
+   gathers the extra wire of many moves, and a leaf buffer is never moved onto
+   a net that clocks registers itself, which would chain leaves one below the
+   other. A register still more than 35 ps from
    the mean is then moved to a nearby leaf of the same gate whose registers
    sit at the mean. A register that the tree builder left on an upper net (one
    that drives four or more tree cells) is moved to a leaf within 40 um,
    because the upper net's long wire gives its clock pin a slow edge.
-4. Each macro gets a ``BUFx24`` at its clock pins, fed by a ``BUFx12f``
+4. The west edge is the far end of the free tree, and its leaves stay 25 to
+   65 ps after the mean arrival. The fabric inputs count from the mean, so a
+   late capture register needs that much more hold delay at FF, which costs
+   about twice as much setup at SS. Groups of up to four such leaves within
+   30 um are therefore fed by a ``BUFx24`` of their own from an earlier tap
+   within 60 um, aimed 5 ps ahead of the mean.
+5. Each macro gets a ``BUFx24`` at its clock pins, fed by a ``BUFx12f``
    beside a tap of the free tree that is ahead of every clock gate. The taps
    are chosen 135 ps ahead of the mean arrival at SS, and corrected twice by
    the arrival measured at the macro. The long wire to the macro then loads the
@@ -847,16 +855,21 @@ with the derate), 33 ps of uncertainty and about 30 ps of setup.
 Each stage of the flow repairs setup to a margin that covers the slack that
 the next stage loses. The losses were measured in run P10, where each stage's
 slack is read where its closing hook ends. A margin is the measured loss plus
-5 ps, rounded up to 5 ps, and at least 10 ps, as derived below.
+5 ps, rounded up to 5 ps, and at least 10 ps, as derived below. The global-route
+margin covers single paths as well as the worst slack, because the estimate
+after global routing cannot see every detour of the router. In run P14 the 500
+worst endpoints lost 10.1 ps at the median, 38.6 ps at the 99th percentile and
+40.9 ps at most from that estimate to sign-off, the most on a chain of
+high-fanout select nets in the egress.
 
-==========================  ==============  ===============  ===========
-Stage                       Next stage      Loss, P10 (ps)   Margin (ps)
-==========================  ==============  ===============  ===========
-placement                   clock tree      16.1             25
-clock tree                  global route    1.5              10
-global route                detailed route  14.6             20
-detailed route              final           0.0              10
-==========================  ==============  ===============  ===========
+==========================  ==============  ===================  ===========
+Stage                       Next stage      Loss (ps)            Margin (ps)
+==========================  ==============  ===================  ===========
+placement                   clock tree      16.1 (P10)           25
+clock tree                  global route    1.5 (P10)            10
+global route                detailed route  40.9 on a path (P14) 40
+detailed route              final           0.0 (P10)            10
+==========================  ==============  ===================  ===========
 
 The hold margin is 20 ps at every stage. It covers the hold loss from global
 routing to the extracted block at FF, which in run P10 was 13.3 ps at the 99th

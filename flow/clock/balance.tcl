@@ -70,6 +70,17 @@ proc tree_below {net} {
   return $below
 }
 
+# A net that clocks registers itself
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![is_tree_buffer $inst] && ![string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Each net takes at most one moved unit, so that no upper net of the tree
 # gathers the wire of many moves and slows every branch below it.
 set ::balance_loaded [dict create]
@@ -131,7 +142,8 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
         dict set root_of $net [tree_root $net]
       }
       set pin [get_pins -of_objects $cell -filter "name == $name"]
-      lappend points [list $net [dict get $root_of $net] {*}[pin_place $iterm] [get_property $pin arrival_max_rise]]
+      lappend points [list $net [dict get $root_of $net] {*}[pin_place $iterm] [get_property $pin arrival_max_rise] \
+                        [drives_registers $net]]
     }
   }
 
@@ -184,8 +196,14 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     set best ""
     set best_score [expr {abs($offset)}]
     foreach point $points {
-      lassign $point net point_root x y arrival
+      lassign $point net point_root x y arrival with_registers
       if {$point_root ne $root || $net eq $current || [lsearch -exact $below $net] >= 0} {
+        continue
+      }
+      # A leaf buffer hung on another leaf's net starts a chain, which grew by
+      # one buffer a pass and left the shadow registers of the counters up to
+      # 226 ps late after the tree (run P14)
+      if {$input_name eq "A" && $with_registers} {
         continue
       }
       if {[dict exists $::balance_loaded $net]} {

@@ -8,6 +8,7 @@
 # ------------------------------------------------------------------------------
 
 source $::env(PROJECT_DIR)/flow/clock/balance.tcl
+source $::env(PROJECT_DIR)/flow/clock/port_leaves.tcl
 source $::env(PROJECT_DIR)/flow/clock/macro_clock.tcl
 source $::env(PROJECT_DIR)/flow/scan/reorder.tcl
 detailed_placement
