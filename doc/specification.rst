@@ -777,8 +777,7 @@ The tree is built in five steps, each a script of the flow.
    late capture register needs that much more hold delay at FF, which costs
    about twice as much setup at SS. Groups of up to four such leaves within
    30 um are therefore fed by a ``BUFx24`` of their own from an earlier tap
-   within 60 um, aimed 25 ps ahead of the mean with placement parasitics,
-   because global routing puts them 20 to 25 ps later.
+   within 60 um, aimed 5 ps ahead of the mean.
 5. Each macro gets a ``BUFx24`` at its clock pins, fed by a ``BUFx12f``
    beside a tap of the free tree that is ahead of every clock gate. The taps
    are chosen 135 ps ahead of the mean arrival at SS, and corrected twice by

@@ -8,10 +8,11 @@
 # fabric inputs count from the mean, so a late capture register needs that much
 # more hold delay at FF, and the delay cells then cost about twice as much
 # setup at SS. Groups of these leaves are therefore fed by a buffer of their
-# own from an earlier tap. The aim is 25 ps ahead of the mean, because the
-# estimate after global routing put these registers 20 to 25 ps later than the
-# placement estimate here had put them (P14's placed block, aimed at -5 ps).
-set port_target_ps     -25
+# own from an earlier tap, aimed just ahead of the mean. An aim of -25 ps
+# (run P21) moved the reference pin of the port budgets and left the fabric
+# inputs with up to eight hold buffers and -101.5 ps of setup after global
+# routing, against -5.3 ps with this aim.
+set port_target_ps     -5
 set port_window_ps     15
 set port_group_size    4
 set port_group_span_um 30
