@@ -81,11 +81,17 @@ proc port_net {name} {
     }
     set loads [$net getITerms]
   }
+
+  # The RTL leaves the scan inputs unread, so they have no port buffer yet. A
+  # chain that needed no hold buffer then met its port directly (run P22).
+  if {$net eq [$bterm getNet] && [llength $loads] == 0} {
+    set net [port_buffer $bterm $net]
+  }
   return $net
 }
 
-# Buffer at an output port for a net that would otherwise drive it directly.
-# The buffer stands at the pin, inside the core, and the placer legalizes it.
+# Buffer at a port for a net that would otherwise meet it directly. The buffer
+# stands at the pin, inside the core, and the placer legalizes it.
 proc port_buffer {port net} {
   global block
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
