@@ -268,7 +268,8 @@ endpoints with each path's start point and end edge. ``make grt-record`` takes
 the same record from a saved ``5_1_grt.odb`` (``scripts/grt_replay.tcl``).
 ``scripts/check_rc_correlation.tcl`` (``make check-rc-correlation``) times
 each recorded path from the same start point to the same end edge on the
-extracted final layout. Every path must be found, every arrival must lie
+extracted routed layout before the ECO (``5_3_fillcell.odb``), since the ECO's
+cell edits move arrivals for reasons other than the wires. Every path must be found, every arrival must lie
 within 5% of the extracted one (``RC_ARRIVAL_PCT``), and the mean error must
 be under 2% (``RC_BIAS_PCT``). The records are given below.
 
@@ -278,12 +279,16 @@ Case                                                   Worst   Mean bias  Result
 run P10, fit of run P9                                 3.97%   2.36%      bias misses
 run P10 global-route database, timed with present fit  3.60%   2.08%      bias misses
 run P14, present fit, tree without non-default rule    -2.55%  0.21%      pass
+run P22, routed block before the ECO                   -2.42%  0.25%      pass
 =====================================================  ======  =========  ===========
 
 The global-route estimate was pessimistic on average in run P10, mostly on
 the upper tree nets, which carried the tree builder's double spacing. With
 the fit of run P10 and no non-default rule on the tree, the bias of run P14 is
-0.21% and every path lies within 2.6%.
+0.21% and every path lies within 2.6%. In run P22 the check still took the
+final block and failed on 31 fabric inputs (up to 8.11%), whose delay cells
+the ECO had swapped. On the routed block before the ECO the same record lies
+within 2.42%.
 
 5.3 Clock wires
 ---------------
@@ -361,21 +366,21 @@ detailed route  -14.79           0                    0                10
 final           -14.79
 ==============  ===============  ===================  ===============  ===============
 
-Run P14 is the latest full run. Its table is given below, with the slack at
-the end of each stage as the check reads it.
+Run P22 (release 1.0) is the latest full run. Its table is given below, with
+the slack at the end of each stage as the check reads it.
 
 ==============  ===========  ================  =====================  =========  ======
 Stage           Margin (ps)  Slack after (ps)  Slack after next (ps)  Loss (ps)  Result
 ==============  ===========  ================  =====================  =========  ======
-placement       25           26.77             10.45                  16.32      ok
-clock tree      10           10.45             -11.11                 21.56      miss
-global route    20           -11.11            -23.31                 12.20      ok
-detailed route  10           -23.31            -23.31                 0          ok
+placement       25           26.77             10.86                  15.91      ok
+clock tree      10           10.86             -5.26                  16.12      miss
+global route    40           -5.26             -18.90                 13.64      ok
+detailed route  10           -18.90            -11.16                 0          ok
 ==============  ===========  ================  =====================  =========  ======
 
-The tree's loss comes from the repair after global routing, which stops short
-of its own 20 ps margin on the fabric inputs, where hold and setup compete for
-the same delay cells.
+The tree's loss comes from the fabric inputs, which end global routing at
+-5.3 ps. The repair after global routing puts ``BUFx2`` hold buffers on them,
+and the edits swap only HB delay cells, so they cannot win back the setup.
 
 7 Running the flow
 ==================
@@ -426,26 +431,24 @@ synthesis again.
 7.3 Time and memory
 -------------------
 
-``make signoff`` from a clean checkout took 1 h 30 min of wall time with a
-peak of 17.3 GB in run P14, for the flow without the ECO stage, the views,
-``signoff run`` and the own checks. Run P10, whose tree still had the tree
-builder's non-default rule, took 3 h 00 min and 37.8 GB. The flow stages took
-the times below.
+``make signoff`` from a clean checkout took 2 h 09 min of wall time with a
+peak of 19.3 GB in run P22 (release 1.0), of which 1 h 35 min went to the
+flow with the ECO stage and the rest to the views, ``signoff run`` and the own
+checks. Run P10, whose tree still had the tree builder's non-default rule,
+took 3 h 00 min and 37.8 GB. The flow stages took the times below.
 
 ==============  ========  ========  ===================================================
-Stage           P10       P14       Note on run P14
+Stage           P10       P22       Note on run P22
 ==============  ========  ========  ===================================================
 synthesis       2 min     1.5 min   69,872 cells
 floorplan       2 min     1 min     49.8% utilization
-placement       13 min    10 min    with the setup repair to the placement margin
-clock tree      10 min    7 min     with the chain reorder
-global route    30 min    13 min    overflow 0
-detailed route  83 min    18 min    12 threads, peak 17.3 GB, no violation after pass 5
-finish and GDS  6 min     5 min
+placement       13 min    11 min    with the setup repair to the placement margin
+clock tree      10 min    9 min     with the fabric leaves and the chain reorder
+global route    30 min    21 min    overflow 0, repair to the 40 ps margin 11 min
+detailed route  83 min    21 min    12 threads, peak 19.3 GB, no violation
+ECO             \-        22 min    extraction, edits and a whole-block route, 12 threads
+finish and GDS  6 min     6 min
 ==============  ========  ========  ===================================================
-
-The ECO stage took 23 min at 12 threads on the routed block of run P14 (run
-P15), most of it in detailed routing.
 
 8 Timing ECO
 ============
@@ -472,4 +475,4 @@ pin of a net that the ECO had not touched, most likely after ripping that net
 up with no guide to route it by. The whole-block route converged on the routed
 block of run P14 in runs P15, P17 and P18, with no router marker and clean DRC
 and LVS, in 20 to 26 minutes at 12 threads. The results of the ECO are given in
-its run record. No full ``make signoff`` has run with the ECO stage yet.
+its run record. Runs P20 and P22 ran it inside ``make signoff``.

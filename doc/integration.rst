@@ -38,15 +38,15 @@ The port budgets are counted from the mean arrival of ``clk`` at the block's
 registers, and the port registers lie within 55 ps of it. The parent must deliver ``clk``
 to the neighbouring transaction layer and memory controller with the skew
 that those budgets assume. The table below gives the insertion delay of
-``clk`` at the port registers of the routed block of run P14, from
-``signoff run`` on the extracted layout.
+``clk`` at the port registers of the routed block of run P22 (release 1.0),
+from ``signoff run`` on the extracted layout.
 
 ========  ================================  ================================
 Corner    Mean arrival at the registers     Largest distance of a port register
 ========  ================================  ================================
-SS        391 ps                            46.0 ps
-TT        294 ps                            46.2 ps
-FF        239 ps                            47.0 ps
+SS        388 ps                            28.0 ps
+TT        291 ps                            28.9 ps
+FF        237 ps                            32.1 ps
 ========  ================================  ================================
 
 3 Resets
@@ -193,7 +193,7 @@ again counts them twice, and they list VDD and VSS as plain inputs. The LEF
 obstructs every metal layer over the block, M8 and M9 included. In run P10
 ``make signoff`` wrote the views and read them back: the netlist linked with
 2,596 ports and 91,077 instances, and both SPEF files annotate every loaded
-driver. In run P14 the netlist linked with 87,254 instances.
+driver. In run P22 the netlist linked with 87,609 instances.
 
 The SDCs hold plain constraints only. The port delays of the block's own
 constraints count from the mean clock arrival at the registers, which
@@ -201,23 +201,23 @@ constraints count from the mean clock arrival at the registers, which
 The written SDCs keep that pin as the ``-reference_pin`` of every port delay,
 so a timer of the parent that reads them with the netlist and SPEF times the
 ports against the same arrival. The table below gives the insertion delay that
-the port delays of ``func`` assume, read from the final database of run P14
+the port delays of ``func`` assume, read from the final database of run P22
 (both corners loaded, as the written SDC was made). Early and late are the
 derated arrivals at the reference pin.
 
 ========  ======  ==================  ==================  ========================================
 Corner    Clock   Reference, early    Reference, late     Register mean, early to late
 ========  ======  ==================  ==================  ========================================
-SS        clk     361.9 ps            422.9 ps            360.9 to 423.2 ps (16,272 registers)
-FF        clk     222.0 ps            257.9 ps            221.7 to 258.4 ps
-SS        pclk    161.9 ps            194.0 ps            158.3 to 187.7 ps (77 registers)
-FF        pclk    90.9 ps             107.0 ps            90.5 to 105.7 ps
+SS        clk     357.4 ps            420.5 ps            358.0 to 419.4 ps (16,272 registers)
+FF        clk     219.7 ps            256.5 ps            219.9 to 256.1 ps
+SS        pclk    160.9 ps            193.0 ps            157.3 to 186.7 ps (77 registers)
+FF        pclk    90.6 ps             106.6 ps            90.0 to 105.2 ps
 ========  ======  ==================  ==================  ========================================
 
 ``make views`` times each written SDC again with ``amo.v`` and one corner's
-SPEF in a fresh session, and fails on an object that is not found. On run P14
-that gave setup -27.7 ps at SS and hold +2.8 ps at FF in ``func``, against
--28.9 and +4.7 ps from ``signoff run``. In ``shift`` the kit's
+SPEF in a fresh session, and fails on an object that is not found. On run P22
+that gave setup -10.1 ps at SS and hold -0.006 ps at FF in ``func``, against
+-6.9 and +0.3 ps from ``signoff run``. In ``shift`` the kit's
 Liberty gives the clock-gate arc of ``ICGx1`` the condition ``ENA + !ENA * SE``,
 which OpenSTA reads as no clock edge through the gate once ``scan_en`` is held
 at 1. A timer with the kit's Liberty therefore clocks only the 5,726 ungated

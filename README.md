@@ -10,7 +10,7 @@ OpenROAD-flow-scripts and the project's own floorplan, power-grid, scan and repa
 
 ![Placed amo, cells coloured by unit, SRAM macros in dark grey](runs/amo_placed.png)
 
-The picture shows the final block of run P14, drawn from its database by `flow/report/dump_instances.tcl`
+The picture shows the final block of run P22 (release 1.0), drawn from its database by `flow/report/dump_instances.tcl`
 and `flow/report/layout_picture.py`. The fabric ports and their registers sit on the west edge (ingress
 blue, egress cyan), the control zone holds the context table (orange) and the 2 x 4 lock array (red), the
 eight word lanes (green) run between the line-buffer macros on the north edge and the old-data macros on
@@ -21,15 +21,14 @@ layout of the same run is `runs/amo_routed.png`.
 
 ## Status
 
-**The block is not signed off.** The RTL (frozen, see below), the testbench, the protocol models and the
-flow to GDS are complete. The latest `make signoff` from a clean checkout (run P14, commit 041cec0) passes
-routing, DRC, LVS, IR drop, hold, clocks and port skew, and the RC correlation, scan, reset, SLVT and
-floorplan checks. It misses setup by 28.9 ps at SS on 68 fabric-input endpoints, the slew limit on 41
-pins at SS, and the clock tree's stage margin: see "Open items" and `signoff/pending`. The timing ECO on
-the routed block of that run gives the best routed database so far (run P18): `signoff run` on it ends
-with SIGNOFF OPEN, 26 checks passing, setup -10.4 ps at SS on 48 endpoints, most of them fabric and
-memory inputs, hold +0.85 ps at FF, and 20 pins between 320 and 325 ps of slew at SS. The ECO has since joined `make signoff`,
-and no full run has been made with it.
+**The block is not signed off.** Release 1.0 is commit f1dd25f with run P22: one `make signoff` from a
+clean checkout of that commit (flow to GDS, the views, `signoff run` and the own checks), then
+`signoff run signoff/amo.toml --release` on the same build, whose verdict is SIGNOFF FAIL with 26 checks
+passing. Setup misses at SS by 6.9 ps on 3 of 34,305 endpoints (11.5 ps in all), two fabric inputs and
+one macro read address. Five pins exceed the 320 ps slew limit at SS by up to 19 ps, and one scan input
+meets its chain without a port buffer, which the stitch has added since (commit ca010dd, not yet in a
+full run). Hold, routing, DRC, LVS, IR drop, clocks, port skew, the die-area goal and every other
+sign-off check pass. The misses stand in `signoff/pending` and under "Open items" below.
 
 **RTL freeze** is declared at commit 96028b9, the last change to `rtl/`. After it, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -45,27 +44,25 @@ typical-only SRAM views are estimates.
 | Two-line CAS rate | 1 per 5 cycles | 5.000 cycles | bench `+test=workload` |
 | Round trip covered at full rate | 47 cycles | 47 (credit at edge 61 of 62) | bench `+test=workload` |
 | Uncontended abort latency | within 6 cycles of the header | in the egress register at edge 5, taken at 6 | bench `+test=contention` |
-| Core clock, setup at SS with OCV | 1.111 ns | WNS -28.9 ps, 68 of 34,305 endpoints (extracted, fabric inputs); +116 ps at TT | P14 |
-| Core clock, setup at SS, after the ECO | 1.111 ns | WNS -10.4 ps, 48 endpoints, 0.13 ns TNS; +124 ps at TT | P18 (ECO on P14) |
-| Hold at FF | met | +4.7 ps (+19.5 ps at SS) | P14 |
-| Port registers against the mean clock arrival | within 55.5 ps | within 47 ps at every corner; mean arrival 391 ps SS, 294 ps TT, 239 ps FF | P14 |
+| Core clock, setup at SS with OCV | 1.111 ns | WNS -6.9 ps, 3 of 34,305 endpoints, 11.5 ps TNS (extracted; two fabric inputs, one macro read address); +112 ps at TT | P22 |
+| Hold at FF | met | +0.3 ps (+5.0 ps at SS) | P22 |
+| Port registers against the mean clock arrival | within 55.5 ps | within 32.1 ps at every corner; mean arrival 388 ps SS, 291 ps TT, 237 ps FF | P22 |
 | Macro clock advance at FF | at least 60 ps | 75 to 106 ps (placement parasitics) | P8 |
-| Instances | about 50,000 (estimate) | 69,872 cells after synthesis, 87,230 standard cells in the final block (specification, section 7.1) | P14 |
+| Instances | about 50,000 (estimate) | 69,872 cells after synthesis, 87,585 standard cells in the final block (specification, section 7.1) | P22 |
 | NUM_CONTEXTS | 24 to 32, nearest 50,000 | 32 (see below) | |
-| Utilization at the first floorplan | 50% | 49.8%; die area 33,198 um2 against the 33,200 goal | P14 |
-| Outline | 1.6:1, long side east-west | 229.4 x 144.7 um (1.585:1) | P14 |
-| Scan | full scan, at most 400 flops a chain | 44 chains (1 pclk, 43 clk), longest 378; shift simulation of the final netlist passes | P14 |
-| Reset | no control output unknown after reset | four-state simulation of the final netlist passes | P14 |
-| SLVT share | at most 25% of instances | 0.09% | P14 |
-| Static IR drop (estimate, typical SRAM views) | within 3% per rail | 2.25% VDD, 2.13% VSS (feed at assumed bumps, 50 um apart per rail) | P14 |
-| Signal layers | M2 to M7; M8, M9 for power | signals on M2 to M7 only, 806 mm of wire; no router marker | P14 |
-| Slew, capacitance, port buffers | Liberty limits, a buffer at every port | 41 pins over 320 ps at SS (worst 357 ps), none at TT or FF; capacitance and port buffers pass | P14 |
-| Slew after the ECO | Liberty limits | 20 pins over 320 ps at SS (worst 325 ps) | P18 (ECO on P14) |
-| Clock-pin slew at TT | at most 60 ps | 51.4 ps, no pin over | P14 |
-| RC correlation | 500 worst endpoints within 5%, bias under 2% | all within 5%, worst -2.55%, bias 0.21% | P14 |
-| Stage margins | each at least the next stage's loss | placement 25 ps against 16.3, tree 10 ps against 21.6 (miss), global route 20 ps against 12.2, route 10 ps against 0 | P14 |
-| DRC and LVS | clean | no marker outside the rules that stock blocks break; LVS passes | P14 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack and electrical open; clocks fails only on its stale pending row, record on figures that moved | P14 |
+| Utilization at the first floorplan | 50% | 49.8%; die area 33,198 um2 against the 33,200 goal | P22 |
+| Outline | 1.6:1, long side east-west | 229.4 x 144.7 um (1.585:1) | P22 |
+| Scan | full scan, at most 400 flops a chain | 44 chains (1 pclk, 43 clk), longest 378; shift simulation of the final netlist passes | P22 |
+| Reset | no control output unknown after reset | four-state simulation of the final netlist passes | P22 |
+| SLVT share | at most 25% of instances | 0.23% | P22 |
+| Static IR drop (estimate, typical SRAM views) | within 3% per rail | 2.25% VDD, 2.13% VSS (feed at assumed bumps, 50 um apart per rail) | P22 |
+| Signal layers | M2 to M7; M8, M9 for power | signals on M2 to M7 only, 813 mm of wire; no router marker | P22 |
+| Slew, capacitance, port buffers | Liberty limits, a buffer at every port | 5 pins over 320 ps at SS (worst 339 ps), none at TT or FF; capacitance passes; `scan_in[22]` has no port buffer | P22 |
+| Clock-pin slew at TT | at most 60 ps | 53.2 ps, no pin over | P22 |
+| RC correlation | 500 worst endpoints within 5%, bias under 2% | all within 5% on the routed block before the ECO, worst -2.42%, bias 0.25% (the final block: 31 fabric inputs over 5%, moved by the ECO's cell swaps) | P22 |
+| Stage margins | each at least the next stage's loss | placement 25 ps against 15.9, tree 10 ps against 16.1 (miss), global route 40 ps against 13.6, route 10 ps against 0 | P22 |
+| DRC and LVS | clean | no marker outside the rules that stock blocks break; LVS passes | P22 |
+| Sign-off (`signoff run --release`) | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack and electrical fail | P22 |
 
 Zone widths and densities after placement in run P4 (commit 96028b9), from the floorplan check:
 
@@ -78,6 +75,26 @@ Zone widths and densities after placement in run P4 (commit 96028b9), from the f
 
 `NUM_CONTEXTS` stays at 32. Every legal value gives well over 50,000 instances, but only 32 contexts cover
 the 47-cycle round trip at full rate that the throughput goals are measured with (24 cover about 34 cycles).
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Version | 1.0 |
+| Commit | f1dd25f |
+| Run | P22: `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8` from a clean checkout, then `signoff run signoff/amo.toml --release` (record `runs/p22_release.rst`) |
+| Verdict | SIGNOFF FAIL, 26 checks passing; the block is not signed off |
+| Views | GDS, LEF, netlist, SPEF and Liberty at SS and FF, SDC per mode, insertion delays, all read back by `make views` |
+
+The release carries the misses below, each with its figure and cause.
+
+| Miss | Figure | Cause |
+|---|---|---|
+| Setup at SS | -6.9 ps on 3 endpoints, 11.5 ps TNS | hold buffers of the global-route repair on two fabric inputs; one macro read address |
+| Slew at SS | 5 pins, up to 339 ps against 320 | west port input buffers and one hold buffer after the ECO's route |
+| Port buffer | `scan_in[22]` meets its chain directly | the stitch did not buffer unread scan inputs (fixed in ca010dd) |
+| Stage margin of the tree | loss 16.1 ps against 10 | fabric inputs at -5.3 ps after global routing |
+| RC correlation as run | 31 of 500 arrivals over 5% on the final block | the check compared the block after the ECO's cell edits; on the routed block before them it passes |
 
 ## Test command
 
@@ -125,26 +142,26 @@ with a C compiler for `make model`.
 
 ## Open items
 
-Every miss of the sign-off run stands in `signoff/pending` with its figure. In short:
+Every miss of the release run stands in `signoff/pending` with its figure. In short:
 
-- Setup at SS misses by 28.9 ps on 68 fabric-input endpoints in run P14. Those paths carry two `HB4xp67`
-  delay cells from the hold repair after the tree (about 240 ps of a 320 ps path at SS), which the port
-  registers need because they are clocked 66 to 83 ps after the derated launch reference at FF. The
-  ECO's delay-cell swaps on the extracted block take the fabric inputs to -5.7 ps at worst (run P18).
-- 41 pins exceed the 320 ps slew limit at SS in run P14 (none at TT or FF), on ordinary nets that the
-  global-route estimate put under the limit. After the ECO, 20 pins remain between 320 and 325 ps, which
-  the ECO's own view, with the flow's Liberty and SDC, puts under the limit (run P18).
-- Stage margins: the tree stage loses 21.6 ps to global routing against its 10 ps margin, because the
-  global-route repair stops short of its own margin on the fabric inputs. The port budgets' reference pin
-  is chosen once, after the tree, with placement parasitics.
-- The timing ECO now routes the whole block again from its guides and converges (runs P15, P17 and P18,
-  no router marker, DRC and LVS clean), and `make signoff` runs it between route and finish. No full
-  `make signoff` has run with it yet.
-- Hold buffers: the routed block of run P14 holds 14,999 against 19,063 in run P10, after the scan chains
-  were reordered by clock leaf. Most of the rest sit on scan-shift hops between flops of one leaf, where
-  the flat 20 ps hold margin, not skew, calls for them.
-- The clock balance chains the leaf buffers of the counters' shadow tree, so those registers are clocked
-  about 144 ps late at SS and their SI pins need hold repair after global routing.
+- Setup at SS misses by 6.9 ps on 3 endpoints in run P22 (68 endpoints and -28.9 ps in run P14). The two
+  fabric inputs (`fab_rx_data[52]` and `[302]`) carry seven `BUFx2` and `BUFx4` hold buffers from the
+  hold repair after global routing, which the ECO's swaps do not reach, since they replace HB delay cells
+  only. The third is an old-data macro's read address from the context unit (-1.0 ps). Three attempts
+  at the fabric inputs are recorded: the ECO's delay-cell swaps (runs P15 to P18), the two-round
+  global-route edits with a 40 ps margin (run P20), and the fabric-input leaves fed from earlier taps
+  (run P22), which took the misses from 68 to 3.
+- Five pins exceed the 320 ps slew limit at SS by up to 19 ps in run P22 (input buffers of west ports and
+  one hold buffer), none at TT or FF. The ECO repairs slew to 10% under the limit in its own view.
+- `scan_in[22]` meets the first SI pin of its chain with no port buffer in run P22. The stitch now adds
+  one (commit ca010dd), which no full run has carried yet.
+- Stage margins: the tree stage loses 16.1 ps to global routing against its 10 ps margin in run P22,
+  because the fabric inputs end global routing at -5.3 ps, where the hold buffers of its repair leave
+  the edits no room. Placement, global route and detailed route hold their margins.
+- The RC correlation check compared the final block with the global-route record in run P22 and
+  failed on 31 fabric inputs whose arrival the ECO's delay-cell swaps had moved. It now compares the
+  routed block before the ECO, which for run P22 gives every arrival within 5% (worst -2.42%, bias
+  0.25%); `make signoff` has not yet run the changed check.
 - The trunk rule of double spacing on M5 to M7 has not been tried again. The tree routes without any
   non-default rule, which the RC correlation needs (specification, section 10.6).
 - The IR figure rests on assumed bumps (50 um apart per rail, 16 um pads) and on the typical-only SRAM
