@@ -146,6 +146,10 @@ ECO (``make -f scripts/sta_checks.mk check-rc-correlation`` with ``RC_DESIGN`` s
 
 These are now the check's defaults, which no ``make signoff`` has run yet.
 
+``runs/signoff.csv`` was recorded from this run by ``signoff run signoff/amo.toml --only
+placement,slack,routing,record --record``, which wrote its seven figures (areas, wire length, period,
+setup and hold slack). The other rows, power and the bench figures among them, stay from run P14.
+
 The lock check was not applicable in the release run's checkout, which lies outside the working copy;
 ``signoff lock`` in the working copy agreed with the lock. The next step for the fabric inputs is to
 let the ECO take out ``BUF`` hold buffers as it swaps HB cells, under the same hold floor. The read-back
