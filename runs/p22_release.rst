@@ -92,7 +92,8 @@ port nets and on one hold buffer's output, between 322 and 339 ps.
 ``scan_in[22]`` meets the first SI pin of its chain with no buffer between. The RTL leaves the scan
 inputs unread, so the flow's port buffering skips them, and the stitch hooked each chain to the port
 net itself. Every other chain's first hop had received a hold buffer, which hid this in the earlier
-runs. The stitch now buffers such a port (commit ca010dd), after this run.
+runs. The stitch now buffers such a port (commit ca010dd), after this run. On the placed database of
+the CI run of commit 88efbaa, ``scan_in[22]`` drives ``scan_in_22_buffer`` (``BUFx2``) and nothing else.
 
 3 Own checks
 ============
