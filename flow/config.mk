@@ -94,6 +94,7 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan/stitch.tcl
+export PRE_RESIZE_TCL         = $(PROJECT_DIR)/flow/hooks/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/hooks/post_place.tcl
 
 # ------------------------------------------------------------------------------

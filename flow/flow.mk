@@ -63,7 +63,7 @@ FLOW_PLATFORM_INPUTS  = $(FLOW_DIR)/platform/generate.tcl $(FLOW_KIT)/config.mk 
 FLOW_SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_ROOT)/design.json $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.sdc \
                         $(FLOW_ROOT)/constraints/amo_func.sdc $(FLOW_DIR)/hooks/synth_report.tcl
 FLOW_FLOORPLAN_INPUTS = $(sort $(wildcard $(FLOW_DIR)/floorplan/*.tcl $(FLOW_DIR)/scan/*.tcl) $(FLOW_DIE_SCRIPT))
-FLOW_PLACE_INPUTS     = $(wildcard $(FLOW_DIR)/scan/*.tcl) $(addprefix $(FLOW_DIR)/hooks/,post_place.tcl supply.tcl)
+FLOW_PLACE_INPUTS     = $(wildcard $(FLOW_DIR)/scan/*.tcl) $(addprefix $(FLOW_DIR)/hooks/,port_buffers.tcl post_place.tcl supply.tcl)
 FLOW_CTS_INPUTS       = $(FLOW_DIR)/hooks/cts.tcl $(sort $(wildcard $(FLOW_DIR)/clock/*.tcl))
 FLOW_ROUTE_INPUTS     = $(addprefix $(FLOW_DIR)/hooks/,pre_grt.tcl post_grt.tcl supply.tcl grt_record.tcl) \
                         $(FLOW_DIR)/eco/timing_edits.tcl

@@ -46,6 +46,70 @@ foreach inst [$block getInsts] {
 # The repair works to 10% under the limit, because sign-off read up to 325 ps on
 # 20 pins that this view had put under it (run P18).
 repair_design -slew_margin 10
+
+# The resizer passes some far loads that are still over the limit while their
+# driver's own pin is well under it. In run P22, place11547 (BUFx3) drove a
+# 105 um net with 204 ps at its output and 339 ps at the far load. The driver
+# of each load still over the limit steps up through the stronger buffers or
+# inverters of its threshold voltage until that load is 10% under the limit.
+set drive_steps {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set stepped 0
+set slew_left {}
+foreach line [split $slew_report "\n"] {
+  if {[string first "(VIOLATED)" $line] < 0} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit slew]} {
+    utl::error FLW 961 "Unread slew report line: $line"
+  }
+  if {[string first "/" $name] < 0} {
+    lappend slew_left $name
+    continue
+  }
+  set pin    [sta::find_pin $name]
+  set iterm  [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || [$driver getInst] eq [$iterm getInst]} {
+    lappend slew_left $name
+    continue
+  }
+  set inst   [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set target [expr {0.9 * $limit}]
+  if {![regexp {^(BUF|INV)(x[0-9a-z]+)_ASAP7_75t_(R|L)$} $master -> kind size vt]} {
+    lappend slew_left $name
+    continue
+  }
+  set steps [dict get $drive_steps $kind]
+  set fixed 0
+  foreach step [lrange $steps [expr {[lsearch $steps $kind$size] + 1}] end] {
+    set candidate [[ord::get_db] findMaster ${step}_ASAP7_75t_$vt]
+    if {$candidate eq "NULL" || [lsearch -exact $::env(DONT_USE_CELLS) [$candidate getName]] >= 0} {
+      continue
+    }
+    $inst swapMaster $candidate
+    if {[get_property $pin slew_max] <= $target} {
+      set fixed 1
+      break
+    }
+  }
+  if {$fixed} {
+    incr stepped
+  } else {
+    lappend slew_left $name
+  }
+}
+puts "eco: $stepped drivers stepped up for far loads, [llength $slew_left] loads left over the limit"
+if {[llength $slew_left]} {
+  puts "eco: over the limit still: [join [lrange $slew_left 0 19] { }]"
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -69,6 +133,7 @@ foreach inst $locked {
 # edits leave room on both sides
 set ::hold_floor_ps  10
 set ::setup_floor_ps 15
+set ::vt_floor_ps    15
 source $::env(PROJECT_DIR)/flow/eco/timing_edits.tcl
 
 # The nets of the slew repair join those of the timing edits

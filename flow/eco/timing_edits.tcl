@@ -5,11 +5,16 @@
 
 # The caller brackets this file with global_route -start_incremental and
 # -end_incremental, has the design timed with its parasitics, and sets
-# ::hold_floor_ps, the hold slack that every edit must leave, and
-# ::setup_floor_ps, the setup slack at which the swaps stop.
-set block         [ord::get_db_block]
-set hold_floor_ps $::hold_floor_ps
+# ::hold_floor_ps, the hold slack that every edit must leave,
+# ::setup_floor_ps, the setup slack at which the edits stop, and
+# ::vt_floor_ps, under which threshold-voltage swaps are tried, or none.
+set block          [ord::get_db_block]
+set hold_floor_ps  $::hold_floor_ps
 set setup_floor_ps $::setup_floor_ps
+set vt_floor_ps    [expr {[info exists ::vt_floor_ps] ? $::vt_floor_ps : ""}]
+
+# get_property gives slack in the SDC's unit (ps), worst_slack_cmd in seconds.
+# Runs P15 to P22 read the former as seconds, so every floor acted as zero.
 
 proc report_slacks {label} {
   puts [format "timing edits: %-7s setup WNS %8.1f ps TNS %9.1f ps, hold WNS %8.1f ps" $label \
@@ -34,8 +39,15 @@ foreach inst [$block getInsts] {
 # is tight, that breaks setup at SS while hold at FF has room. Each delay cell
 # on a failing input path is replaced by a faster cell of no greater width, one
 # at a time, as long as the endpoint keeps its hold slack. The smaller HB cells
-# allow a partial step where HB1 or a buffer would take too much hold (run P15).
-set faster_cells  {HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+# allow a partial step where HB1 or a buffer would take too much hold (run P15),
+# and the LVT twins a finer one still. On the global-route block of the trial
+# for run P23, HB4xp67 to HB3xp67 on fabric parity input 41 was a step of 36 ps
+# of setup for 12 ps of hold, which crossed the 20 ps floor.
+set faster_cells {
+  HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L
+  HB2xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R
+}
 set swapped 0
 # The path objects do not survive an edit, so the endpoint pins and their
 # delay cells are collected first
@@ -47,6 +59,9 @@ foreach path [find_timing_paths -path_delay max -slack_max $setup_floor_ps -grou
   }
   set delay_cells {}
   foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell ne "" && [string match HB* [get_property $cell ref_name]]} {
       lappend delay_cells $cell
@@ -58,17 +73,17 @@ foreach path [find_timing_paths -path_delay max -slack_max $setup_floor_ps -grou
 foreach target $targets {
   lassign $target endpoint delay_cells
   foreach cell $delay_cells {
-    set setup [sta::time_sta_ui [get_property $endpoint slack_max]]
+    set setup [get_property $endpoint slack_max]
     if {$setup >= $setup_floor_ps} {
       break
     }
     set original   [get_property $cell ref_name]
     set best       $original
     set best_setup $setup
-    foreach candidate $faster_cells {
+    foreach candidate [lrange $faster_cells [expr {[lsearch $faster_cells $original] + 1}] end] {
       replace_cell $cell $candidate
-      set new_setup [sta::time_sta_ui [get_property $endpoint slack_max]]
-      set new_hold  [sta::time_sta_ui [get_property $endpoint slack_min]]
+      set new_setup [get_property $endpoint slack_max]
+      set new_hold  [get_property $endpoint slack_min]
       if {$new_hold >= $hold_floor_ps && $new_setup > $best_setup} {
         set best       $candidate
         set best_setup $new_setup
@@ -83,6 +98,189 @@ foreach target $targets {
 puts "timing edits: $swapped delay cells replaced on fabric inputs"
 
 report_slacks swapped
+
+# ------------------------------------------------------------------------------
+# Surplus hold buffers on input paths
+# ------------------------------------------------------------------------------
+
+# The repair after global routing put seven buffers on fabric input 52 of run
+# P22, and the routed block still had 66 ps of hold slack there at FF while
+# setup missed by 6.9 ps at SS. Each hold buffer on a failing input path is
+# taken out, one at a time, and put back if the endpoints behind it would fall
+# under the hold floor. Only buffers with a single load qualify.
+# Endpoints behind the pins, each with its hold slack now
+proc endpoints_behind {pins} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -through $pins -group_path_count 1000 -endpoint_path_count 1] {
+    lappend found [get_property $path endpoint] [get_property $path slack]
+  }
+  return $found
+}
+
+# No endpoint may end under the floor, or under its own slack where that was
+# lower already. An endpoint whose slack cannot be read counts as a miss.
+proc hold_ok {endpoints floor} {
+  foreach {end before} $endpoints {
+    if {[catch {get_property $end slack_min} slack] || $slack < min($floor, $before)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set targets {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_floor_ps -group_path_count 5000 -endpoint_path_count 1] {
+  set start [get_full_name [get_property $path startpoint]]
+  if {[string first "/" $start] >= 0} {
+    continue
+  }
+  set buffers {}
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [string match hold* [get_full_name $cell]] &&
+        [string match BUF* [get_property $cell ref_name]]} {
+      lappend buffers [get_full_name $cell]
+    }
+  }
+  lappend targets [list [get_property $path endpoint] [lsort -unique $buffers]]
+}
+
+set removed 0
+set rejoined_nets {}
+foreach target $targets {
+  lassign $target endpoint buffers
+  foreach name $buffers {
+    set setup [get_property $endpoint slack_max]
+    if {$setup >= $setup_floor_ps} {
+      break
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load   [lindex $loads 0]
+    set behind [endpoints_behind [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+
+    # Out
+    set master   [$inst getMaster]
+    set location [$inst getLocation]
+    set orient   [$inst getOrient]
+    set net_name [$output getName]
+    $load disconnect
+    $load connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+
+    set new_setup [get_property $endpoint slack_max]
+    if {$new_setup > $setup && [hold_ok $behind $hold_floor_ps]} {
+      incr removed
+      lappend rejoined_nets $input
+      continue
+    }
+
+    # Back in
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation {*}$location
+    $inst setOrient $orient
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $net_name]
+    $load disconnect
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $load connect $output
+  }
+}
+puts "timing edits: $removed hold buffers taken off input paths"
+
+report_slacks unbuffered
+
+# ------------------------------------------------------------------------------
+# Faster threshold voltage on the paths left
+# ------------------------------------------------------------------------------
+
+# A swap to the next faster threshold voltage keeps the footprint, so nothing
+# moves. Barred cells (SLVT outside logic gates) are skipped. A swap stays only
+# if the endpoint gains setup and no endpoint behind the cell falls under the
+# hold floor. The repair after global routing swaps threshold voltages itself,
+# so only the ECO asks for this step.
+proc barred {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set targets {}
+set vt_paths {}
+if {$vt_floor_ps ne ""} {
+  set vt_paths [find_timing_paths -path_delay max -slack_max $vt_floor_ps -group_path_count 5000 -endpoint_path_count 1]
+}
+foreach path $vt_paths {
+  set cells {}
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} {
+      lappend cells $cell
+    }
+  }
+  lappend targets [list [get_property $path endpoint] [lsort -unique $cells]]
+}
+
+set vt_swapped 0
+foreach target $targets {
+  lassign $target endpoint cells
+  foreach cell $cells {
+    set setup [get_property $endpoint slack_max]
+    if {$setup >= $vt_floor_ps} {
+      break
+    }
+    set original [get_property $cell ref_name]
+    if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $original -> base vt]} {
+      continue
+    }
+    set behind [endpoints_behind [get_pins -of_objects $cell -filter "direction == output"]]
+    foreach faster [lrange {R L SL} [expr {[lsearch {R L SL} $vt] + 1}] end] {
+      set candidate $base$faster
+      if {[barred $candidate] || [get_lib_cells -quiet */$candidate] eq ""} {
+        continue
+      }
+      replace_cell $cell $candidate
+      set new_setup [get_property $endpoint slack_max]
+      if {$new_setup > $setup && [hold_ok $behind $hold_floor_ps]} {
+        set setup $new_setup
+        set original $candidate
+        incr vt_swapped
+      } else {
+        replace_cell $cell $original
+      }
+    }
+  }
+}
+puts "timing edits: $vt_swapped cells swapped to a faster threshold voltage"
+
+report_slacks vt
 
 # ------------------------------------------------------------------------------
 # Hold misses left at FF
@@ -108,8 +306,8 @@ set hold_edits [dict create]
 foreach pin $hold_targets {
   set iterm [sta::sta_to_db_pin $pin]
   for {set count 0} {$count < 4} {incr count} {
-    set hold  [sta::time_sta_ui [get_property $pin slack_min]]
-    set setup [sta::time_sta_ui [get_property $pin slack_max]]
+    set hold  [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
     if {$hold >= $hold_floor_ps || $setup < $setup_room_ps} {
       break
     }
@@ -187,6 +385,9 @@ foreach inst [$block getInsts] {
       dict set nets $net 1
     }
   }
+}
+foreach net $rejoined_nets {
+  dict set nets $net 1
 }
 foreach net [dict keys $nets] {
   set wire [$net getWire]
