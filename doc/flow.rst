@@ -70,6 +70,7 @@ Script                              Function
 ``flow/floorplan/pdn.tcl``          power grid from the M1 and M2 rails to the M9 straps
 ``flow/scan/swap.tcl``              every plain flop rebuilt as its scan twin
 ``flow/scan/stitch.tcl``            chains stitched by placement, one clock per chain, scan-output buffers
+``flow/hooks/port_buffers.tcl``     port buffers set back at their pins before sizing
 ``flow/scan/enable_tree.tcl``       scan-enable buffer tree built by sink location
 ``flow/scan/reorder.tcl``           scan chains reordered by clock leaf once the tree is built
 ``flow/hooks/post_place.tcl``       setup repair to the placement margin
@@ -81,7 +82,7 @@ Script                              Function
 ``flow/hooks/cts.tcl``              tree scripts, then setup and hold repair with the tree in place
 ``flow/hooks/pre_grt.tcl``          global-routing layer adjustments and the global-route margin
 ``flow/hooks/post_grt.tcl``         timing edits, supplies and the arrival record after global routing
-``flow/eco/timing_edits.tcl``       delay-cell swaps on fabric inputs and hold buffers on timed paths
+``flow/eco/timing_edits.tcl``       delay-cell swaps and surplus hold buffers on inputs, Vt swaps, hold buffers
 ``flow/hooks/grt_record.tcl``       slow-corner arrivals at the 500 worst setup endpoints
 ``flow/hooks/check_placed.tcl``     CI checks of the placed block in one mode
 ``flow/eco/extract.tcl``            extraction of the routed block in a session of its own
@@ -330,10 +331,18 @@ cells released. ``flow/hooks/pre_grt.tcl`` sets the margin of the repair that
 ORFS runs after global routing. ``flow/hooks/post_grt.tcl`` then runs
 ``flow/eco/timing_edits.tcl`` in two rounds, each from a fresh global-route
 estimate. The edits replace each HB delay cell on a fabric-input path below
-the global-route margin by a faster cell of no greater width while the
-endpoint keeps ``HOLD_SLACK_MARGIN`` of hold slack, and give
-each hold miss up to four ``BUFx2`` buffers while the endpoint keeps 60 ps of
-setup slack. The legalizer may shift neighbours to seat a new buffer, and an
+the global-route margin by a faster cell of no greater width, its LVT twin
+included, while the endpoint keeps ``HOLD_SLACK_MARGIN`` of hold slack. They
+then take single-load ``BUFx*`` hold buffers off input paths still below the
+margin, one at a time, and put a buffer back when an endpoint behind it would
+fall under the hold floor. The repair after global routing resizes HB cells
+on these paths into ``BUFx4`` for setup and then adds ``BUFx2`` buffers for
+hold, and in run P22 it left seven on fabric input 52 with 66 ps of hold to
+spare at FF. Last, the edits give each hold miss up to four ``BUFx2`` buffers
+while the endpoint keeps 60 ps of setup slack. Up to run P22 the edits read
+``get_property`` slacks, which are in ps, as seconds, so every floor acted as
+zero, and the fabric inputs of that run ended global routing at -5.3 ps with
+27 to 49 ps of hold slack left. The legalizer may shift neighbours to seat a new buffer, and an
 endpoint whose buffer still sits more than 5 um away gets its buffers taken
 out again, because in run P13 buffers seated 20 to 40 um away cost up to
 110 ps of setup. No stage repairs to ``ROUTE_SETUP_SLACK_MARGIN``, which the check
@@ -460,10 +469,17 @@ wires that the router read as tens of thousands of markers (run P9).
 ``flow/eco/eco.tcl`` then reads that SPEF for both corners before it sources
 the SDC, so that the port budgets' reference pin is chosen from extracted
 arrivals, sets the production dont-use list, which ``load_design`` leaves to
-each stage, repairs slew, and applies the timing edits of section 6, which swap
-delay cells until 15 ps of setup while 10 ps of hold remain. The slew repair
-works 10% under the Liberty limit, because sign-off read 20 pins at up to
-325 ps after run P18 that the ECO's view had put under 320 ps, and the floors
+each stage, repairs slew, and applies the timing edits of section 6 until
+15 ps of setup while 10 ps of hold remain. In the ECO the edits also swap the
+cells of each path still under 15 ps to the next faster threshold voltage,
+SLVT only in logic gates, where no endpoint behind the cell falls under the
+hold floor. The slew repair works 10% under the Liberty limit, because
+sign-off read 20 pins at up to 325 ps after run P18 that the ECO's view had
+put under 320 ps. The resizer still passes far loads whose driver pin is well
+under the limit (``place11547``, a ``BUFx3``, drove a 105 um net with 204 ps
+at its output and 339 ps at the load in run P22), so the driver of each load
+left over the limit steps up through the stronger buffers or inverters of its
+threshold voltage until the load is 10% under it. The floors
 cover rerouting, which moved the slack of untouched paths by up to 12 ps,
 and the 4 ps by which sign-off read hold under the ECO's view in that run. It keeps every net's guides, destroys every signal wire and
 routes the whole block again with the route stage's own settings, and its

@@ -833,6 +833,15 @@ input goes through one gate and a buffer tree to the load enables of its
 output register, 623 flops for ``mem_wr`` and 53 for ``mem_rd_req``. The path
 is estimated at about 330 ps at SS, which leaves about 190 ps of the 523 ps.
 
+Every port has its own buffer within 20 um of its pin, so that the driver
+model of an input and the load of an output see a short wire, and every longer
+wire hangs on a cell that repair can size. Global placement pulls a port
+buffer towards the registers that it feeds, and in run P22 it left the
+memory read-data buffers up to 141 um from their east pins, with up to 339 ps
+of slew at SS on wires that no repair could reach. The flow therefore sets
+each port buffer that is farther away back at its pin before the placement is
+sized.
+
 The internal budgets that set the floorplan are listed below. All are
 estimates until the placed timing of commit 96028b9 is reported, and those
 through macros rest on the typical-only SRAM views, so they remain estimates

@@ -161,6 +161,40 @@ if {$wrong == 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# The placement sets every port buffer within 20 um of its pin before sizing.
+# Legalization may shift it a few microns more.
+set buffer_limit_um 25
+set far_buffers 0
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr port_buffers
+  set pin [$bterm getBBox]
+  set box [$inst getBBox]
+  set dx  [expr {max(0, max([$pin xMin] - [$box xMax], [$box xMin] - [$pin xMax]))}]
+  set dy  [expr {max(0, max([$pin yMin] - [$box yMax], [$box yMin] - [$pin yMax]))}]
+  set distance [microns [expr {$dx + $dy}]]
+  if {$distance > $buffer_limit_um} {
+    miss [format "port buffer %s of %s is %.1f um from its pin, limit %d um" \
+      [$inst getName] [$bterm getName] $distance $buffer_limit_um]
+    incr far_buffers
+  }
+}
+if {$far_buffers == 0} {
+  pass "$port_buffers port buffers within $buffer_limit_um um of their pins"
+}
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

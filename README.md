@@ -114,7 +114,7 @@ bad case. Other entry points:
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow, stage by stage, each redone only when the content of its inputs changes; global routing ends with the delay-cell swaps and hold buffers of `flow/eco/timing_edits.tcl`, and the ECO stage repairs slew and timing on the extracted block and routes it again before the finish stage |
 | `make flow-ci` | the flow through placement and its CI gate |
 | `make views` | the hand-off views from the final database: GDS, LEF, netlist, SPEF and Liberty per corner, and SDCs written by the timer after the tree, each read back with the netlist and SPEF |
-| `make own-checks` | scan shift through every chain, four-state reset, floorplan and pin sides, SLVT share, RC correlation, stage margins |
+| `make own-checks` | scan shift through every chain, four-state reset, floorplan, pin sides and port buffers, SLVT share, RC correlation, stage margins |
 | `make signoff` | from a clean checkout to GDS, the views, the full `signoff run` and the own checks |
 
 `build/` may be a link to a folder elsewhere; it starts empty on a clean checkout.
