@@ -133,7 +133,12 @@ foreach inst $locked {
 # edits leave room on both sides
 set ::hold_floor_ps  10
 set ::setup_floor_ps 15
-set ::vt_floor_ps    15
+
+# Threshold-voltage swaps keep every footprint, so they may reach further. In
+# run P23 the read address of lane 7's old-data bank read at least +6.6 ps in
+# this view and -1.1 ps at sign-off, behind a buffer of the slew repair whose
+# nets this view times without wires.
+set ::vt_floor_ps    30
 source $::env(PROJECT_DIR)/flow/eco/timing_edits.tcl
 
 # The nets of the slew repair join those of the timing edits

@@ -8,13 +8,31 @@
 # ::hold_floor_ps, the hold slack that every edit must leave,
 # ::setup_floor_ps, the setup slack at which the edits stop, and
 # ::vt_floor_ps, under which threshold-voltage swaps are tried, or none.
+# A caller that checks the edits on a fresh estimate afterwards may also set
+# ::hold_allowance_ps, by which a candidate may read under the hold floor.
 set block          [ord::get_db_block]
 set hold_floor_ps  $::hold_floor_ps
 set setup_floor_ps $::setup_floor_ps
 set vt_floor_ps    [expr {[info exists ::vt_floor_ps] ? $::vt_floor_ps : ""}]
+set pick_floor_ps  [expr {$hold_floor_ps - ([info exists ::hold_allowance_ps] ? $::hold_allowance_ps : 0)}]
+
+# Swaps and removals, for the caller's check, and the edits that a check
+# turned back, which are not tried again
+if {![info exists ::edit_log]} {
+  set ::edit_log {}
+}
+if {![info exists ::edit_rejected]} {
+  set ::edit_rejected [dict create]
+}
 
 # get_property gives slack in the SDC's unit (ps), worst_slack_cmd in seconds.
 # Runs P15 to P22 read the former as seconds, so every floor acted as zero.
+
+# Under estimated parasitics a swapped cell's nets lose their wires until the
+# next full estimate. On the global-route block of the trial for run P23,
+# HB4xp67 to its LVT twin read +41.2 ps setup and 18.3 ps hold that way, and
+# +28.7 ps and 24.5 ps on a fresh estimate. The caller's check on a fresh
+# estimate turns back what falls under the floor.
 
 proc report_slacks {label} {
   puts [format "timing edits: %-7s setup WNS %8.1f ps TNS %9.1f ps, hold WNS %8.1f ps" $label \
@@ -81,16 +99,20 @@ foreach target $targets {
     set best       $original
     set best_setup $setup
     foreach candidate [lrange $faster_cells [expr {[lsearch $faster_cells $original] + 1}] end] {
+      if {[dict exists $::edit_rejected [list [get_full_name $cell] $candidate]]} {
+        continue
+      }
       replace_cell $cell $candidate
       set new_setup [get_property $endpoint slack_max]
       set new_hold  [get_property $endpoint slack_min]
-      if {$new_hold >= $hold_floor_ps && $new_setup > $best_setup} {
+      if {$new_hold >= $pick_floor_ps && $new_setup > $best_setup} {
         set best       $candidate
         set best_setup $new_setup
       }
     }
     replace_cell $cell $best
     if {$best ne $original} {
+      lappend ::edit_log [list swap $cell $original $best $endpoint]
       incr swapped
     }
   }
@@ -158,7 +180,7 @@ foreach target $targets {
       break
     }
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
+    if {$inst eq "NULL" || [dict exists $::edit_rejected [list $name remove]]} {
       continue
     }
     set input  [[$inst findITerm A] getNet]
@@ -189,9 +211,11 @@ foreach target $targets {
     odb::dbNet_destroy $output
 
     set new_setup [get_property $endpoint slack_max]
-    if {$new_setup > $setup && [hold_ok $behind $hold_floor_ps]} {
+    if {$new_setup > $setup && [hold_ok $behind $pick_floor_ps]} {
       incr removed
       lappend rejoined_nets $input
+      lappend ::edit_log [list remove $name [$master getName] $location $orient [$input getName] $net_name \
+        [[$load getInst] getName] [[$load getMTerm] getName] $endpoint]
       continue
     }
 
@@ -268,7 +292,8 @@ foreach target $targets {
       }
       replace_cell $cell $candidate
       set new_setup [get_property $endpoint slack_max]
-      if {$new_setup > $setup && [hold_ok $behind $hold_floor_ps]} {
+      if {$new_setup > $setup && [hold_ok $behind $pick_floor_ps]} {
+        lappend ::edit_log [list swap $cell $original $candidate $endpoint]
         set setup $new_setup
         set original $candidate
         incr vt_swapped

@@ -17,6 +17,10 @@ set core       [$block getCoreArea]
 set moved      0
 set farthest   0.0
 
+set reach_limit_um 60
+set stronger       [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set strengthened   0
+
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -46,6 +50,26 @@ foreach bterm [$block getBTerms] {
   $inst setLocation $px $py
   $inst setPlacementStatus PLACED
   incr moved
+
+  # An input buffer now drives the whole wire to its registers. The memory
+  # read-data wires of run P23 ran 136 um from their east pins, and the final
+  # route gave one of them 32.7 fF where the route before the ECO had 19.6 fF,
+  # which took a BUFx2 to 366 ps of slew at SS. Such a buffer gets twice the
+  # drive.
+  if {[$bterm getIoType] ne "INPUT" || [$master getName] ne "BUFx2_ASAP7_75t_R"} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set reach  0.0
+  foreach iterm [$output getITerms] {
+    lassign [[$iterm getInst] getLocation] lx ly
+    set reach [expr {max($reach, double(abs($lx - $px) + abs($ly - $py)) / $dbu)}]
+  }
+  if {$reach > $reach_limit_um} {
+    $inst swapMaster $stronger
+    incr strengthened
+  }
 }
 
 puts [format "port buffers: %d set at their pins, the farthest had been %.1f um away" $moved $farthest]
+puts "port buffers: $strengthened input buffers with loads over $reach_limit_um um away set to [$stronger getName]"
