@@ -1,0 +1,139 @@
+..
+   ------------------------------------------------------------------------------
+   p23_make_signoff.rst
+   Runs P23 and P24: make signoff with corrected timing edits
+   ------------------------------------------------------------------------------
+
+=========================================================
+Runs P23 and P24: make signoff with corrected timing edits
+=========================================================
+
+Both runs were ``make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8`` from a clean checkout. Run
+P23 used commit 030c086, run P24 commit f58138d. The trials that led to them ran on the saved
+databases of run P22 at 4 threads.
+
+1 Causes found on run P22
+=========================
+
+``flow/eco/timing_edits.tcl`` read the slack that ``get_property`` returns, which is in ps, through
+``sta::time_sta_ui``, which converts seconds. Every floor of the edits therefore acted as zero from
+run P15 on. On the global-route database of P22 the fabric inputs ended the edits at +0.04 ps with
+27 to 49 ps of hold slack left, for example:
+
+.. code-block:: text
+
+   try: u_ingress.rx_par_q[41]$_DFF_P_/D    from fab_rx_par[41]     setup     0.0 hold    31.5
+   try: u_ingress.lb_write_data[260]$_DFF_P_/D  from fab_rx_data[260]  setup     1.8 hold    33.8
+
+The two fabric misses of P22 ran through seven ``BUFx2`` and ``BUFx4`` buffers that the repair after
+global routing had added, once its setup pass had resized HB delay cells into ``BUFx4``. The routed
+block still had 66.1 ps of hold slack at FF on ``fab_rx_data[52]``. The edits now take such buffers
+off input paths one at a time while the endpoints behind them keep the hold floor.
+
+Global placement had pulled port buffers towards their registers. The memory read-data buffers sat
+up to 141 um from their east pins, so the block's driver model drove wires that no repair could
+reach, and sign-off read 323 to 339 ps of slew on them. ``flow/hooks/port_buffers.tcl`` now sets 464
+port buffers back at their pins before sizing (the farthest had been 140.4 um away), and the
+floorplan check holds every port buffer within 25 um of its pin.
+
+The slew repair of the ECO left a far load of ``place11547`` (``BUFx3``) at 338.7 ps while the driver
+pin read 204.5 ps. The ECO now steps such a driver up through stronger buffers, which took that load
+to 282.5 ps in the trial.
+
+2 Run P23
+=========
+
+The flow took 1 h 33 min to GDS and the whole target 2 h 06 min.
+
+==================  ========  ===========================================================================
+Stage               Time      Result
+==================  ========  ===========================================================================
+synthesis           1.7 min   69,872 cells
+placement           11 min    464 port buffers set at their pins; setup +25.5 ps
+clock tree          8.7 min   33 fabric leaves fed by 9 buffers; setup +11.5 ps, hold -20.0 ps
+global route        19.3 min  overflow 0; hold repair 556 buffers (1,641 in P22); setup +27.3 ps
+detailed route      21.3 min  0 violations
+ECO                 22.7 min  66 slew repairs, 4 threshold-voltage swaps; whole-block route
+finish and GDS      5.1 min
+==================  ========  ===========================================================================
+
+The edits after global routing printed:
+
+.. code-block:: text
+
+   timing edits: before  setup WNS     -6.6 ps TNS     -21.3 ps, hold WNS     19.2 ps
+   timing edits: 311 delay cells replaced on fabric inputs
+   timing edits: 15 hold buffers taken off input paths
+   timing edits: unbuffered setup WNS     27.3 ps TNS       0.0 ps, hold WNS     19.2 ps
+   worst slack max 27.28
+
+``make signoff`` ended with ``SIGNOFF OPEN amo (not signed off): 26 passed; open: slack,
+electrical``. The two open checks read:
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst u_mem_port.od_write_data[35]$_DFF_P_/D 0.3658 ns (at most 0.32),
+        u_mem_port.od_write_data[48]$_DFF_P_/D 0.3366 ns (at most 0.32)
+   fail setup/func/SS: -0.001072 ns (at least 0), u_context.pass_ctx[3]$_DFFE_PP_/QN to
+        g_lane[7].u_lane.u_od.u_macro/raddr_in[4]; 1 of 34305 endpoints miss, by 0.001072 ns in all
+
+Every fabric input now meets setup and hold. The slew pins are two memory read-data wires of 136 um
+behind ``BUFx2`` port buffers, which now sit at the pins. The ECO's view had them under the limit,
+because its whole-block route took ``net1987`` from 19.6 fF to 32.7 fF. The setup miss is the context
+index that addresses the old-data bank of lane 7. It read +41.3 ps on the global-route estimate and
+-15.6 ps on the routed block before the ECO, where two nets of 41 and 43 loads (``_062402_``,
+``place10980``) slowed by 45 ps. The ECO's slew repair added ``load_slew27189`` on that path, whose
+nets the ECO times without wires, so its view put the path over its 15 ps floor.
+
+=============================  ===============  ===============
+Figure                         P22              P23
+=============================  ===============  ===============
+setup WNS at SS                -6.9 ps          -1.1 ps
+setup misses at SS             3                1
+setup at TT                    +112 ps          +145 ps
+hold WNS at FF                 +0.3 ps          +7.9 ps
+slew misses at SS              5                2
+ports without a buffer         1                0
+standard cells                 87,585           87,420
+wire                           813 mm           805 mm
+=============================  ===============  ===============
+
+The own checks gave:
+
+=========================  ==========================================================  ======
+Check                      Result                                                      Pass
+=========================  ==========================================================  ======
+scan shift                 44 chains of the final netlist, longest 378, no miss        yes
+four-state reset           no control output unknown after reset                       yes
+SLVT share                 0.26% of the standard cells                                 yes
+floorplan and pin sides    all met on the placed database                              yes
+RC correlation             500 arrivals within 5% (worst -3.67%), mean bias 0.71%      yes
+stage margins              global route loses 42.9 ps to routing, margin 40 ps         no
+=========================  ==========================================================  ======
+
+.. code-block:: text
+
+   stage      wns_ps  margin_ps    loss_ps  result margin_from                wns_from
+   place       25.47      25.00      13.99  ok     PLACE_SETUP_SLACK_MARGIN   3_5_place_dp.log
+   cts         11.48      10.00       0.00  ok     CTS_SETUP_SLACK_MARGIN     4_1_cts.log
+   grt         27.28      40.00      42.91  MISS   GRT_SETUP_SLACK_MARGIN     5_1_grt.log
+   route      -15.63      10.00       0.00  ok     ROUTE_SETUP_SLACK_MARGIN   5_route_setup.json
+
+The floorplan check of this run is the one of commit 030c086, without the port-buffer rule. The
+rule of commit c83727a, run on P23's placed database, reported 2529 port buffers within 25 um of
+their pins.
+
+3 Changes for run P24
+=====================
+
+A trial on P22's global-route database showed that a swapped cell's nets are timed without wires
+until the next full estimate. ``HB4xp67`` to its LVT twin on ``fab_rx_data[472]`` read +41.2 ps setup
+and 18.3 ps hold that way, against +28.7 ps and 24.5 ps on a fresh estimate (16 s for the whole
+block, too slow for each candidate). The edits after global routing now run up to three rounds, may
+pick a cell whose hold reads up to 5 ps under the floor, and turn back on the next fresh estimate
+every edit whose endpoint is under it. On the trial database the edits ended at +10.0 ps with the
+check and at +0.3 ps without.
+
+Input port buffers with a load more than 60 um from the pin are set to ``BUFx4`` (197 of 464 on the
+trial). The ECO swaps the threshold voltage of cells on paths under 30 ps, up from 15 ps, because the
+swaps keep every footprint.
