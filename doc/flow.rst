@@ -342,7 +342,16 @@ spare at FF. Last, the edits give each hold miss up to four ``BUFx2`` buffers
 while the endpoint keeps 60 ps of setup slack. Up to run P22 the edits read
 ``get_property`` slacks, which are in ps, as seconds, so every floor acted as
 zero, and the fabric inputs of that run ended global routing at -5.3 ps with
-27 to 49 ps of hold slack left. The legalizer may shift neighbours to seat a new buffer, and an
+27 to 49 ps of hold slack left.
+
+A swapped cell's nets are timed without wires until the next full estimate,
+which takes about 16 s on this block, too long for each candidate. On the
+trial database of run P24, ``HB4xp67`` to its LVT twin read +41.2 ps of setup
+and 18.3 ps of hold that way, against +28.7 ps and 24.5 ps on a fresh
+estimate. After global routing the edits therefore run in up to three rounds
+and may pick a cell whose hold reads up to 5 ps under the floor. Each round
+starts from a fresh estimate and first turns back every edit of the round
+before whose endpoint is under the floor, and a fourth round only checks. The legalizer may shift neighbours to seat a new buffer, and an
 endpoint whose buffer still sits more than 5 um away gets its buffers taken
 out again, because in run P13 buffers seated 20 to 40 um away cost up to
 110 ps of setup. No stage repairs to ``ROUTE_SETUP_SLACK_MARGIN``, which the check
@@ -471,9 +480,12 @@ the SDC, so that the port budgets' reference pin is chosen from extracted
 arrivals, sets the production dont-use list, which ``load_design`` leaves to
 each stage, repairs slew, and applies the timing edits of section 6 until
 15 ps of setup while 10 ps of hold remain. In the ECO the edits also swap the
-cells of each path still under 15 ps to the next faster threshold voltage,
+cells of each path still under 30 ps to the next faster threshold voltage,
 SLVT only in logic gates, where no endpoint behind the cell falls under the
-hold floor. The slew repair works 10% under the Liberty limit, because
+hold floor. These swaps keep every footprint, so they reach further than the
+other edits. In run P23 the read address of lane 7's old-data bank read at
+least +6.6 ps in the ECO's view and -1.1 ps at sign-off, behind a buffer of
+the slew repair whose new nets the view times without wires. The slew repair works 10% under the Liberty limit, because
 sign-off read 20 pins at up to 325 ps after run P18 that the ECO's view had
 put under 320 ps. The resizer still passes far loads whose driver pin is well
 under the limit (``place11547``, a ``BUFx3``, drove a 105 um net with 204 ps

@@ -840,7 +840,10 @@ buffer towards the registers that it feeds, and in run P22 it left the
 memory read-data buffers up to 141 um from their east pins, with up to 339 ps
 of slew at SS on wires that no repair could reach. The flow therefore sets
 each port buffer that is farther away back at its pin before the placement is
-sized.
+sized. An input buffer whose registers lie more than 60 um from the pin then
+drives that whole wire, and it is a ``BUFx4``, because in run P23 the final
+route gave one 136 um read-data wire 32.7 fF where the route before the ECO
+had 19.6 fF, and a ``BUFx2`` reached 366 ps of slew at SS.
 
 The internal budgets that set the floorplan are listed below. All are
 estimates until the placed timing of commit 96028b9 is reported, and those
