@@ -87,6 +87,8 @@ Script                              Function
 ``flow/hooks/check_placed.tcl``     CI checks of the placed block in one mode
 ``flow/eco/extract.tcl``            extraction of the routed block in a session of its own
 ``flow/eco/eco.tcl``                timing ECO on the routed block (section 8)
+``flow/eco/vt_extract.tcl``         extraction of the ECO's routed block in a session of its own
+``flow/eco/vt_eco.tcl``             threshold-voltage swaps on the extracted ECO block (section 8)
 ``flow/views/abstract.tcl``         abstract LEF and netlist
 ``flow/views/corner.tcl``           SPEF and Liberty timing model of one corner (``views.sdc``)
 ``flow/views/sdc.tcl``              plain SDC and insertion delays of one mode
@@ -496,6 +498,20 @@ cover rerouting, which moved the slack of untouched paths by up to 12 ps,
 and the 4 ps by which sign-off read hold under the ECO's view in that run. It keeps every net's guides, destroys every signal wire and
 routes the whole block again with the route stage's own settings, and its
 result ``5_4_eco.odb`` is copied to ``5_route.odb`` for the finish stage.
+
+The ``vt_eco`` stage follows. ``flow/eco/vt_extract.tcl`` extracts the ECO's
+routed block in a session of its own, and ``flow/eco/vt_eco.tcl`` times it
+on that SPEF and swaps the cells of every path under 10 ps of setup to the
+next faster threshold voltage, while no endpoint behind a cell falls under
+10 ps of hold, or under the hold that it already had. A swap keeps the
+footprint and the pins, so no wire changes and nothing is routed again, and
+the stage's result ``5_5_vt_eco.odb`` is copied to ``5_route.odb`` for the
+finish stage. The ECO times the nets of its own slew repair without wires, and
+in run P23 the read address of lane 7's old-data bank read at least +6.6 ps
+there and -5.7 ps on the extracted result. On the routed database of P23 this
+stage swapped one ``BUFx5`` to LVT, which took that path to +24.3 ps and the
+block's setup WNS to +13.0 ps in the flow's view, checked again on a fresh
+load of the written database.
 
 Runs P11 and P12 routed only the nets that the edits touched, after clearing
 the guides of every other net, and their router stopped on ``DRT-1231`` at a

@@ -72,7 +72,7 @@ FLOW_DIE_SIZE    = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIE_SCRIPT) RUN_LOG_NAME_S
 
 FLOW_ROUTE = $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-route
 
-.PHONY: platform synth floorplan place cts route eco finish flow-ci
+.PHONY: platform synth floorplan place cts route eco vt_eco finish flow-ci
 
 platform:
 	$(call flow_stage,platform,,$(FLOW_PLATFORM_INPUTS),$(FLOW_KIT_OUT)/config.mk,tclsh $(FLOW_DIR)/platform/generate.tcl $(FLOW_KIT) $(FLOW_KIT_OUT))
@@ -106,8 +106,19 @@ FLOW_ECO = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco/extract.tcl RUN_LOG_NAME_
 eco: route
 	$(call flow_stage,eco,route,$(addprefix $(FLOW_DIR)/eco/,extract.tcl eco.tcl timing_edits.tcl),$(FLOW_RESULTS)/5_4_eco.odb,$(FLOW_ECO))
 
-finish: eco
-	$(call flow_stage,finish,eco,,$(FLOW_RESULTS)/6_final.gds,$(FLOW_ORFS) do-finish do-gds)
+# Threshold-voltage swaps on the ECO's routed and extracted block. They keep
+# every footprint and pin, so no routing follows, and the result stands as
+# 5_route.odb for the finish stage.
+FLOW_VT_ECO = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco/vt_extract.tcl RUN_LOG_NAME_STEM=5_5_extract \
+              && $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_eco \
+              && cp $(FLOW_RESULTS)/5_5_vt_eco.odb $(FLOW_RESULTS)/5_route.odb \
+              && cp $(FLOW_RESULTS)/5_5_vt_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+
+vt_eco: eco
+	$(call flow_stage,vt_eco,eco,$(addprefix $(FLOW_DIR)/eco/,vt_extract.tcl vt_eco.tcl),$(FLOW_RESULTS)/5_5_vt_eco.odb,$(FLOW_VT_ECO))
+
+finish: vt_eco
+	$(call flow_stage,finish,vt_eco,,$(FLOW_RESULTS)/6_final.gds,$(FLOW_ORFS) do-finish do-gds)
 
 # ------------------------------------------------------------------------------
 # CI gate on the placed block

@@ -111,7 +111,7 @@ bad case. Other entry points:
 | `make bench` | `signoff run` of the lock, design and bench checks |
 | `make mutants` | the same with the mutant and coverage checks |
 | `make model` | the two Murphi models (rumur), outside CI |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow, stage by stage, each redone only when the content of its inputs changes; global routing ends with the delay-cell swaps and hold buffers of `flow/eco/timing_edits.tcl`, and the ECO stage repairs slew and timing on the extracted block and routes it again before the finish stage |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make vt_eco`, `make finish` | the flow, stage by stage, each redone only when the content of its inputs changes; global routing ends with the timing edits of `flow/eco/timing_edits.tcl`, the ECO stage repairs slew and timing on the extracted block and routes it again, and the `vt_eco` stage swaps threshold voltages on the extracted ECO block, with no routing, before the finish stage |
 | `make flow-ci` | the flow through placement and its CI gate |
 | `make views` | the hand-off views from the final database: GDS, LEF, netlist, SPEF and Liberty per corner, and SDCs written by the timer after the tree, each read back with the netlist and SPEF |
 | `make own-checks` | scan shift through every chain, four-state reset, floorplan, pin sides and port buffers, SLVT share, RC correlation, stage margins |
