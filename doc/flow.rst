@@ -386,21 +386,25 @@ detailed route  -14.79           0                    0                10
 final           -14.79
 ==============  ===============  ===================  ===============  ===============
 
-Run P22 (release 1.0) is the latest full run. Its table is given below, with
-the slack at the end of each stage as the check reads it.
+Runs P22 to P24 gave the table below, with the slack at the end of each
+stage as the check reads it.
 
-==============  ===========  ================  =====================  =========  ======
-Stage           Margin (ps)  Slack after (ps)  Slack after next (ps)  Loss (ps)  Result
-==============  ===========  ================  =====================  =========  ======
-placement       25           26.77             10.86                  15.91      ok
-clock tree      10           10.86             -5.26                  16.12      miss
-global route    40           -5.26             -18.90                 13.64      ok
-detailed route  10           -18.90            -11.16                 0          ok
-==============  ===========  ================  =====================  =========  ======
+==============  ===========  =========  =========  =========  =====================
+Stage           Margin (ps)  P22 (ps)   P23 (ps)   P24 (ps)   Loss P22 / P23 / P24
+==============  ===========  =========  =========  =========  =====================
+placement       25           26.77      25.47      23.39      15.91 / 13.99 / 13.21
+clock tree      10           10.86      11.48      10.18      16.12 / 0 / 0
+global route    40           -5.26      27.28      20.12      13.64 / 42.91 / 16.66
+detailed route  10           -18.90     -15.63     3.46       0 / 0 / 0
+final                        -11.16     -5.75      12.08
+==============  ===========  =========  =========  =========  =====================
 
-The tree's loss comes from the fabric inputs, which end global routing at
--5.3 ps. The repair after global routing puts ``BUFx2`` hold buffers on them,
-and the edits swap only HB delay cells, so they cannot win back the setup.
+In run P22 the fabric inputs ended global routing at -5.3 ps, because the
+edits read every floor as zero (section 6). In run P23 they ended at
++27.3 ps, and the loss moved to detailed routing, where lane 7's old-data read
+address fell from +41.3 ps to -15.6 ps behind two nets of 41 and 43 loads. In
+run P24 the checked edit rounds ended global routing at +20.1 ps, the routed
+block before the ECO read +3.5 ps, and every margin covers its loss.
 
 7 Running the flow
 ==================

@@ -137,3 +137,102 @@ check and at +0.3 ps without.
 Input port buffers with a load more than 60 um from the pin are set to ``BUFx4`` (197 of 464 on the
 trial). The ECO swaps the threshold voltage of cells on paths under 30 ps, up from 15 ps, because the
 swaps keep every footprint.
+
+A further stage, ``vt_eco``, was written while run P24 ran (commit c591051). It extracts the ECO's
+routed block in a session of its own and swaps the threshold voltage of cells on paths under 10 ps,
+with no routing. On the routed database of P23 it swapped ``place10977`` (``BUFx5``) to LVT, which
+took the old-data read address from -5.7 ps to +24.3 ps in the flow's view, confirmed on a fresh load
+of the written database.
+
+4 Run P24
+=========
+
+Run P24 started on commit f58138d. When its ECO stage had ended, the run was stopped, the checkout
+moved to commit c591051, and ``make signoff`` ran again in the same build. The content stamps kept
+every stage through the ECO, whose inputs are the same in both commits, so the ``vt_eco`` stage, the
+finish stage, the views, ``signoff run`` and the own checks ran on top of it. The flow took 1 h 36 min
+to GDS, the stop included.
+
+==================  ========  ===========================================================================
+Stage               Time      Result
+==================  ========  ===========================================================================
+placement           11 min    464 port buffers set at their pins, 197 of them ``BUFx4``; setup +23.4 ps
+clock tree          8.7 min   31 fabric leaves fed by 8 buffers; setup +10.2 ps, hold -48.6 ps
+global route        18.7 min  overflow 0; hold repair 1,395 buffers; four edit rounds; setup +20.1 ps
+detailed route      21.4 min  0 violations
+ECO                 23 min    58 slew repairs, 188 threshold-voltage swaps; whole-block route
+vt_eco              2.5 min   no path under 10 ps, no swap (setup +12.1 ps in the flow's view)
+finish and GDS      5.3 min
+==================  ========  ===========================================================================
+
+The rounds after global routing turned back 106, 16 and 8 edits, and the stage ended at +20.12 ps
+of setup and +10.53 ps of hold. ``make signoff`` ended with ``SIGNOFF FAIL amo (not signed off): 24
+passed; failed: slack, clocks, record; open: electrical``:
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst u_mem_port.od_write_data[30]$_DFF_P_/D 0.329 ns (at most 0.32),
+        u_mem_port.od_write_data[48]$_DFF_P_/D 0.3259 ns (at most 0.32)
+   fail pending/*: nothing fails under the pending row amo:slack: remove the row
+   fail slew/func/TT: 61.425 ps (at most 60), g_lane[1].u_lane.result_old_data[48]$_SDFF_PN0_/CLK;
+        5 of 16325 pins over
+   fail setup_slack_ns: 0.017288, recorded as -0.006913 (within 0.0222)
+
+Setup and hold pass at every corner and in both modes. The slack group failed only on its pending
+row, which no longer had a miss under it, and the record check on the figures of run P22, which
+``signoff run --record`` then renewed. The two slew pins are memory read-data wires again, now behind
+``wire27484`` and ``wire27485``, ``BUFx2`` cells that the repair put behind the ``BUFx4`` port
+buffers, 28 fF each. Five register clock pins of lane 1 read 61.4 ps of slew at TT against 60 ps,
+where run P23 read 57.0 ps with the same tree scripts. The tree's hold repair added 11,672 buffers
+(9,401 in P23), since the ``BUFx4`` port buffers shortened the memory inputs.
+
+=============================  ===============  ===============  ===============
+Figure                         P22              P23              P24
+=============================  ===============  ===============  ===============
+setup WNS at SS                -6.9 ps          -1.1 ps          +17.3 ps
+setup at TT                    +112 ps          +145 ps          +136 ps
+hold WNS (FF)                  +0.3 ps          +7.9 ps          +2.1 ps
+slew misses at SS              5                2                2
+clock-pin slew at TT           53.2 ps          57.0 ps          61.4 ps
+port skew                      32.1 ps          36.7 ps          34.7 ps
+IR drop VDD / VSS              2.25 / 2.13%     2.25 / 2.12%     2.25 / 2.11%
+standard cells                 87,585           87,420           87,647
+cell area                      13,405 um2       13,392 um2       13,431 um2
+wire                           813 mm           805 mm           811 mm
+=============================  ===============  ===============  ===============
+
+The own checks gave:
+
+=========================  ==========================================================  ======
+Check                      Result                                                      Pass
+=========================  ==========================================================  ======
+scan shift                 44 chains of the final netlist, longest 378, no miss        yes
+four-state reset           no control output unknown after reset                       yes
+SLVT share                 0.17% of the standard cells                                 yes
+floorplan and pin sides    all met, 2529 port buffers within 25 um of their pins       yes
+RC correlation             1 of 500 arrivals over 5% (worst 6.99%), mean bias 0.93%    no
+stage margins              every margin covers the next stage's loss                   yes
+=========================  ==========================================================  ======
+
+.. code-block:: text
+
+   stage      wns_ps  margin_ps    loss_ps  result margin_from                wns_from
+   place       23.39      25.00      13.21  ok     PLACE_SETUP_SLACK_MARGIN   3_5_place_dp.log
+   cts         10.18      10.00       0.00  ok     CTS_SETUP_SLACK_MARGIN     4_1_cts.log
+   grt         20.12      40.00      16.66  ok     GRT_SETUP_SLACK_MARGIN     5_1_grt.log
+   route        3.46      10.00       0.00  ok     ROUTE_SETUP_SLACK_MARGIN   5_route_setup.json
+   final       12.08          -          -  -      -                          6_report.json
+
+   grt_ps    rcx_ps    error  endpoint                                 startpoint
+   727.20    679.68    6.99%  fab_tx_data[23]                          u_egress.fab_tx_data[23]$_DFFE_PP_/QN
+
+The one RC miss is a fabric output whose global-route estimate is 47.5 ps slower than its extraction.
+It was not read further in this session. The next arrivals differ by 4.13% and less.
+
+5 Not done
+==========
+
+The slew of the two read-data wires needs a driver at the start of the long wire that holds the limit
+with the capacitance that the ECO's route may add, and the clock-pin slew of lane 1 needs a read of its
+leaf. Neither was tried in a run. No ``signoff run --release`` was made from P23 or P24, since neither
+passes, and release 1.0 stays the one of run P22.

@@ -10,7 +10,7 @@ OpenROAD-flow-scripts and the project's own floorplan, power-grid, scan and repa
 
 ![Placed amo, cells coloured by unit, SRAM macros in dark grey](runs/amo_placed.png)
 
-The picture shows the final block of run P22 (release 1.0), drawn from its database by `flow/report/dump_instances.tcl`
+The picture shows the final block of run P24, drawn from its database by `flow/report/dump_instances.tcl`
 and `flow/report/layout_picture.py`. The fabric ports and their registers sit on the west edge (ingress
 blue, egress cyan), the control zone holds the context table (orange) and the 2 x 4 lock array (red), the
 eight word lanes (green) run between the line-buffer macros on the north edge and the old-data macros on
@@ -21,14 +21,15 @@ layout of the same run is `runs/amo_routed.png`.
 
 ## Status
 
-**The block is not signed off.** Release 1.0 is commit f1dd25f with run P22: one `make signoff` from a
-clean checkout of that commit (flow to GDS, the views, `signoff run` and the own checks), then
-`signoff run signoff/amo.toml --release` on the same build, whose verdict is SIGNOFF FAIL with 26 checks
-passing. Setup misses at SS by 6.9 ps on 3 of 34,305 endpoints (11.5 ps in all), two fabric inputs and
-one macro read address. Five pins exceed the 320 ps slew limit at SS by up to 19 ps, and one scan input
-meets its chain without a port buffer, which the stitch has added since (commit ca010dd, not yet in a
-full run). Hold, routing, DRC, LVS, IR drop, clocks, port skew, the die-area goal and every other
-sign-off check pass. The misses stand in `signoff/pending` and under "Open items" below.
+**The block is not signed off.** The latest run, P24 (commit c591051), is a `make signoff` that was
+stopped after its ECO stage and resumed in the same build on that commit (record
+`runs/p23_make_signoff.rst`). Its setup and hold pass at every corner in both modes (setup +17.3 ps at
+SS, hold +2.1 ps at FF), and its verdict is SIGNOFF FAIL with 24 checks passing. Two memory read-data
+pins exceed the 320 ps slew limit at SS (329 and 326 ps), five register clock pins of lane 1 read
+61.4 ps of slew at TT against 60 ps, a pending row had no miss left under it, and the recorded figures
+were those of run P22 until `signoff run --record` renewed them from this run. Routing, DRC, LVS, IR
+drop, port skew, the die-area goal and every other sign-off check pass. Release 1.0 (below) is still
+the one of run P22. The misses stand in `signoff/pending` and under "Open items" below.
 
 **RTL freeze** is declared at commit 96028b9, the last change to `rtl/`. After it, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -44,25 +45,25 @@ typical-only SRAM views are estimates.
 | Two-line CAS rate | 1 per 5 cycles | 5.000 cycles | bench `+test=workload` |
 | Round trip covered at full rate | 47 cycles | 47 (credit at edge 61 of 62) | bench `+test=workload` |
 | Uncontended abort latency | within 6 cycles of the header | in the egress register at edge 5, taken at 6 | bench `+test=contention` |
-| Core clock, setup at SS with OCV | 1.111 ns | WNS -6.9 ps, 3 of 34,305 endpoints, 11.5 ps TNS (extracted; two fabric inputs, one macro read address); +112 ps at TT | P22 |
-| Hold at FF | met | +0.3 ps (+5.0 ps at SS) | P22 |
-| Port registers against the mean clock arrival | within 55.5 ps | within 32.1 ps at every corner; mean arrival 388 ps SS, 291 ps TT, 237 ps FF | P22 |
+| Core clock, setup at SS with OCV | 1.111 ns | WNS +17.3 ps, no endpoint misses (extracted); +136 ps at TT | P24 |
+| Hold at FF | met | +2.1 ps (+25.7 ps at SS) | P24 |
+| Port registers against the mean clock arrival | within 55.5 ps | within 34.7 ps at every corner; mean arrival 392 ps SS, 295 ps TT, 241 ps FF | P24 |
 | Macro clock advance at FF | at least 60 ps | 75 to 106 ps (placement parasitics) | P8 |
-| Instances | about 50,000 (estimate) | 69,872 cells after synthesis, 87,585 standard cells in the final block (specification, section 7.1) | P22 |
+| Instances | about 50,000 (estimate) | 69,872 cells after synthesis, 87,647 standard cells in the final block (specification, section 7.1) | P24 |
 | NUM_CONTEXTS | 24 to 32, nearest 50,000 | 32 (see below) | |
-| Utilization at the first floorplan | 50% | 49.8%; die area 33,198 um2 against the 33,200 goal | P22 |
-| Outline | 1.6:1, long side east-west | 229.4 x 144.7 um (1.585:1) | P22 |
-| Scan | full scan, at most 400 flops a chain | 44 chains (1 pclk, 43 clk), longest 378; shift simulation of the final netlist passes | P22 |
-| Reset | no control output unknown after reset | four-state simulation of the final netlist passes | P22 |
-| SLVT share | at most 25% of instances | 0.23% | P22 |
-| Static IR drop (estimate, typical SRAM views) | within 3% per rail | 2.25% VDD, 2.13% VSS (feed at assumed bumps, 50 um apart per rail) | P22 |
-| Signal layers | M2 to M7; M8, M9 for power | signals on M2 to M7 only, 813 mm of wire; no router marker | P22 |
-| Slew, capacitance, port buffers | Liberty limits, a buffer at every port | 5 pins over 320 ps at SS (worst 339 ps), none at TT or FF; capacitance passes; `scan_in[22]` has no port buffer | P22 |
-| Clock-pin slew at TT | at most 60 ps | 53.2 ps, no pin over | P22 |
-| RC correlation | 500 worst endpoints within 5%, bias under 2% | all within 5% on the routed block before the ECO, worst -2.42%, bias 0.25% (the final block: 31 fabric inputs over 5%, moved by the ECO's cell swaps) | P22 |
-| Stage margins | each at least the next stage's loss | placement 25 ps against 15.9, tree 10 ps against 16.1 (miss), global route 40 ps against 13.6, route 10 ps against 0 | P22 |
-| DRC and LVS | clean | no marker outside the rules that stock blocks break; LVS passes | P22 |
-| Sign-off (`signoff run --release`) | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack and electrical fail | P22 |
+| Utilization at the first floorplan | 50% | 49.8%; die area 33,198 um2 against the 33,200 goal | P24 |
+| Outline | 1.6:1, long side east-west | 229.4 x 144.7 um (1.585:1) | P24 |
+| Scan | full scan, at most 400 flops a chain | 44 chains (1 pclk, 43 clk), longest 378; shift simulation of the final netlist passes | P24 |
+| Reset | no control output unknown after reset | four-state simulation of the final netlist passes | P24 |
+| SLVT share | at most 25% of instances | 0.17% | P24 |
+| Static IR drop (estimate, typical SRAM views) | within 3% per rail | 2.25% VDD, 2.11% VSS (feed at assumed bumps, 50 um apart per rail) | P24 |
+| Signal layers | M2 to M7; M8, M9 for power | signals on M2 to M7 only, 811 mm of wire; no router marker | P24 |
+| Slew, capacitance, port buffers | Liberty limits, a buffer at every port | 2 pins over 320 ps at SS (329 and 326 ps), none at TT or FF; capacitance passes; every port buffered | P24 |
+| Clock-pin slew at TT | at most 60 ps | 61.4 ps, 5 of 16,325 pins over | P24 |
+| RC correlation | 500 worst endpoints within 5%, bias under 2% | 1 of 500 over 5% (`fab_tx_data[23]`, 6.99%), bias 0.93%, on the routed block before the ECO; run P23 met it (worst -3.67%, bias 0.71%) | P24 |
+| Stage margins | each at least the next stage's loss | placement 25 ps against 13.2, tree 10 ps against 0, global route 40 ps against 16.7, route 10 ps against 0 | P24 |
+| DRC and LVS | clean | no marker outside the rules that stock blocks break; LVS passes | P24 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack (a stale pending row), clocks and record fail, electrical open | P24 |
 
 Zone widths and densities after placement in run P4 (commit 96028b9), from the floorplan check:
 
@@ -142,26 +143,22 @@ with a C compiler for `make model`.
 
 ## Open items
 
-Every miss of the release run stands in `signoff/pending` with its figure. In short:
+Every miss of the latest run stands in `signoff/pending` with its figure. In short:
 
-- Setup at SS misses by 6.9 ps on 3 endpoints in run P22 (68 endpoints and -28.9 ps in run P14). The two
-  fabric inputs (`fab_rx_data[52]` and `[302]`) carry seven `BUFx2` and `BUFx4` hold buffers from the
-  hold repair after global routing, which the ECO's swaps do not reach, since they replace HB delay cells
-  only. The third is an old-data macro's read address from the context unit (-1.0 ps). Three attempts
-  at the fabric inputs are recorded: the ECO's delay-cell swaps (runs P15 to P18), the two-round
-  global-route edits with a 40 ps margin (run P20), and the fabric-input leaves fed from earlier taps
-  (run P22), which took the misses from 68 to 3.
-- Five pins exceed the 320 ps slew limit at SS by up to 19 ps in run P22 (input buffers of west ports and
-  one hold buffer), none at TT or FF. The ECO repairs slew to 10% under the limit in its own view.
-- `scan_in[22]` meets the first SI pin of its chain with no port buffer in run P22. The stitch now adds
-  one (commit ca010dd), which no full run has carried yet.
-- Stage margins: the tree stage loses 16.1 ps to global routing against its 10 ps margin in run P22,
-  because the fabric inputs end global routing at -5.3 ps, where the hold buffers of its repair leave
-  the edits no room. Placement, global route and detailed route hold their margins.
-- The RC correlation check compared the final block with the global-route record in run P22 and
-  failed on 31 fabric inputs whose arrival the ECO's delay-cell swaps had moved. It now compares the
-  routed block before the ECO, which for run P22 gives every arrival within 5% (worst -2.42%, bias
-  0.25%); `make signoff` has not yet run the changed check.
+- Slew: two memory read-data pins read 329 and 326 ps at SS against 320 ps in run P24 (none at TT or
+  FF). Their wires run about 136 um from the east pins to the old-data write registers behind a
+  `BUFx2` that the repair put after the port buffer, and the ECO's route raises the capacitance of
+  such wires after the ECO's slew repair has judged them (19.6 to 32.7 fF on one wire in run P23).
+  Three attempts are recorded: the ECO's slew repair at 10% under the limit (runs P18 to P22), port
+  buffers set at their pins (run P23) and `BUFx4` port buffers for far registers (run P24).
+- Clock-pin slew at TT: five register clock pins of lane 1 read 61.4 ps against 60 ps in run P24, where
+  run P23 read 57.0 ps with the same tree scripts.
+- Setup and hold pass at every corner in run P24. Run P23 missed setup by 1.1 ps on lane 7's old-data
+  read address, behind a buffer of the ECO's slew repair whose nets the ECO timed without wires; the
+  `vt_eco` stage now times the ECO's extracted block and swaps threshold voltages there.
+- RC correlation: in run P24 one of the 500 arrivals (`fab_tx_data[23]`) differs by 6.99% between the
+  global-route estimate and the extracted routed block, with a mean bias of 0.93%; run P23 met the limit
+  (worst -3.67%, bias 0.71%).
 - The trunk rule of double spacing on M5 to M7 has not been tried again. The tree routes without any
   non-default rule, which the RC correlation needs (specification, section 10.6).
 - The IR figure rests on assumed bumps (50 um apart per rail, 16 um pads) and on the typical-only SRAM
