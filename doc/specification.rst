@@ -843,7 +843,9 @@ each port buffer that is farther away back at its pin before the placement is
 sized. An input buffer whose registers lie more than 60 um from the pin then
 drives that whole wire, and it is a ``BUFx4``, because in run P23 the final
 route gave one 136 um read-data wire 32.7 fF where the route before the ECO
-had 19.6 fF, and a ``BUFx2`` reached 366 ps of slew at SS.
+had 19.6 fF, and a ``BUFx2`` reached 366 ps of slew at SS. In run P24 the
+repair still put a ``BUFx2`` behind two of these buffers, and those drove the
+wires to 329 and 326 ps, so the limit is not yet held there.
 
 The internal budgets that set the floorplan are listed below. All are
 estimates until the placed timing of commit 96028b9 is reported, and those
