@@ -179,8 +179,10 @@ passed; failed: slack, clocks, record; open: electrical``:
    fail setup_slack_ns: 0.017288, recorded as -0.006913 (within 0.0222)
 
 Setup and hold pass at every corner and in both modes. The slack group failed only on its pending
-row, which no longer had a miss under it, and the record check on the figures of run P22, which
-``signoff run --record`` then renewed. The two slew pins are memory read-data wires again, now behind
+row, which no longer had a miss under it, and the record check on the figures of run P22.
+``signoff run signoff/amo.toml --record`` on the same build, with that row removed, renewed
+``runs/signoff.csv`` and ended ``SIGNOFF OPEN amo (not signed off): 25 passed; open: clocks,
+electrical``. The two slew pins are memory read-data wires again, now behind
 ``wire27484`` and ``wire27485``, ``BUFx2`` cells that the repair put behind the ``BUFx4`` port
 buffers, 28 fF each. Five register clock pins of lane 1 read 61.4 ps of slew at TT against 60 ps,
 where run P23 read 57.0 ps with the same tree scripts. The tree's hold repair added 11,672 buffers

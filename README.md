@@ -25,11 +25,12 @@ layout of the same run is `runs/amo_routed.png`.
 stopped after its ECO stage and resumed in the same build on that commit (record
 `runs/p23_make_signoff.rst`). Its setup and hold pass at every corner in both modes (setup +17.3 ps at
 SS, hold +2.1 ps at FF), and its verdict is SIGNOFF FAIL with 24 checks passing. Two memory read-data
-pins exceed the 320 ps slew limit at SS (329 and 326 ps), five register clock pins of lane 1 read
-61.4 ps of slew at TT against 60 ps, a pending row had no miss left under it, and the recorded figures
-were those of run P22 until `signoff run --record` renewed them from this run. Routing, DRC, LVS, IR
-drop, port skew, the die-area goal and every other sign-off check pass. Release 1.0 (below) is still
-the one of run P22. The misses stand in `signoff/pending` and under "Open items" below.
+pins exceed the 320 ps slew limit at SS (329 and 326 ps), five register clock pins of lane 1 read 61.4 ps
+of slew at TT against 60 ps, a pending row had no miss left under it, and the recorded figures were those
+of run P22. `signoff run signoff/amo.toml --record` on the same build, with that row removed, renewed
+`runs/signoff.csv` and gave SIGNOFF OPEN with 25 checks passing and clocks and electrical open. Routing,
+DRC, LVS, IR drop, port skew, the die-area goal and every other sign-off check pass. Release 1.0 (below)
+is still the one of run P22. The misses stand in `signoff/pending` and under "Open items" below.
 
 **RTL freeze** is declared at commit 96028b9, the last change to `rtl/`. After it, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
