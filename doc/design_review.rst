@@ -11,9 +11,9 @@ Boehmite-AMO Design Review
 1 Cases
 =======
 
-The architecture plan was reviewed before any design work by reviewers who
-had no part in it, working concrete cases through it step by step. Cases DR-1
-to DR-11 come from that review. Cases R2-1 to R2-5 come from the same kind of
+The Boehmite-AMO Architecture Plan was reviewed before any design work,
+apart from its writing, by working concrete cases through it step by step.
+Cases DR-1 to DR-11 come from that review. Cases R2-1 to R2-5 come from the same kind of
 review of the later detail of the context, scheduler, lock and egress. Cases
 R3-1 to R3-3 were found by the project's own bench and flow runs. The fixes
 are part of the design described in the Boehmite-AMO Specification, and the
@@ -74,14 +74,14 @@ Specification, section 12.
 |        | can complete another outstanding request.            |           | a response. Operand parity errors still      |                                    |
 |        |                                                      |           | respond.                                     |                                    |
 +--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| DR-9   | A 16 um east zone with about 3,000 flops is 54%      | moderate  | The floorplan step sizes the port zones from | first placement run (zone          |
-|        | flops and about 62% with select logic before repair, |           | their register counts at 55% density. For    | densities in its record)           |
+| DR-9   | A 16 um east zone with about 3,000 flops is 54%      | moderate  | The floorplan step sizes the port zones from | run P4 (zone densities in its      |
+|        | flops and about 62% with select logic before repair, |           | their register counts at 55% density. For    | record)                            |
 |        | while the lane zone is two-thirds empty.             |           | the synthesis of commit 96028b9 the zones    |                                    |
 |        |                                                      |           | are 29.3, 44.6, 120 and 31.2 um from the     |                                    |
 |        |                                                      |           | west.                                        |                                    |
 +--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-10  | A 70 ps macro clock advance built at SS shrinks to   | moderate  | The advance is sized at FF to at least 60 ps | FF hold at every macro input after |
-|        | about 40 ps at FF, leaving under 10 ps of hold slack |           | (about 100 ps at SS).                        | clock tree synthesis, in its run   |
+|        | about 40 ps at FF, leaving under 10 ps of hold slack |           | (135 ps at SS in the built tree).            | clock tree synthesis, in its run   |
 |        | at the macro inputs.                                 |           |                                              | record and at sign-off             |
 +--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | DR-11  | A clock gate whose enable leaves out the synchronous | moderate  | Every gate enable includes its domain's      | four-state reset simulation,       |
@@ -137,7 +137,7 @@ Specification, section 12.
 2 Budgets that held
 ===================
 
-The reviewers recomputed the die area, the macro fit in the zones, the pin
+The review recomputed the die area, the macro fit in the zones, the pin
 slots on each edge, the track demand in the middle band, the port budgets, the
 single-cycle transports, the paths into and out of the macros, the lock
 decision, the context lifetimes at both full rates, the scan chain count and

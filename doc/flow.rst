@@ -32,7 +32,9 @@ Target          ORFS step                   Project scripts, in order
                 floorplan                   ``floorplan/pins.tcl``, ``scan/swap.tcl``, ``floorplan/macros.tcl``,
                                             the kit's ``tapcell.tcl``, ``floorplan/pdn.tcl``
 ``place``       place                       ``scan/stitch.tcl`` (with ``scan/enable_tree.tcl``) after global
-                                            placement, ``hooks/post_place.tcl`` after detailed placement
+                                            placement, ``hooks/port_buffers.tcl`` before sizing,
+                                            ``hooks/post_place.tcl`` (``hooks/supply.tcl``) after detailed
+                                            placement
 ``cts``         cts                         ``clock/pre_cts.tcl``, tree builder with ``CTS_ARGS``,
                                             ``hooks/cts.tcl`` (``clock/leaf_places.tcl``, ``clock/balance.tcl``,
                                             ``clock/port_leaves.tcl``, ``clock/macro_clock.tcl``,
@@ -45,7 +47,8 @@ Target          ORFS step                   Project scripts, in order
                                             becomes ``5_route.odb``
 ``finish``      finish, GDS                 none
 ``views``       ``run`` sessions            ``views/abstract.tcl``, ``views/corner.tcl`` per corner,
-                                            ``views/check.tcl``
+                                            ``views/sdc.tcl`` per mode, ``views/timing.tcl`` per mode and
+                                            corner, ``views/check.tcl`` (sessions in ``flow/views.mk``)
 ==============  ==========================  ==================================================================
 
 The floorplan, power grid and clock tree are described in the specification,
@@ -57,8 +60,8 @@ sections 10.1 to 10.6. Every stage reads ``flow/flow.sdc``, which releases
 2 Project scripts
 =================
 
-Each project script of the flow is listed below with its function. The checks
-in ``scripts/`` are described with their subjects in sections 4 to 6.
+Each project script of the flow is listed below with its function. The own
+checks in ``scripts/`` are listed in section 9.
 
 ==================================  ========================================================================
 Script                              Function
@@ -157,6 +160,12 @@ latches (``DHL*``, ``DLL*``)                  18     latch
 ``DFFASRHQNx1``                               3      asynchronous set and reset
 ============================================  =====  ==================================================
 
+The kit's own list bars the weak-drive cells, every scan flop (``SDF*``) and
+every clock gate (``ICG*``). The generated list replaces it, so it releases the
+eight rising-edge scan flops (``SDFHx1`` to ``SDFHx4`` in LVT and RVT) and
+``ICGx1_ASAP7_75t_R``, which full scan and the RTL's clock gates need. Every
+other scan flop and clock gate stays barred, and the weak-drive bar stands.
+
 The HB delay cells fall under the weak-drive bar. ``flow/hooks/cts.tcl``
 releases ``HB1xp67`` to ``HB4xp67`` in LVT and RVT (``HOLD_BUFFER_CELLS``) for
 the hold repair after the tree and bars them again after that repair.
@@ -231,8 +240,8 @@ SLVT gate. ``synth_report.tcl`` stops the flow when synthesis has used a
 barred cell. The share is checked on the placed block by ``make flow-ci`` and
 on the final block by ``scripts/check_slvt.tcl`` (``make check-slvt``), which
 counts every core instance except fillers, decaps, taps and antenna cells and
-fails above ``SLVT_LIMIT_PCT`` (25). In run P10 the share was 0.17% of 91,053
-standard cells.
+fails above ``SLVT_LIMIT_PCT`` (25). In run P26 the share was 0.20% of the
+87,723 standard cells.
 
 5 Wire RC
 =========
@@ -335,8 +344,10 @@ Setting                         Value   Covers
 ==============================  ======  ===============================================================
 ``PLACE_SETUP_SLACK_MARGIN``    25 ps   placement to clock tree, 16.1 ps (P10)
 ``CTS_SETUP_SLACK_MARGIN``      10 ps   clock tree to global route, 1.5 ps (P10)
-``GRT_SETUP_SLACK_MARGIN``      40 ps   global route to sign-off on single paths, 38.6 ps at the 99th
-                                        percentile of the 500 worst endpoints and 40.9 ps at most (P14)
+``GRT_SETUP_SLACK_MARGIN``      40 ps   global route to detailed route, 26.6 ps of WNS (P25); on single
+                                        paths to sign-off 38.6 ps at the 99th percentile of the 500
+                                        worst endpoints, and 40.9 ps at most, which it does not cover
+                                        (P14)
 ``ROUTE_SETUP_SLACK_MARGIN``    10 ps   detailed route to final, 0 ps (P10)
 ``SETUP_SLACK_MARGIN``          0 ps    every other repair
 ``HOLD_SLACK_MARGIN``           20 ps   hold loss from global route to extraction at FF, 13.3 ps at
@@ -350,8 +361,8 @@ again with the tree in place, because the port budgets count from the mean
 clock arrival, then repairs setup to the tree margin and hold with the delay
 cells released. ``flow/hooks/pre_grt.tcl`` sets the margin of the repair that
 ORFS runs after global routing. ``flow/hooks/post_grt.tcl`` then runs
-``flow/eco/timing_edits.tcl`` in two rounds, each from a fresh global-route
-estimate. The edits replace each HB delay cell on a fabric-input path below
+``flow/eco/timing_edits.tcl`` in up to three rounds, each from a fresh
+global-route estimate, and a fourth round that only checks. The edits replace each HB delay cell on a fabric-input path below
 the global-route margin by a faster cell of no greater width, its LVT twin
 included, while the endpoint keeps ``HOLD_SLACK_MARGIN`` of hold slack. They
 then take single-load ``BUFx*`` hold buffers off input paths still below the
@@ -400,7 +411,7 @@ Stage           Setup WNS (ps)   Loss to next (ps)    P10 margin (ps)  Margin no
 ==============  ===============  ===================  ===============  ===============
 placement       17.39            16.14                0                25
 clock tree      1.25             52.50 (1.45)         0                10
-global route    -51.25 (-0.20)   0 (14.59)            0                20
+global route    -51.25 (-0.20)   0 (14.59)            0                40
 detailed route  -14.79           0                    0                10
 final           -14.79
 ==============  ===============  ===================  ===============  ===============
@@ -449,10 +460,11 @@ Stage          Inputs besides the previous stamp
 platform       ``platform/generate.tcl``, the kit's ``config.mk``, ``platform/layer_rc.tcl``
 synth          RTL, ``design.json``, ``config.mk``, ``flow.sdc``, ``constraints/amo_func.sdc``, ``hooks/synth_report.tcl``
 floorplan      ``floorplan/*.tcl``, ``scan/*.tcl``
-place          ``scan/*.tcl``, ``hooks/post_place.tcl``, ``hooks/supply.tcl``
+place          ``scan/*.tcl``, ``hooks/port_buffers.tcl``, ``hooks/post_place.tcl``, ``hooks/supply.tcl``
 cts            ``hooks/cts.tcl``, ``clock/*.tcl``
 route          ``hooks/pre_grt.tcl``, ``post_grt.tcl``, ``supply.tcl``, ``grt_record.tcl``, ``eco/timing_edits.tcl``
 eco            ``eco/extract.tcl``, ``eco/eco.tcl``, ``eco/timing_edits.tcl``
+vt_eco         ``eco/vt_extract.tcl``, ``eco/vt_eco.tcl``
 finish         none
 =============  ======================================================================================================
 
@@ -509,13 +521,18 @@ wires that the router read as tens of thousands of markers (run P9).
 the SDC, so that the port budgets' reference pin is chosen from extracted
 arrivals, sets the production dont-use list, which ``load_design`` leaves to
 each stage, repairs slew, and applies the timing edits of section 6 until
-15 ps of setup while 10 ps of hold remain. In the ECO the edits also swap the
+15 ps of setup while 10 ps of hold remain. The floors cover rerouting, which
+moved the slack of untouched paths by up to 12 ps in run P18, and the 4 ps by
+which sign-off read hold under the ECO's view in that run. In the ECO the
+edits also swap the
 cells of each path still under 30 ps to the next faster threshold voltage,
 SLVT only in logic gates, where no endpoint behind the cell falls under the
 hold floor. These swaps keep every footprint, so they reach further than the
 other edits. In run P23 the read address of lane 7's old-data bank read at
 least +6.6 ps in the ECO's view and -1.1 ps at sign-off, behind a buffer of
-the slew repair whose new nets the view times without wires. The slew repair works 10% under the Liberty limit, because
+the slew repair whose new nets the view times without wires.
+
+The slew repair works 10% under the Liberty limit, because
 sign-off read 20 pins at up to 325 ps after run P18 that the ECO's view had
 put under 320 ps. The nets of the repair's new buffers have no parasitics in
 the ECO's view, so each is then given the wire capacitance of its
@@ -540,10 +557,10 @@ its leaf can get a branch that the router takes round the macro. In run P25,
 columns, read 68.3 ps at SS before the ECO and 67.2 ps at TT at sign-off, while
 every other register clock pin stayed under 55 ps at SS. The ECO therefore
 gives a register whose clock pin reads over 54 ps here a ``BUFx4`` of its own
-beside it, ahead of the slew repair. The floors
-cover rerouting, which moved the slack of untouched paths by up to 12 ps,
-and the 4 ps by which sign-off read hold under the ECO's view in that run. It keeps every net's guides, destroys every signal wire and
-routes the whole block again with the route stage's own settings, and its
+beside it, ahead of the slew repair.
+
+After its edits the ECO keeps every net's guides, destroys every signal wire
+and routes the whole block again with the route stage's own settings. Its
 result ``5_4_eco.odb`` is copied to ``5_route.odb`` for the finish stage.
 
 The ``vt_eco`` stage follows. ``flow/eco/vt_extract.tcl`` extracts the ECO's
@@ -573,3 +590,46 @@ up with no guide to route it by. The whole-block route converged on the routed
 block of run P14 in runs P15, P17 and P18, with no router marker and clean DRC
 and LVS, in 20 to 26 minutes at 12 threads. The results of the ECO are given in
 its run record. Runs P20 and P22 ran it inside ``make signoff``.
+
+9 Own checks
+============
+
+The targets that ``signoff run`` does not measure are checked by the
+project's own scripts in ``scripts/``. ``make own-checks`` runs every one of
+them, the floorplan check on the placed block, the RC correlation on the
+routed block before the ECO and the others on the final block, and ``make
+signoff`` runs it after ``signoff run``.
+Each check prints ``MISS`` for a failed item and exits with an error, and a
+missing input, an unparsed line or a crash fails it too. The checks and the
+failing cases that ``make test-checks`` runs them on in CI are listed below.
+
+=========================  ==================================  ===================================  ==================================================
+Target                     Script                              Checks                               Failing case (``tests/cases/``)
+=========================  ==================================  ===================================  ==================================================
+``check-floorplan``        ``check_floorplan.tcl``             routing layers, first utilization,   ``floorplan_pin_side.def`` (a fabric pin on the
+                                                               pin sides and layers, port buffers   east edge), ``floorplan_port_buffer.def`` (a port
+                                                               within 25 um of their pins, macro    buffer 61 um from its pin)
+                                                               edges and orientations, halos, zone
+                                                               density, chain lengths
+``check-scan-shift``       ``scan_shift/scan_shift.py``        chains traced in the final netlist,  ``scan_shift_broken.v`` (a flop with its scan
+                                                               then shifted through in Verilator    enable tied low in chain 1)
+                                                               with the kit's cell models
+``check-reset-x``          ``reset_x/reset_x.py``              four-state Icarus simulation of the  ``reset_x_unknown.v`` (``fab_tx_valid`` unknown
+                                                               final netlist, every control output  after reset)
+                                                               known after resets of the minimum
+                                                               lengths of the specification
+``check-slvt``             ``check_slvt.tcl``                  SLVT share of the core instances     ``slvt_share.def`` (two of four logic cells SLVT)
+``check-rc-correlation``   ``check_rc_correlation.tcl``        500 worst setup endpoints of the     ``rc_correlation.v`` with its SPEF and record (a
+                                                               global-route record against the      long wire that the record does not know of)
+                                                               extracted routed block (section 5.2)
+``check-stage-margins``    ``check_stage_margins.tcl``,        each stage's margin against the      ``stage_margins/`` (margins of 10 ps against
+                           ``route_slack.tcl``                 next stage's loss (section 6)        losses of 15 ps)
+``views`` (read-back)      ``flow/views/check.tcl``,           every view present, the written      ``views_missing_port.sdc`` (an SDC that names a
+                           ``flow/views/timing.tcl``           SDCs read with the netlist and SPEF  port the netlist lacks)
+=========================  ==================================  ===================================  ==================================================
+
+``scripts/sta_extracted.tcl`` reads the routed block, its SPEF and SDC for the
+timing checks, and ``scripts/sim_checks.mk``, ``sta_checks.mk`` and
+``check_floorplan.mk`` hold their make targets. The timing checks run inside
+the flow's own make, so they read the libraries, corners and extraction rules
+that the flow used.

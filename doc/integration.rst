@@ -14,8 +14,8 @@ Boehmite-AMO Integration Notes
 ``amo`` is one flat hard block with 24 SRAM macros, placed four times in the
 memory controller, once per pair of DDR5 channels. Its outline is a rectangle
 of 229.4 x 144.7 um with the long side east-west, sized by the floorplan step
-from the synthesis of commit 96028b9 at 50% utilization. It is final once the
-placement of that run is accepted. The fabric port faces west, the
+from the synthesis of commit 96028b9 at 50% utilization. The outline is
+fixed at that size. The fabric port faces west, the
 memory-controller port faces east, and APB, scan, clocks and resets are on the
 north edge. Ports,
 formats and protocol rules are given in the Boehmite-AMO Interface, and the
@@ -35,7 +35,7 @@ Clock     ``func``    ``shift``   Pin                   Note
 ========  ==========  ==========  ====================  ==================================
 
 The port budgets are counted from the mean arrival of ``clk`` at the block's
-registers, and the port registers lie within 55 ps of it. The parent must deliver ``clk``
+registers, and the port registers lie within 55.5 ps of it. The parent must deliver ``clk``
 to the neighbouring transaction layer and memory controller with the skew
 that those budgets assume. The table below gives the insertion delay of
 ``clk`` at the port registers of the routed block of run P26 (release 1.1),
@@ -120,7 +120,8 @@ All outputs come from flops.
 ======
 
 The signal pins per side are given below. They are placed on M4 and M6 on the
-west and east edges, in bit order matching their registers.
+west and east edges and on M5 and M7 on the north edge, in bit order matching
+their registers, and ``clk`` is on M5 at the centre of the north edge.
 
 ============  ======  ======================================================================
 Side          Pins    Ports
@@ -137,8 +138,10 @@ since most of each 1,111 ps cycle is spent on their side of the pins.
 7 Power
 =======
 
-The block uses M1 to M7 for signals and M8 and M9 for its power straps, which
-are its supply connection. The parent routes no signals over the block. The
+The block routes signals on M2 to M7 and uses M8 and M9 for its power
+straps. Its supply pins are the M9 straps, 1.5 um wide with one ``VDD`` and
+one ``VSS`` strap every 5.4 um, joined to M8 straps of the same pitch. The
+parent routes no signals over the block. The
 block's static IR drop is held within 3% of the rail inside the block, with
 2 mW per line-buffer or old-data macro and 0.5 mW per lock macro (36 mW of
 macros) and the logic power from the workload activity. The drop in the
@@ -150,6 +153,9 @@ checkerboard, each rail's bumps 50 um apart in rows 50 um apart. Each bump is
 taken as a pad of about 16 um on one M9 strap of its rail, entered as three
 feed points 6 um apart along the strap. A parent whose bump map is sparser,
 or whose pads land elsewhere, must compute the drop again with its own map.
+With this bump model the drop in run P26 was 2.26% on ``VDD`` and 2.11% on
+``VSS``. The figure is an estimate, because the bumps are assumed and the
+macro power rests on assumed figures and typical-only SRAM views.
 
 8 Scan
 ======
@@ -226,5 +232,12 @@ SDC's reference pins are chosen among those. ``signoff run`` times the gated
 registers in ``shift`` as well.
 
 The SRAM macros have typical-only timing views, with a 10% derate. Timing of
-the block that passes through a macro is therefore an estimate at the SS and
-FF corners.
+the block that passes through a macro, the macro power (36 mW) and the IR
+figure of section 7 are therefore estimates.
+
+The block's hold slack at FF is +8.6 ps (run P26). Hold timed flat across a
+parent and its blocks can read a few picoseconds worse than in the block
+alone, because the parent's clock tree and parasitics replace the block's
+boundary model. The parent should therefore keep hold margin of its own on
+the paths into and out of the block, and check hold on the block's port
+registers in flat timing with both netlists and SPEF files.

@@ -434,13 +434,14 @@ it, because 24 contexts cover only 32 cycles at full rate. The block size does
 not decide the choice, since every value from 24 to 32 gives more than 50,000
 instances.
 
-The requirements estimate the block at about 50,000 instances. Synthesis at
-NUM_CONTEXTS 32 gives 69,872 standard cells, 16,325 of them flops against the
-plan's 12,600. Most of the extra flops are the 32-entry read-request queue,
+The Boehmite-AMO Requirements (opening paragraph) estimate the block at about
+50,000 instances. Synthesis at NUM_CONTEXTS 32 gives 69,872 standard cells,
+16,325 of them flops against the 12,600 of the Boehmite-AMO Architecture Plan
+(section 10). Most of the extra flops are the 32-entry read-request queue,
 the write staging and the egress old-data lines (section 7.3), which the rates
 above need. The planned size is therefore 69,872 standard cells at synthesis,
-and about 91,000 in the routed block once scan, the clock tree, hold repair,
-taps and port buffers are added (91,053 in run P10), plus the 24 macros.
+and about 88,000 in the routed block once scan, the clock tree, hold repair,
+taps and port buffers are added (87,723 in run P26), plus the 24 macros.
 
 The bench measures both intervals in the workload run and prints them as
 ``FIGURE masked_interval_cycles`` and ``FIGURE cas2_interval_cycles``. At

@@ -32,9 +32,9 @@ the SDC read again with the tree built, setup and hold repair with ``scan_en`` f
 
 Setup holds after repair, but hold misses by 120 ps at the slow-corner session's fast view, mostly at
 scan inputs (``SI``) whose previous flop in the chain is near, and the tree spreads its sinks over 400 ps:
-the clock-gate pins sit about 240 ps from the root and the deepest flops about 640 ps. The plan's macro
-clock advance (at least 60 ps at FF) and the 55 ps limit on port registers are not built by the stock
-tree.
+the clock-gate pins sit about 240 ps from the root and the deepest flops about 640 ps. The macro
+clock advance of the Boehmite-AMO Architecture Plan, section 10 (at least 60 ps at FF), and its 55 ps
+limit on port registers are not built by the stock tree.
 
 What follows from it: the tree needs the project's own structure (a buffered trunk from the north-centre
 pin, the clock-gate outputs balanced with the ungated leaves, the macros' clock pins hung on the register

@@ -72,7 +72,8 @@ flow's constraints, propagated clocks, placement parasitics):
 Most misses are the fabric input registers. Their inputs carry a minimum delay of 0 from the mean clock
 arrival, and the stock tree clocks them about 90 ps after that mean, so each needs about 90 ps of delay
 that the 722 ps input budget leaves little room for. The fix is in the tree, not in hold buffers: the
-port registers must be clocked within 55 ps of the mean arrival, as the plan sets.
+port registers must be clocked within 55 ps of the mean arrival, as the Boehmite-AMO Architecture Plan,
+section 10, sets.
 
 Placement is closed; the clock tree and hold repair are the open work (see run P3). Not run: routing,
 extraction and any sign-off timing.

@@ -77,7 +77,7 @@ Zone widths and densities after placement in run P4 (commit 96028b9), from the f
 | East ports | 31.2 um | 37.7% (limit 60%) |
 
 `NUM_CONTEXTS` stays at 32. Every legal value gives well over 50,000 instances, but only 32 contexts cover
-the 47-cycle round trip at full rate that the throughput goals are measured with (24 cover about 34 cycles).
+the 47-cycle round trip at full rate that the throughput goals are measured with (24 cover 32 cycles).
 
 ## Release 1.1
 
@@ -162,7 +162,7 @@ work that remains.
 - The lock unit does not yet treat a release that it has accepted but not written as free. A request sent
   right after the previous holder's response can therefore still receive RETRY while that release waits
   for its bank (specification, section 5.5).
-- Size: 16,325 flops against the plan's 12,600, mostly the 32-entry read-request queue, the write staging
+- Size: 16,325 flops against the 12,600 of the Boehmite-AMO Architecture Plan (section 10), mostly the 32-entry read-request queue, the write staging
   and the egress old-data lines (specification, section 7.3), so the block has 69,872 cells after
   synthesis against the estimate of about 50,000.
 - Mutants: 29 of 30 and 19 of 20 caught. Neither survivor can be reached from the ports in a run. The
