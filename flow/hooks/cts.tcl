@@ -8,7 +8,6 @@
 # ------------------------------------------------------------------------------
 
 source $::env(PROJECT_DIR)/flow/clock/leaf_places.tcl
-source $::env(PROJECT_DIR)/flow/clock/upper_split.tcl
 source $::env(PROJECT_DIR)/flow/clock/balance.tcl
 source $::env(PROJECT_DIR)/flow/clock/port_leaves.tcl
 source $::env(PROJECT_DIR)/flow/clock/macro_clock.tcl
