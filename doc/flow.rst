@@ -240,7 +240,7 @@ SLVT gate. ``synth_report.tcl`` stops the flow when synthesis has used a
 barred cell. The share is checked on the placed block by ``make flow-ci`` and
 on the final block by ``scripts/check_slvt.tcl`` (``make check-slvt``), which
 counts every core instance except fillers, decaps, taps and antenna cells and
-fails above ``SLVT_LIMIT_PCT`` (25). In run P26 the share was 0.20% of the
+fails above ``SLVT_LIMIT_PCT`` (25). In run P27 the share was 0.21% of the
 87,723 standard cells.
 
 5 Wire RC
@@ -436,7 +436,9 @@ address fell from +41.3 ps to -15.6 ps behind two nets of 41 and 43 loads. In
 run P24 the checked edit rounds ended global routing at +20.1 ps, the routed
 block before the ECO read +3.5 ps, and every margin covers its loss. Run P25
 lost 26.6 ps from global to detailed routing, within the 40 ps margin, and
-its ECO took the block from -6.4 ps to +24.4 ps.
+its ECO took the block from -6.4 ps to +24.4 ps. Run P27, the clean run of release 1.2, read
+the same figures as P25 at every stage up to detailed routing, and 25.42 ps
+at the final stage, so each margin covers the loss that it measured.
 
 7 Running the flow
 ==================
@@ -485,14 +487,25 @@ value, or every stage from synthesis runs again. Before the settings were
 sorted, a direct ``make eco`` after ``make signoff`` in run P14 started
 synthesis again.
 
+Runs P25 and P27 ran the same flow from clean checkouts. They agree through
+global routing (setup WNS +20.25 ps and hold WNS +12.38 ps at its end in
+both), but the ECO of P27 swapped 179 cells to a faster threshold voltage
+where that of P26, on the same routed block, swapped 177. The timing edits
+(``flow/eco/timing_edits.tcl``) and ``flow/eco/vt_eco.tcl`` collect the cells
+of each path and sort them with ``lsort -unique`` on the timer's object
+handles, whose order follows memory addresses, so the cells of a path are
+tried in an order that can change from run to run. Sorting them by name or in
+path order would remove this, and has not been done.
+
 7.3 Time and memory
 -------------------
 
-``make signoff`` from a clean checkout took 2 h 16 min of wall time with a
-peak of 23.5 GB in detailed routing in run P25, and 2 h 09 min with a peak of
-19.3 GB in run P22 (release 1.0). About 1 h 45 min of P25 went to the flow
-with the ECO and ``vt_eco`` stages, and the rest to the views, ``signoff run``
-and the own checks. Run P10, whose tree still had the tree builder's
+``make signoff`` from a clean checkout took 2 h 14 min of wall time with a
+peak of 24.6 GB in detailed routing in run P27 (release 1.2), 2 h 16 min in
+run P25, and 2 h 09 min with a peak of
+19.3 GB in run P22 (release 1.0). In P27 the flow to GDS, with the ECO and
+``vt_eco`` stages, took 1 h 39 min, the views 9.5 min, ``signoff run``
+21 min and the own checks 5.5 min (record ``runs/p27_make_signoff.rst``). Run P10, whose tree still had the tree builder's
 non-default rule, took 3 h 00 min and 37.8 GB. The flow stages took the times
 below.
 
@@ -621,7 +634,7 @@ Target                     Script                              Checks           
 ``check-slvt``             ``check_slvt.tcl``                  SLVT share of the core instances     ``slvt_share.def`` (two of four logic cells SLVT)
 ``check-rc-correlation``   ``check_rc_correlation.tcl``        500 worst setup endpoints of the     ``rc_correlation.v`` with its SPEF and record (a
                                                                global-route record against the      long wire that the record does not know of)
-                                                               extracted routed block (section 5.2)
+                                                               extracted block (section 5.2)
 ``check-stage-margins``    ``check_stage_margins.tcl``,        each stage's margin against the      ``stage_margins/`` (margins of 10 ps against
                            ``route_slack.tcl``                 next stage's loss (section 6)        losses of 15 ps)
 ``views`` (read-back)      ``flow/views/check.tcl``,           every view present, the written      ``views_missing_port.sdc`` (an SDC that names a

@@ -38,15 +38,15 @@ The port budgets are counted from the mean arrival of ``clk`` at the block's
 registers, and the port registers lie within 55.5 ps of it. The parent must deliver ``clk``
 to the neighbouring transaction layer and memory controller with the skew
 that those budgets assume. The table below gives the insertion delay of
-``clk`` at the port registers of the routed block of run P26 (release 1.1),
+``clk`` at the port registers of the routed block of run P27 (release 1.2),
 from ``signoff run`` on the extracted layout.
 
 ========  ================================  ================================
 Corner    Mean arrival at the registers     Largest distance of a port register
 ========  ================================  ================================
-SS        395 ps                            33.7 ps
-TT        297 ps                            31.6 ps
-FF        243 ps                            34.6 ps
+SS        396 ps                            33.3 ps
+TT        298 ps                            32.4 ps
+FF        243 ps                            35.3 ps
 ========  ================================  ================================
 
 3 Resets
@@ -153,7 +153,7 @@ checkerboard, each rail's bumps 50 um apart in rows 50 um apart. Each bump is
 taken as a pad of about 16 um on one M9 strap of its rail, entered as three
 feed points 6 um apart along the strap. A parent whose bump map is sparser,
 or whose pads land elsewhere, must compute the drop again with its own map.
-With this bump model the drop in run P26 was 2.26% on ``VDD`` and 2.11% on
+With this bump model the drop in run P27 was 2.26% on ``VDD`` and 2.11% on
 ``VSS``. The figure is an estimate, because the bumps are assumed and the
 macro power rests on assumed figures and typical-only SRAM views.
 
@@ -199,7 +199,7 @@ again counts them twice, and they list VDD and VSS as plain inputs. The LEF
 obstructs every metal layer over the block, M8 and M9 included. In run P10
 ``make signoff`` wrote the views and read them back: the netlist linked with
 2,596 ports and 91,077 instances, and both SPEF files annotate every loaded
-driver. In run P26 the netlist linked with 87,747 instances.
+driver. In run P27 the netlist linked with 87,747 instances.
 
 The SDCs hold plain constraints only. The port delays of the block's own
 constraints count from the mean clock arrival at the registers, which
@@ -207,23 +207,25 @@ constraints count from the mean clock arrival at the registers, which
 The written SDCs keep that pin as the ``-reference_pin`` of every port delay,
 so a timer of the parent that reads them with the netlist and SPEF times the
 ports against the same arrival. The table below gives the insertion delay that
-the port delays of ``func`` assume, read from the final database of run P26
+the port delays of ``func`` assume, read from the final database of run P27
 (both corners loaded, as the written SDC was made). Early and late are the
-derated arrivals at the reference pin.
+derated arrivals at the reference pin. The midpoints of the register means
+(396.4 ps at SS, 243.6 ps at FF) agree within 1 ps with the means that
+``signoff run`` reads with one corner loaded.
 
 ========  ======  ==================  ==================  ========================================
 Corner    Clock   Reference, early    Reference, late     Register mean, early to late
 ========  ======  ==================  ==================  ========================================
-SS        clk     367.2 ps            424.7 ps            364.3 to 427.0 ps (16,272 registers)
-FF        clk     226.2 ps            260.7 ps            224.7 to 261.9 ps
-SS        pclk    161.7 ps            193.7 ps            157.8 to 187.1 ps (77 registers)
-FF        pclk    90.6 ps             106.6 ps            90.1 to 105.2 ps
+SS        clk     367.8 ps            425.5 ps            365.0 to 427.7 ps (16,272 registers)
+FF        clk     226.4 ps            261.0 ps            224.9 to 262.2 ps
+SS        pclk    162.0 ps            194.0 ps            158.0 to 187.3 ps (77 registers)
+FF        pclk    90.7 ps             106.7 ps            90.1 to 105.2 ps
 ========  ======  ==================  ==================  ========================================
 
 ``make views`` times each written SDC again with ``amo.v`` and one corner's
-SPEF in a fresh session, and fails on an object that is not found. On run P26
-that gave setup +23.5 ps at SS and hold +7.8 ps at FF in ``func``, against
-+23.2 and +8.6 ps from ``signoff run``. In ``shift`` the kit's
+SPEF in a fresh session, and fails on an object that is not found. On run P27
+that gave setup +25.4 ps at SS and hold +8.6 ps at FF in ``func``, against
++21.7 and +7.3 ps from ``signoff run``. In ``shift`` the kit's
 Liberty gives the clock-gate arc of ``ICGx1`` the condition ``ENA + !ENA * SE``,
 which OpenSTA reads as no clock edge through the gate once ``scan_en`` is held
 at 1. A timer with the kit's Liberty therefore clocks only the 5,726 ungated
@@ -235,7 +237,7 @@ The SRAM macros have typical-only timing views, with a 10% derate. Timing of
 the block that passes through a macro, the macro power (36 mW) and the IR
 figure of section 7 are therefore estimates.
 
-The block's hold slack at FF is +8.6 ps (run P26). Hold timed flat across a
+The block's hold slack at FF is +7.3 ps (run P27). Hold timed flat across a
 parent and its blocks can read a few picoseconds worse than in the block
 alone, because the parent's clock tree and parasitics replace the block's
 boundary model. The parent should therefore keep hold margin of its own on

@@ -441,7 +441,7 @@ The Boehmite-AMO Requirements (opening paragraph) estimate the block at about
 the write staging and the egress old-data lines (section 7.3), which the rates
 above need. The planned size is therefore 69,872 standard cells at synthesis,
 and about 88,000 in the routed block once scan, the clock tree, hold repair,
-taps and port buffers are added (87,723 in run P26), plus the 24 macros.
+taps and port buffers are added (87,723 in runs P26 and P27), plus the 24 macros.
 
 The bench measures both intervals in the workload run and prints them as
 ``FIGURE masked_interval_cycles`` and ``FIGURE cas2_interval_cycles``. At
@@ -873,8 +873,8 @@ the router ran the 123 um wires on M2 along the die margin below the
 old-data macros, where two of them ended at 329 and 326 ps. The margin between
 core and die edge carries no pin on M2 or M3, so those layers are kept out of
 it before global routing, and the ECO judges the wires of its new buffers by
-their length (Boehmite-AMO Flow, section 8). Runs P25 and P26 read no pin over
-the limit at any corner (worst 285.2 ps at SS in P26).
+their length (Boehmite-AMO Flow, section 8). Runs P25 to P27 read no pin over
+the limit at any corner (worst 282.8 ps at SS in P27).
 
 The internal budgets that set the floorplan are listed below. All are
 estimates until the placed timing of commit 96028b9 is reported, and those
@@ -903,16 +903,19 @@ margin covers single paths as well as the worst slack, because the estimate
 after global routing cannot see every detour of the router. In run P14 the 500
 worst endpoints lost 10.1 ps at the median, 38.6 ps at the 99th percentile and
 40.9 ps at most from that estimate to sign-off, the most on a chain of
-high-fanout select nets in the egress.
+high-fanout select nets in the egress. The global-route margin is set to 40 ps from the 99th
+percentile rather than from the single worst path, which it does not cover.
+The worst-slack loss from global to detailed routing was 26.6 ps in runs P25
+and P27.
 
-==========================  ==============  ===================  ===========
-Stage                       Next stage      Loss (ps)            Margin (ps)
-==========================  ==============  ===================  ===========
-placement                   clock tree      16.1 (P10)           25
-clock tree                  global route    1.5 (P10)            10
-global route                detailed route  40.9 on a path (P14) 40
-detailed route              final           0.0 (P10)            10
-==========================  ==============  ===================  ===========
+==========================  ==============  ============================================  ===========
+Stage                       Next stage      Loss (ps)                                     Margin (ps)
+==========================  ==============  ============================================  ===========
+placement                   clock tree      16.1 (P10)                                    25
+clock tree                  global route    1.5 (P10)                                     10
+global route                detailed route  38.6 at the 99th percentile of paths (P14)    40
+detailed route              final           0.0 (P10)                                     10
+==========================  ==============  ============================================  ===========
 
 The hold margin is 20 ps at every stage. It covers the hold loss from global
 routing to the extracted block at FF, which in run P10 was 13.3 ps at the 99th

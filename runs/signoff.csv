@@ -6,11 +6,11 @@ amo,core_area_um2,31600.1
 amo,die_area_um2,33197.6
 amo,excepted_endpoints,1064
 amo,exceptions,18
-amo,hold_slack_ns,0.008647
+amo,hold_slack_ns,0.007253
 amo,max_delays_ns,11.111
 amo,period_ns,1.111
-amo,power_mw,162.913
-amo,setup_slack_ns,0.023225
+amo,power_mw,162.914
+amo,setup_slack_ns,0.021732
 amo,synth_cells,69872
 amo,timed_endpoints,71338
-amo,wire_length_um,788332
+amo,wire_length_um,788290

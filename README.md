@@ -10,7 +10,7 @@ OpenROAD-flow-scripts and the project's own floorplan, power-grid, scan and repa
 
 ![Placed amo, cells coloured by unit, SRAM macros in dark grey](runs/amo_placed.png)
 
-The picture shows the final block of run P26, drawn from its database by `flow/report/dump_instances.tcl`
+The picture shows the final block of run P27, drawn from its database by `flow/report/dump_instances.tcl`
 and `flow/report/layout_picture.py`. The fabric ports and their registers sit on the west edge (ingress
 blue, egress cyan), the control zone holds the context table (orange) and the 2 x 4 lock array (red), the
 eight word lanes (green) run between the line-buffer macros on the north edge and the old-data macros on
@@ -20,18 +20,12 @@ tree and the repair buffers. The routed layout of the same run is `runs/amo_rout
 
 ## Status
 
-**`signoff run signoff/amo.toml --release` gives SIGNOFF PASS on the routed block of run P26** (28
-checks passing, commit 5a98b2e), and every own check passes on it. Run P25 was `make signoff` from a
-clean checkout of commit 48cc146. Run P26 was `make signoff` at commit 35a667d in a copy of P25's
-build, so that every stage up to routing stood as up to date by its content stamp, and the ECO, the
-`vt_eco` stage, finish, the views, `signoff run` and the own checks ran again (record
-`runs/p25_make_signoff.rst`). P26's own `signoff run` failed only the record check, because
-`runs/signoff.csv` still held the figures of run P24. `signoff run signoff/amo.toml --record` on the
-same build renewed `runs/signoff.csv` and gave SIGNOFF PASS with 27 checks passing. P26's own
-RC-correlation check stopped because the copied build lacked the global-route record; run again with
-P25's record on the identical routed database, it passed (record `runs/p26_release.rst`). A `make
-signoff` from a clean checkout of the final commit has not been run yet. The flow repeats exactly at a
-fixed thread count, and the stages that P26 took from P25 have the same inputs at that commit.
+**The block is signed off.** Run P27 was `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8`
+from a clean checkout of commit 8cea345 with an empty `build/`. It built every stage from synthesis to
+GDS, the ECO stages included, wrote and read back the hand-off views, and gave SIGNOFF PASS at `amo`
+with 28 checks passing, the record check included. Every own check passed on the same build (record
+`runs/p27_make_signoff.rst`). `runs/signoff.csv` was then recorded from P27, and `signoff run
+signoff/amo.toml --release` ran on its build (section "Release 1.2"). `signoff/pending` is empty.
 
 **RTL freeze** is declared at commit 96028b9, the last change to `rtl/`. After it, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit message.
@@ -41,31 +35,31 @@ reason from a report, a review or a failing test, written in its commit message.
 Each figure names the run that produced it (see `runs/index.rst`). Figures that rest on the
 typical-only SRAM views are estimates.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Single-line masked atomic rate | 1 per 2 cycles | 2.000 cycles (sequential and 4 KiB stride) | bench `+test=workload` |
-| Two-line CAS rate | 1 per 5 cycles | 5.000 cycles | bench `+test=workload` |
-| Round trip covered at full rate | 47 cycles | 47 (credit at edge 61 of 62) | bench `+test=workload` |
-| Uncontended abort latency | within 6 cycles of the header | in the egress register at edge 5, taken at 6 | bench `+test=contention` |
-| Core clock, setup at SS with OCV | 1.111 ns | WNS +23.2 ps, no endpoint misses (extracted); +138.5 ps at TT | P26 |
-| Hold at FF | met | +8.6 ps (+20.2 ps at SS) | P26 |
-| Port registers against the mean clock arrival | within 55.5 ps | within 34.6 ps at every corner; mean arrival 395 ps SS, 297 ps TT, 243 ps FF | P26 |
-| Macro clock advance at FF | at least 60 ps | 75 to 106 ps (placement parasitics) | P8 |
-| Instances | about 50,000 (estimate) | 69,872 cells after synthesis, 87,723 standard cells in the final block (specification, section 7.1) | P26 |
+| Single-line masked atomic rate | 1 per 2 cycles | 2.000 cycles (sequential and 4 KiB stride) | bench `+test=workload` in P27, 8cea345 |
+| Two-line CAS rate | 1 per 5 cycles | 5.000 cycles | bench `+test=workload` in P27, 8cea345 |
+| Round trip covered at full rate | 47 cycles | 47 (credit at edge 61 of 62) | bench `+test=workload` in P27, 8cea345 |
+| Uncontended abort latency | within 6 cycles of the header | in the egress register at edge 5, taken at 6 | bench `+test=contention` in P27, 8cea345 |
+| Core clock, setup at SS with OCV | 1.111 ns | WNS +21.7 ps, no endpoint misses (extracted); +140.0 ps at TT | P27, 8cea345 |
+| Hold at FF | met | +7.3 ps (+20.2 ps at SS) | P27, 8cea345 |
+| Port registers against the mean clock arrival | within 55.5 ps | within 35.3 ps at every corner; mean arrival 396 ps SS, 298 ps TT, 243 ps FF | P27, 8cea345 |
+| Macro clock advance at FF (architecture plan) | at least 60 ps | 46.8 to 114.8 ps; two of 20 macros under 60 ps, hold met at every macro input | P27, 8cea345 |
+| Instances | about 50,000 (estimate) | 69,872 cells after synthesis, 87,723 standard cells in the final block (specification, section 7.1) | P27, 8cea345 |
 | NUM_CONTEXTS | 24 to 32, nearest 50,000 | 32 (see below) | |
-| Utilization at the first floorplan | 50% | 49.8%; die area 33,198 um2 against the 33,200 goal | P26 |
-| Outline | 1.6:1, long side east-west | 229.4 x 144.7 um (1.585:1) | P26 |
-| Scan | full scan, at most 400 flops a chain | 44 chains (1 pclk, 43 clk), longest 378; shift simulation of the final netlist passes | P26 |
-| Reset | no control output unknown after reset | four-state simulation of the final netlist passes | P26 |
-| SLVT share | at most 25% of instances | 0.20% | P26 |
-| Static IR drop (estimate, typical SRAM views) | within 3% per rail | 2.26% VDD, 2.11% VSS (feed at assumed bumps, 50 um apart per rail) | P26 |
-| Signal layers | M2 to M7; M8, M9 for power | signals on M2 to M7 only, 788 mm of wire; no router marker | P26 |
-| Slew, capacitance, port buffers | Liberty limits, a buffer at every port | no pin over 320 ps at any corner (worst 285.2 ps at SS); capacitance passes; every port buffered | P26 |
-| Clock-pin slew at TT | at most 60 ps | 43.9 ps at worst on the 16,325 register clock pins | P26 |
-| RC correlation | 500 worst endpoints within 5%, bias under 2% | worst -3.57%, mean bias 0.26%, on the routed block before the ECO | P25, P26 |
-| Stage margins | each at least the next stage's loss | placement 25 ps against 12.9, tree 10 ps against 0, global route 40 ps against 26.6, route 10 ps against 0 | P25, P26 |
-| DRC and LVS | clean | no marker outside the rules that stock blocks break; LVS passes | P26 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passing (`--release` on the build of P26 at 5a98b2e) | P26 |
+| Utilization at the first floorplan | 50% | 49.8%; die area 33,198 um2 against the 33,200 goal | P27, 8cea345 |
+| Outline | 1.6:1, long side east-west | 229.4 x 144.7 um (1.585:1) | P27, 8cea345 |
+| Scan | full scan, at most 400 flops a chain | 44 chains (1 pclk, 43 clk), longest 378; shift simulation of the final netlist passes | P27, 8cea345 |
+| Reset | no control output unknown after reset | four-state simulation of the final netlist passes | P27, 8cea345 |
+| SLVT share | at most 25% of instances | 0.21% | P27, 8cea345 |
+| Static IR drop (estimate, typical SRAM views) | within 3% per rail | 2.26% VDD, 2.11% VSS (feed at assumed bumps, 50 um apart per rail) | P27, 8cea345 |
+| Signal layers | M2 to M7; M8, M9 for power | signals on M2 to M7 only, 788 mm of wire; no router marker | P27, 8cea345 |
+| Slew, capacitance, port buffers | Liberty limits, a buffer at every port | no pin over 320 ps at any corner (worst 282.8 ps at SS); capacitance passes; every port buffered | P27, 8cea345 |
+| Clock-pin slew at TT | at most 60 ps | 43.8 ps at worst on the 16,325 register clock pins | P27, 8cea345 |
+| RC correlation | 500 worst endpoints within 5%, bias under 2% | worst -3.57%, mean bias 0.26%, on the routed block before the ECO | P27, 8cea345 |
+| Stage margins | each at least the next stage's loss | placement 25 ps against 12.9, tree 10 ps against 0, global route 40 ps against 26.6, route 10 ps against 0 | P27, 8cea345 |
+| DRC and LVS | clean | no marker outside the rules that stock blocks break; LVS passes | P27, 8cea345 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passing | P27, 8cea345 |
 
 Zone widths and densities after placement in run P4 (commit 96028b9), from the floorplan check:
 
@@ -100,7 +94,7 @@ release commit itself; see "Open items". Release 1.0 (commit f1dd25f, run P22, r
     make ci
 
 `make ci` runs `.ci/run`: `signoff run` of the lock, design, bench, mutant and coverage checks, the flow
-through global placement with its CI gate (unconstrained endpoints, constraints that match nothing, illegal
+through placement with its CI gate (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, the floorplan and scan check and its failing case), `signoff run --early` on
 the placed database, and `make test-checks`, which shows each of the project's own checks failing on its
 bad case. Other entry points:
@@ -116,7 +110,7 @@ bad case. Other entry points:
 | `make own-checks` | scan shift through every chain, four-state reset, floorplan, pin sides and port buffers, SLVT share, RC correlation, stage margins |
 | `make signoff` | from a clean checkout to GDS, the views, the full `signoff run` and the own checks |
 
-`build/` may be a link to a folder elsewhere; it starts empty on a clean checkout.
+`build/` starts empty on a clean checkout, and may be a link to a folder on another disk.
 
 ## Tools
 
@@ -125,6 +119,8 @@ with the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLa
 with a C compiler for `make model`.
 
 ## Repository
+
+The repository holds the folders listed below.
 
 | Path | Contents |
 |---|---|
@@ -141,33 +137,51 @@ with a C compiler for `make model`.
 
 ## Open items
 
-`signoff/pending` is empty: nothing of the latest run is left unmet. Below are the weaknesses and the
-work that remains.
+`signoff/pending` is empty: nothing of run P27 is left unmet. Below are the weaknesses and the work
+that remains.
 
-- A `make signoff` from a clean checkout of the final commit has not been run. Run P26 took placement,
-  the tree and routing from P25's clean build, whose inputs are unchanged at that commit.
-- The upper nets of the egress line trees drive about 28 leaf buffers each, and those buffers' inputs
-  read up to 202 ps of slew at TT in run P25 (read with OpenSTA on sign-off's TT parasitics). Sign-off
-  holds only register clock pins to 60 ps, and none behind them reads over 46 ps, but the slow edges
-  cost insertion delay and variation.
+- The ECO's timing edits and the `vt_eco` stage sort the cells of each path by the timer's object
+  handles, whose order follows memory addresses. Runs P25 to P27 agree through routing, but the ECO of
+  P27 swapped 179 cells where that of P26 swapped 177 on the same routed block, so the final figures of
+  two runs at one commit differ by a few picoseconds (setup +21.7 against +23.2 ps). Sorting by name or
+  in path order would make the ECO repeat exactly (Boehmite-AMO Flow, section 7.2).
+- The upper nets of the egress line trees drive 14 leaf buffers each from one end of a 55 x 40 um
+  spread, and those buffers' inputs read up to 202 ps of slew at TT in run P25. Sign-off holds only
+  register clock pins to 60 ps, and none behind them reads over 46 ps, but the slow edges cost
+  insertion delay and variation. Run P28 split those nets among buffers at the tree stage, which
+  took the clock pins over 100 ps at SS from 76 to 16, but moved the fabric input registers' leaves and
+  cost 1,615 hold buffers and 30 ps of setup at global routing, so it was taken out again
+  (`runs/p28_upper_split.rst`).
+- In a session, the timer keeps its clock network from before a reconnection made by odb calls, and
+  reads the moved pins with their old slews until `sta::network_changed_non_sdc` is called (seen in
+  the trials of run P28). The later passes of `flow/clock/balance.tcl` and `flow/clock/macro_clock.tcl`
+  most likely read partly stale figures for the units that they have just moved. That was not
+  measured on those scripts.
+- The clock advance of two macros at FF (the old-data bank of lane 5 and the line buffer of lane 2) is
+  46.8 to 47.8 ps against the 60 ps that the architecture plan sets, because their routed feeds came
+  out slower than `macro_clock.tcl` aimed with placement parasitics. Hold at their inputs is met at
+  sign-off, with the 10% macro derate.
 - One register of the lock unit sits in the 2.2 um channel between the lock macro columns, across a
-  macro from its leaf. The ECO now gives such a register a clock buffer of its own (run P26); a
-  placement keep-out over that channel would remove the case at its source.
+  macro from its leaf. The ECO gives such a register a clock buffer of its own; a placement keep-out
+  over that channel would remove the case at its source.
 - The ECO judges the wires of its own new buffers by a capacitance at the driver, which reads the far
-  end of a long wire low; the die-margin keep-out and the `vt_eco` slew swaps cover it today.
+  end of a long wire low. The die-margin keep-out and the `vt_eco` slew swaps cover it today.
 - The trunk rule of double spacing on M5 to M7 has not been tried again. The tree routes without any
   non-default rule, which the RC correlation needs (specification, section 10.6).
+- The block's hold slack at FF is +7.3 ps. Flat timing at the parent can read hold a few picoseconds
+  worse than the block alone (integration notes, section 9).
 - The IR figure rests on assumed bumps (50 um apart per rail, 16 um pads) and on the typical-only SRAM
   views, so it is an estimate until the parent's bump map exists.
 - The lock unit does not yet treat a release that it has accepted but not written as free. A request sent
   right after the previous holder's response can therefore still receive RETRY while that release waits
   for its bank (specification, section 5.5).
-- Size: 16,325 flops against the 12,600 of the Boehmite-AMO Architecture Plan (section 10), mostly the 32-entry read-request queue, the write staging
-  and the egress old-data lines (specification, section 7.3), so the block has 69,872 cells after
-  synthesis against the estimate of about 50,000.
-- Mutants: 29 of 30 and 19 of 20 caught. Neither survivor can be reached from the ports in a run. The
-  lock's release-way push (`u_lock.release_way[0]` stuck at 1) matters only for a release whose first way
-  holds no lock, and every grant sets the first way; the RTL assertion `release_holds_locks` checks that
-  in every run. The counter HI shadow load (`u_regs.shadow`) changes a read only after 2^32 events.
+- Size: 16,325 flops against the 12,600 of the Boehmite-AMO Architecture Plan (section 10), mostly the
+  32-entry read-request queue, the write staging and the egress old-data lines (specification, section
+  7.3), so the block has 69,872 cells after synthesis against the estimate of about 50,000.
+- Mutants: 29 of 30 and 19 of 20 caught in run P27. Neither survivor can be reached from the ports in a
+  run. The lock's release-way push (`u_lock.release_way[0]` stuck at 1) matters only for a release
+  whose first way holds no lock, and every grant sets the first way. The RTL assertion
+  `release_holds_locks` checks that in every run. The counter HI shadow load (`u_regs.shadow`) changes a
+  read only after 2^32 events.
 - An RTL simulation from an all-ones start stops on the assertion `cancel_not_granted` in the context unit
-  before reset has acted; gate simulation carries no RTL assertions and is not affected.
+  before reset has acted. Gate simulation carries no RTL assertions and is not affected.
