@@ -131,9 +131,18 @@ verdict                                    FAIL, 25 passed  PASS, 27 passed  PAS
 5 Record and release
 ====================
 
-``signoff run signoff/amo.toml --record`` on this build renewed ``runs/signoff.csv``, and ``signoff
-run signoff/amo.toml --release`` ran on it at the commit that holds that file. Their verdicts are
-given in the README (Release 1.2).
+``signoff run signoff/amo.toml --record`` on this build renewed ``runs/signoff.csv`` (commit
+d355a9a), and ``signoff run signoff/amo.toml --release`` ran on the same build at that commit. They
+printed:
+
+.. code-block:: text
+
+   --record:   N/A   record       15 figures were written to runs/signoff.csv, not compared
+               SIGNOFF PASS amo: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   --release:  PASS  record       17 of 17 items passed, 0 s
+               SIGNOFF PASS amo: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``.ci/run`` passed on a clean clone of d355a9a with an empty home folder in 1,380 s.
 
 6 Time and memory
 =================

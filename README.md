@@ -73,21 +73,24 @@ Zone widths and densities after placement in run P4 (commit 96028b9), from the f
 `NUM_CONTEXTS` stays at 32. Every legal value gives well over 50,000 instances, but only 32 contexts cover
 the 47-cycle round trip at full rate that the throughput goals are measured with (24 cover 32 cycles).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the routed block of run P26 (record `runs/p26_release.rst`).
+Release 1.2 is the routed block of run P27 (record `runs/p27_make_signoff.rst`), built by one `make
+signoff` from a clean checkout.
 
 | Item | Value |
 |---|---|
-| Version | 1.1 |
-| Commit | 5a98b2e |
-| Run | P26: `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8` at 35a667d in a copy of the clean build of run P25 (48cc146), ECO onward run again; then `signoff run signoff/amo.toml --record` and `signoff run signoff/amo.toml --release` on the same build |
-| Verdict | SIGNOFF PASS, 28 checks passing (`--release`), the record check included |
+| Version | 1.2 |
+| Commit | d355a9a (the flow, RTL and constraints of 8cea345, with `runs/signoff.csv` recorded from P27) |
+| Run | P27: `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8` from a clean checkout of 8cea345, then `signoff run signoff/amo.toml --record` and `signoff run signoff/amo.toml --release` on its build |
+| Verdict | SIGNOFF PASS, 28 checks passing (`--release` at d355a9a), the record check included |
+| Own checks | every one passes on the same build (scan shift, four-state reset, floorplan and pin sides, SLVT share, RC correlation, stage margins) |
 | Views | GDS, LEF, netlist, SPEF and Liberty at SS and FF, SDC per mode, insertion delays, all read back by `make views` |
 
-The release carries no listed miss. What was not run is a `make signoff` from a clean checkout of the
-release commit itself; see "Open items". Release 1.0 (commit f1dd25f, run P22, record
-`runs/p22_release.rst`) was SIGNOFF FAIL with 26 checks passing and is superseded.
+The release carries no listed miss. Its weaknesses are given under "Open items". Release 1.1
+(commit 5a98b2e, run P26, record `runs/p26_release.rst`) was built from a copy of run P25's build
+rather than from a clean checkout, and release 1.0 (commit f1dd25f, run P22) was SIGNOFF FAIL. Both
+are superseded.
 
 ## Test command
 
