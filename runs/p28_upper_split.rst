@@ -84,12 +84,36 @@ hold WNS after global route         +12.38 ps        +13.19 ps
 ==========
 
 A block that leaves global routing 30 ps worse, with 1,615 more hold buffers on the ingress
-operand path, was not routed further. The split is sound on its own nets, but the fabric-leaf step
-must first keep the fabric input registers' leaves where they were, for example by running the
-split after that step or by holding the fabric leaves' latency to that of P27. That was not tried.
-The slow leaf-buffer inputs of the egress line trees stay listed as a weakness.
+operand path, was not routed further. The slow leaf-buffer inputs of the egress line trees stay
+listed as a weakness.
 
-5 Not run
+5 Trial with the split after the other tree steps
+=================================================
+
+A trial on the placement of P26 then ran the split after ``macro_clock.tcl``, so that balancing and
+the fabric leaves came out as in P27 (31 late leaves fed by 8 buffers, the farthest +27.0 ps), and
+the split took 21 nets to 52 buffers. The tree stage then inserted 7,899 hold buffers, against
+11,361 in P27, but the repair after global routing still found the ingress line-buffer write
+registers up to 39.2 ps short of hold and inserted 1,834 buffers, and the block left global
+routing at -12.6 ps of setup. The trial was stopped there, and its database is not kept.
+
+=========================================  ===============  ===============  ===============
+Stage figure                               P27              P28              trial
+=========================================  ===============  ===============  ===============
+hold buffers at the tree stage             11,361           12,506           7,899
+hold buffers at GRT                        12               1,615            1,834
+setup WNS after global route               +20.25 ps        -10.32 ps        -12.63 ps
+hold WNS after global route                +12.38 ps        +13.19 ps        +16.58 ps
+=========================================  ===============  ===============  ===============
+
+So the loss does not come from the fabric leaves alone. Why the ingress write registers lose hold
+between the tree and global routing once the egress line trees are split has not been found. The
+paths run from the fabric input registers to ``u_ingress.lb_write_data``, whose clocks are not on
+the split nets, so the cause is most likely in how the tree stage's hold repair spends its buffers
+once the egress registers' arrivals change, and the next step is to compare the two repairs
+endpoint by endpoint.
+
+6 Not run
 =========
 
-Detailed routing, the ECO, sign-off and the own checks were not run on P28.
+Detailed routing, the ECO, sign-off and the own checks were not run on P28 or on the trial.

@@ -153,7 +153,9 @@ that remains.
   register clock pins to 60 ps, and none behind them reads over 46 ps, but the slow edges cost
   insertion delay and variation. Run P28 split those nets among buffers at the tree stage, which
   took the clock pins over 100 ps at SS from 76 to 16, but moved the fabric input registers' leaves and
-  cost 1,615 hold buffers and 30 ps of setup at global routing, so it was taken out again
+  cost 1,615 hold buffers and 30 ps of setup at global routing, so it was taken out again. A trial
+  with the split after the other tree steps kept the fabric leaves but still left global routing at
+  -12.6 ps, with the ingress write registers short of hold, for a reason not yet found
   (`runs/p28_upper_split.rst`).
 - In a session, the timer keeps its clock network from before a reconnection made by odb calls, and
   reads the moved pins with their old slews until `sta::network_changed_non_sdc` is called (seen in
