@@ -275,7 +275,8 @@ signal wires    21.54         32.32         0.1778        0.1733
 clock wires     25.01         51.40         0.1684        0.1445
 ==============  ============  ============  ============  ============
 
-The fit was made by ``scripts/layer_rc_fit.py`` (``make layer-rc``) on the
+The fit was made by ``scripts/layer_rc_fit.py`` (``make layer-rc
+LAYER_RC_RUN=NAME``, which names the run in the file's header) on the
 final database of run P10 and the SPEF that the RC correlation check extracted
 from it. Each routed signal net of at least 5 um on M1 to M7 gives one
 equation, in which its total resistance is fitted against its length per layer

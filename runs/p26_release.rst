@@ -49,7 +49,9 @@ route stage and had not been copied from P25's build:
 
 .. code-block:: text
 
-   MISS  global-route record /var/cache/amo-p26/main/build/checks/grt_arrivals.tsv not found
+   MISS  global-route record P26/build/checks/grt_arrivals.tsv not found
+
+(The work-area folder that the tool printed ahead of ``build/`` is shortened to the run's name.)
 
 With P25's record copied in (P26's ``5_3_fillcell.odb`` is byte for byte that of P25), ``make
 check-rc-correlation`` printed:

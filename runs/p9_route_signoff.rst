@@ -82,8 +82,8 @@ rms a net.
 4 Sign-off
 ==========
 
-``signoff run signoff/amo.toml -D results=build/p9/work/results/asap7/amo/base -j 6 --record`` took 32
-minutes and ended:
+``signoff run signoff/amo.toml -D results=RESULTS -j 6 --record``, with RESULTS the results folder of
+run P9's work area, took 32 minutes and ended:
 
 .. code-block:: text
 

@@ -154,6 +154,6 @@ test-check-stage-margins:
 
 layer-rc:
 	@mkdir -p $(STA_OUT)
-	LAYER_RC_DESIGN=$(LAYER_RC_DESIGN) LAYER_RC_SPEF=$(LAYER_RC_SPEF) \
+	LAYER_RC_RUN=$(LAYER_RC_RUN) LAYER_RC_DESIGN=$(LAYER_RC_DESIGN) LAYER_RC_SPEF=$(LAYER_RC_SPEF) \
 	  LAYER_RC_OUT=$(LAYER_RC_OUT) LAYER_RC_REPORT=$(STA_OUT)/layer_rc.txt \
 	  openroad -python -exit scripts/layer_rc_fit.py

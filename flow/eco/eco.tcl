@@ -54,7 +54,10 @@ foreach inst [$block getInsts] {
 # of its own beside it, so that its edge no longer rests on that branch.
 set clock_slew_limit_ps 60
 set sink_buffers 0
-foreach pin [all_registers -clock_pins] {
+# By name, so that the buffers are numbered alike in every run
+set clock_pins [lsort -index 0 [lmap pin [all_registers -clock_pins] {list [get_full_name $pin] $pin}]]
+foreach entry $clock_pins {
+  set pin   [lindex $entry 1]
   set iterm [sta::sta_to_db_pin $pin]
   set inst  [$iterm getInst]
   if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= 0.9 * $clock_slew_limit_ps} {

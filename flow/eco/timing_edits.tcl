@@ -25,6 +25,18 @@ if {![info exists ::edit_rejected]} {
   set ::edit_rejected [dict create]
 }
 
+# Each item once, in the order first seen. A path's cells are kept in path
+# order: the timer's handles are memory addresses, and a sort on them gave
+# another edit order in every run (177 swaps in run P26, 179 in P27 on the same
+# routed block).
+proc first_of_each {items} {
+  set seen [dict create]
+  foreach item $items {
+    dict set seen $item 1
+  }
+  return [dict keys $seen]
+}
+
 # get_property gives slack in the SDC's unit (ps), worst_slack_cmd in seconds.
 # Runs P15 to P22 read the former as seconds, so every floor acted as zero.
 
@@ -85,7 +97,7 @@ foreach path [find_timing_paths -path_delay max -slack_max $setup_floor_ps -grou
       lappend delay_cells $cell
     }
   }
-  lappend targets [list [get_property $path endpoint] [lsort -unique $delay_cells]]
+  lappend targets [list [get_property $path endpoint] [first_of_each $delay_cells]]
 }
 
 foreach target $targets {
@@ -269,7 +281,7 @@ foreach path $vt_paths {
       lappend cells $cell
     }
   }
-  lappend targets [list [get_property $path endpoint] [lsort -unique $cells]]
+  lappend targets [list [get_property $path endpoint] [first_of_each $cells]]
 }
 
 set vt_swapped 0

@@ -42,6 +42,16 @@ report_slacks before
 # Paths and their cells
 # ------------------------------------------------------------------------------
 
+# Each cell once, in path order. A sort on the timer's handles, which are
+# memory addresses, changed the swap order from run to run.
+proc first_of_each {items} {
+  set seen [dict create]
+  foreach item $items {
+    dict set seen $item 1
+  }
+  return [dict keys $seen]
+}
+
 # get_property gives slack in the SDC's unit (ps)
 set targets {}
 foreach path [find_timing_paths -path_delay max -slack_max $setup_target_ps -group_path_count 5000 -endpoint_path_count 1] {
@@ -52,7 +62,7 @@ foreach path [find_timing_paths -path_delay max -slack_max $setup_target_ps -gro
     }
     lappend cells [get_cells -of_objects $pin]
   }
-  lappend targets [list [get_property $path endpoint] [lsort -unique $cells]]
+  lappend targets [list [get_property $path endpoint] [first_of_each $cells]]
 }
 puts "vt eco: [llength $targets] endpoints under $setup_target_ps ps"
 
