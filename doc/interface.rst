@@ -570,13 +570,23 @@ does not conflict with itself.
 -------------------------------
 
 The lock accepts a release into a queue per bank and writes the invalid entry
-in a later cycle free of clears, lookups and set-writes. A lookup has priority
-over a release on the same bank in the same cycle. Until the entry is written,
-a lookup of the slot sees it held and its request receives RETRY (counter 3
-or 4). The lock does not compare lookups with its queued releases. So
-although the holder's response leaves only after its release has been
-accepted, a request sent after that response can still receive RETRY for the
-old lock, and the neighbour retries it.
+in a later cycle free of clears, lookups and set-writes. A lookup compares
+each of its lines with the releases queued in that line's bank, and a slot
+whose release has been accepted counts as free, whether or not its invalid
+entry has been written. The holder's response leaves only after its release
+has been accepted. A request whose header is captured at or after the edge at
+which the holder's response enters the egress register is therefore never
+refused for that holder's lock. It can still receive RETRY for another
+request that holds or has been granted the same slot (sections 11.1 and
+11.2), or for a lock entry with bad parity (section 11.10).
+
+Seen at the ports, a RETRY for a slot (counter 3 or 4) is correct only if
+another request on the same slot was granted and its response had not entered
+the egress register by the edge at which the refused header was captured. The
+exact edge at which a release frees the slot inside the unit is given in the
+specification (section 5.5). A request whose header is captured before the
+holder's response enters the egress register may be granted or refused, and
+the testbench must accept either outcome there.
 
 A header-only request takes no lock (section 3.4), and every lock-taking
 request has at least two beats. A lookup is therefore never refused because

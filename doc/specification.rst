@@ -253,15 +253,77 @@ its CAS_FAIL or error response is decided. The context unit queues the release
 in the order of the responses and offers the head to the lock from a
 register. The release request names the context, and the lock looks up the
 held table and queues an invalid write for each held slot in that bank's
-release queue. A refused (RETRY) request holds no lock and has no release.
+release queue (four entries a bank). A refused (RETRY) request holds no lock
+and has no release.
 
 The response of a lock holder leaves only after the lock has accepted the
 release of all its locks, so the lock has the release in hand before the
 neighbour sees the response. The queued invalid write is performed in a later
-cycle free of clears, lookups and set-writes. Until then the entry is still
-valid, and a lookup of the slot is refused. The lock does not compare lookups
-with its queued releases, so a request sent at once after the response can
-still receive RETRY for the old lock. This is the current behaviour.
+cycle free of clears, lookups and set-writes, and until then the entry still
+reads valid. A lookup therefore compares each of its lines with the releases
+queued in that line's bank. A slot whose release the lock has accepted counts
+as free, whether or not its invalid write has been performed, so a request sent
+at once after the holder's response is granted.
+
+The comparison is made in the read cycle, between edges 1 and 2 of the
+lookup, from the queue registers and from the release that the lock accepts
+in that cycle. Its result is registered with the bank data at edge 2, one flag
+per line, so the decision at edge 3 adds only one gate to the check-and-set.
+A release accepted at edge 2 of the lookup or earlier frees the slot for it.
+A release accepted at edge 3, in the decision cycle itself, is not seen, and
+the lookup is refused as before. No such request can follow a response,
+because the holder's response enters the egress register at least one edge
+after its release is accepted and the next header is captured after that.
+
+When a grant takes a slot whose release is still queued, that queued invalid
+write must not be performed after the new set-write, or it would erase the new
+holder's lock. The set-write of a slot therefore cancels every queued invalid
+write of the same bank and set in the cycle in which it is performed. A
+cancelled entry stays in the queue in its place and leaves it in its turn
+without a bank access, so it still counts towards a full queue. The release
+queue drains only after the bank's set-write, so no queued invalid write of
+the slot can be performed between the grant and its set-write.
+
+The table below gives the outcome of a lookup of a slot whose entry is valid
+when its bank is read, for each case in which it meets a release of that slot.
+Edges are those of the lookup (section 6.1).
+
+================================================  ==================================================
+Case                                              Outcome
+================================================  ==================================================
+release accepted at edge 2 or earlier, invalid    the slot is free; the grant's set-write cancels
+write still queued at edge 3                      the queued write
+invalid write performed at edge 2 or 3 (the       the slot is free; nothing is left to cancel
+cycles after the read)
+invalid write and lookup in one cycle             never occurs: the lookup has the bank, and the
+                                                  invalid write waits
+release accepted at edge 3 or later               RETRY, counted as before (counter 3 or 4)
+release of the same set in another bank           no effect: each line is compared only with the
+                                                  queue of its own bank
+two-line request, one line's slot released, the   each line is judged alone; the request is granted
+other free or released                            only if both are free
+entry with bad parity                             RETRY for parity (counter 9) even with a queued
+                                                  release; the release is performed, and a scrub is
+                                                  scheduled if no live context holds the slot
+scrub of the slot pending or performed            the entry read has bad parity, so RETRY for parity;
+                                                  a later lookup after the scrub is granted
+================================================  ==================================================
+
+A scrub is scheduled only for an entry read with bad parity, and a released
+context no longer counts as a live holder, so a scrub and a queued release of
+one slot can both be pending. Both write the entry invalid, the release queue
+goes first, and a grant of the slot cancels both.
+
+Three ways of giving the lookup the accepted release were weighed. Invalid
+writes could take the bank ahead of lookups, but a lookup would then have to
+wait, which breaks the fixed lookup timing on which the in-flight compare and
+the abort at edge 5 rest. The compare could be made at the decision, against
+the queue in the decision cycle, but that puts a bank select and a 6-bit
+compare on the check-and-set path and misses an invalid write performed at
+edge 2 unless a record of it is kept. The compare in the read cycle, with the
+cancel at the set-write, keeps the decision one gate longer and needs a flag
+for each queue entry and one for each line of the lookup. It was chosen as the
+smallest change that keeps the lookup timing.
 
 The context is freed only after the lock has accepted the release, because the
 release reads the context's held table, which a new request in that context
