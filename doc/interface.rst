@@ -422,9 +422,12 @@ k    Counter                   Event
 Counter 7 counts requests with an illegal opcode and requests with a beat-count
 error. Each event is registered once before it reaches its counter, so a
 counter shows an event one ``clk`` cycle after it. A RETRY is counted in one of
-counters 3, 4 and 9. A request that carries several faults of one kind (two
-faulty operand beats, errors on both lines) adds at least one to the matching
-counter, and the exact amount is not specified. For a request that the lock
+counters 9, 3 and 4, in that order of priority: 9 if a line has a parity
+error in its lock entry, else 3 if a line whose slot is held, and not freed by
+an accepted release (section 11.3), holds an equal tag, else 4. A request that
+carries several faults of one kind (two faulty operand beats, errors on both
+lines) adds at least one to the matching counter, and the exact amount is not
+specified. For a request that the lock
 refuses, counters 6 and 7 may or may not count its faults.
 
 9 Resets
@@ -562,7 +565,8 @@ reads the data that the earlier holder wrote (section 11.4).
 ------------------
 
 Lines that differ but map to the same bank and set share one lock slot, and
-they are serialized in the same way as one line, with RETRY counted in counter 4.
+they are serialized in the same way as one line, with RETRY counted in counter 4,
+or in counter 3 when their tags (line address bits [28:3]) are equal.
 The two lines of one request always map to different banks, and a request
 does not conflict with itself.
 
@@ -580,13 +584,27 @@ refused for that holder's lock. It can still receive RETRY for another
 request that holds or has been granted the same slot (sections 11.1 and
 11.2), or for a lock entry with bad parity (section 11.10).
 
-Seen at the ports, a RETRY for a slot (counter 3 or 4) is correct only if
-another request on the same slot was granted and its response had not entered
-the egress register by the edge at which the refused header was captured. The
-exact edge at which a release frees the slot inside the unit is given in the
-specification (section 5.5). A request whose header is captured before the
-holder's response enters the egress register may be granted or refused, and
-the testbench must accept either outcome there.
+Seen at the ports, the outcome for a request R on a slot that another
+request H holds is fixed as follows, with the edges at which R's header is
+captured.
+
+==================================================  ============================================
+R's header captured                                 Outcome for R
+==================================================  ============================================
+before H's last write is accepted on ``mem_wr``     RETRY
+(for an H that writes nothing: before its last
+read data is accepted, or before H's own header
+if it reads nothing)
+from then on, before H's response enters the        RETRY or granted
+egress register
+at or after the edge at which H's response          granted, unless another request has taken
+enters the egress register                          the slot in the meantime (sections 11.1, 11.2)
+==================================================  ============================================
+
+The exact edge at which a release frees the slot inside the unit is given in
+the specification (section 5.5). A slot freed by H's release and then taken
+by another request G is held by G, and the table applies again with G as the
+holder.
 
 A header-only request takes no lock (section 3.4), and every lock-taking
 request has at least two beats. A lookup is therefore never refused because

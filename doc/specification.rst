@@ -201,8 +201,9 @@ Bits     Field   Meaning
 A lookup starts while the header is in the ingress register. The banks of its
 lines are read at edge 1, their entries are registered at edge 2, and the
 decision is registered at edge 3. The request is granted only if, for each of
-its lines, the entry is not valid, its parity is good, and no earlier grant on
-the same bank and set has a set-write that this lookup's read could not see.
+its lines, the entry is not valid or its slot's release has been accepted
+(section 5.5), its parity is good, and no earlier grant on the same bank and
+set has a set-write that this lookup's read could not see.
 The last condition is the in-flight compare. A grant stays in it until its
 set-write has been performed, and it is compared with each lookup whose banks
 were read before that write. All lines are granted or none.
@@ -260,8 +261,8 @@ The response of a lock holder leaves only after the lock has accepted the
 release of all its locks, so the lock has the release in hand before the
 neighbour sees the response. The queued invalid write is performed in a later
 cycle free of clears, lookups and set-writes, and until then the entry still
-reads valid. A lookup therefore compares each of its lines with the releases
-queued in that line's bank. A slot whose release the lock has accepted counts
+reads valid. A lookup therefore compares each of its lines with the live
+releases queued in that line's bank. A slot with a live queued release counts
 as free, whether or not its invalid write has been performed, so a request sent
 at once after the holder's response is granted.
 
@@ -277,12 +278,22 @@ after its release is accepted and the next header is captured after that.
 
 When a grant takes a slot whose release is still queued, that queued invalid
 write must not be performed after the new set-write, or it would erase the new
-holder's lock. The set-write of a slot therefore cancels every queued invalid
-write of the same bank and set in the cycle in which it is performed. A
-cancelled entry stays in the queue in its place and leaves it in its turn
+holder's lock. The set-write of a slot therefore cancels every live queued
+invalid write of the same bank and set in the cycle in which it is performed.
+A cancelled entry matches no later lookup, since the slot now belongs to the
+new holder. It stays in the queue in its place and leaves it in its turn
 without a bank access, so it still counts towards a full queue. The release
 queue drains only after the bank's set-write, so no queued invalid write of
 the slot can be performed between the grant and its set-write.
+
+The cancel must never hit the release of the set-write's own holder. A lookup
+that is cancelled one cycle after it starts (section 5.3) still reads its
+banks, so a run of one-beat requests to one bank can hold a set-write in its
+register for many cycles, and a request that ends in error can release its
+locks within a few cycles of its grant. The lock therefore accepts a release
+only while neither bank of the context's lines has a set-write waiting in its
+register. A release is then always queued after its own set-write, and each
+slot has at most one live queued release, that of its last holder.
 
 The table below gives the outcome of a lookup of a slot whose entry is valid
 when its bank is read, for each case in which it meets a release of that slot.
@@ -297,11 +308,17 @@ invalid write performed at edge 2 or 3 (the       the slot is free; nothing is l
 cycles after the read)
 invalid write and lookup in one cycle             never occurs: the lookup has the bank, and the
                                                   invalid write waits
-release accepted at edge 3 or later               RETRY, counted as before (counter 3 or 4)
+release accepted at edge 3 or later               RETRY (counter 3 or 4)
+queued release already cancelled by the           RETRY (counter 3 or 4): the slot belongs to that
+set-write of another grant                        grant
+release queued, but another grant of the slot     RETRY by the in-flight compare (counter 4); that
+has a set-write that the read could not see       grant's set-write cancels the queued write
 release of the same set in another bank           no effect: each line is compared only with the
                                                   queue of its own bank
-two-line request, one line's slot released, the   each line is judged alone; the request is granted
-other free or released                            only if both are free
+two-line request, one line's slot released, the   granted; both set-writes are made, and the one
+other free                                        over the released slot cancels its queued write
+two-line request, one line's slot released, the   RETRY; nothing is written, and the queued release
+other held                                        stays live
 entry with bad parity                             RETRY for parity (counter 9) even with a queued
                                                   release; the release is performed, and a scrub is
                                                   scheduled if no live context holds the slot
@@ -309,10 +326,16 @@ scrub of the slot pending or performed            the entry read has bad parity,
                                                   a later lookup after the scrub is granted
 ================================================  ==================================================
 
+A line counted free does not choose the RETRY counter. A refused lookup
+raises counter 9 if a line has bad parity, else counter 3 if a line that is
+not counted free holds an equal tag, else counter 4.
+
 A scrub is scheduled only for an entry read with bad parity, and a released
 context no longer counts as a live holder, so a scrub and a queued release of
-one slot can both be pending. Both write the entry invalid, the release queue
-goes first, and a grant of the slot cancels both.
+one slot can both be pending. Both write the entry invalid and the release
+queue goes first. A grant of the slot cancels both, and whether the scrub is
+written, and counted in counter 11, then depends on whether the grant comes
+before it.
 
 Three ways of giving the lookup the accepted release were weighed. Invalid
 writes could take the bank ahead of lookups, but a lookup would then have to
