@@ -6,6 +6,7 @@
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eu -o pipefail -c
 CONFIG       := signoff/amo.toml
+ECO_CONFIG   := signoff/amo_eco.toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all bench mutants model early ci signoff own-checks test-checks lock clean
@@ -20,10 +21,10 @@ lock:
 	signoff lock
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
 model:
 	model/run.sh
@@ -34,6 +35,7 @@ model:
 
 -include flow/flow.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Own checks

@@ -266,34 +266,39 @@ releases queued in that line's bank. A slot with a live queued release counts
 as free, whether or not its invalid write has been performed, so a request sent
 at once after the holder's response is granted.
 
-The comparison is made in the read cycle, between edges 1 and 2 of the
-lookup, from the queue registers and from the release that the lock accepts
-in that cycle. Its result is registered with the bank data at edge 2, one flag
-per line, so the decision at edge 3 adds only one gate to the check-and-set.
-A release accepted at edge 2 of the lookup or earlier frees the slot for it.
-A release accepted at edge 3, in the decision cycle itself, is not seen, and
-the lookup is refused as before. No such request can follow a response,
-because the holder's response enters the egress register at least one edge
-after its release is accepted and the next header is captured after that.
+An entry of a release queue is held from the edge at which its release is
+accepted until the edge at which it leaves the queue, and the queue's read
+pointer and count tell which entries are held. A held entry is live unless a
+grant of its slot has cancelled it. The comparison is made in the read cycle,
+between edges 1 and 2 of the lookup, from registers only: the read pointers,
+counts, entries and cancel flags of the queues and the lookup's own bank and
+set. Its result is registered with the bank data at edge 2, one flag per
+line, so the decision at edge 3 adds only one gate to the check-and-set. A
+release accepted at edge 1 of the lookup or earlier frees the slot for it. A
+release accepted at edge 2 or 3 is not seen, and the lookup is refused as
+before. No such request can follow a response, because the holder's response
+enters the egress register at least one edge after its release is accepted,
+and the next header is captured after that.
 
 When a grant takes a slot whose release is still queued, that queued invalid
 write must not be performed after the new set-write, or it would erase the new
-holder's lock. The set-write of a slot therefore cancels every live queued
-invalid write of the same bank and set in the cycle in which it is performed.
-A cancelled entry matches no later lookup, since the slot now belongs to the
-new holder. It stays in the queue in its place and leaves it in its turn
-without a bank access, so it still counts towards a full queue. The release
-queue drains only after the bank's set-write, so no queued invalid write of
-the slot can be performed between the grant and its set-write.
+holder's lock. In the first cycle of a set-write, which is the cycle after the
+grant, every held entry of the same bank and set is therefore cancelled. A
+cancelled entry matches no later lookup, since the slot now belongs to the new
+holder. It stays in the queue in its place and leaves it in its turn without a
+bank access, so it still counts towards a full queue. The release queue drains
+only after the bank's set-write, so no queued invalid write of the slot can be
+performed between the grant and the cancel.
 
-The cancel must never hit the release of the set-write's own holder. A lookup
-that is cancelled one cycle after it starts (section 5.3) still reads its
-banks, so a run of one-beat requests to one bank can hold a set-write in its
-register for many cycles, and a request that ends in error can release its
-locks within a few cycles of its grant. The lock therefore accepts a release
-only while neither bank of the context's lines has a set-write waiting in its
-register. A release is then always queued after its own set-write, and each
-slot has at most one live queued release, that of its last holder.
+The cancel must never hit the release of the set-write's own holder. That
+release is accepted two or more cycles after the decision, because the context
+unit offers it only once the decision is registered, so it is not yet in the
+queue in the first cycle of the set-write. A set-write held back for many
+cycles by lookups (a lookup that is cancelled one cycle after it starts still
+reads its banks, section 5.3) cancels nothing after its first cycle, so its
+holder's own release, which may be accepted in the meantime after an error,
+is performed after the set-write and clears the entry. Each slot therefore has
+at most one live queued release, that of its last holder.
 
 The table below gives the outcome of a lookup of a slot whose entry is valid
 when its bank is read, for each case in which it meets a release of that slot.
@@ -302,17 +307,17 @@ Edges are those of the lookup (section 6.1).
 ================================================  ==================================================
 Case                                              Outcome
 ================================================  ==================================================
-release accepted at edge 2 or earlier, invalid    the slot is free; the grant's set-write cancels
-write still queued at edge 3                      the queued write
-invalid write performed at edge 2 or 3 (the       the slot is free; nothing is left to cancel
-cycles after the read)
+release accepted at edge 1 or earlier, invalid    the slot is free; the first cycle of the grant's
+write still queued at edge 3                      set-write cancels the queued write
+release accepted at edge 1 or earlier, invalid    the slot is free; nothing is left to cancel
+write performed at edge 2 or 3
 invalid write and lookup in one cycle             never occurs: the lookup has the bank, and the
                                                   invalid write waits
-release accepted at edge 3 or later               RETRY (counter 3 or 4)
-queued release already cancelled by the           RETRY (counter 3 or 4): the slot belongs to that
-set-write of another grant                        grant
+release accepted at edge 2 or later               RETRY (counter 3 or 4)
+queued release already cancelled by another      RETRY (counter 3 or 4): the slot belongs to that
+grant                                             grant
 release queued, but another grant of the slot     RETRY by the in-flight compare (counter 4); that
-has a set-write that the read could not see       grant's set-write cancels the queued write
+has a set-write that the read could not see       grant's set-write has cancelled the queued write
 release of the same set in another bank           no effect: each line is compared only with the
                                                   queue of its own bank
 two-line request, one line's slot released, the   granted; both set-writes are made, and the one
@@ -344,9 +349,17 @@ the abort at edge 5 rest. The compare could be made at the decision, against
 the queue in the decision cycle, but that puts a bank select and a 6-bit
 compare on the check-and-set path and misses an invalid write performed at
 edge 2 unless a record of it is kept. The compare in the read cycle, with the
-cancel at the set-write, keeps the decision one gate longer and needs a flag
-for each queue entry and one for each line of the lookup. It was chosen as the
-smallest change that keeps the lookup timing.
+cancel in the first cycle of the set-write, keeps the decision one gate longer
+and needs a cancel flag for each queue entry, a flag for each line of the
+lookup and a record of each bank's set-write register from the cycle before.
+It was chosen as the smallest change that keeps the lookup timing. Because
+every input of the new logic is a register, the change can also be written
+into a routed block without touching the timing of the lock's existing paths
+beyond the one gate. A compare that also took the release accepted in the read
+cycle, or a cancel at the edge at which the set-write is performed, would need
+the lock's internal decodes of the release and of the bank arbitration as
+inputs, and the latter would also need the lock to hold back a release while
+its own set-write waits.
 
 The context is freed only after the lock has accepted the release, because the
 release reads the context's held table, which a new request in that context

@@ -28,8 +28,11 @@ export SYNTH_EXCLUDED_VT = SLVT
 # Sources and constraints
 # ------------------------------------------------------------------------------
 
+# The base block is built from the release 1.2 sources in build/release_1_2
+# (eco/eco.mk), the ECO's synthesis from design.json
+DESIGN_JSON ?= $(PROJECT_DIR)/build/release_1_2/design.json
 RTL_FILES := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
-                     $(PROJECT_DIR)/design.json)
+                     $(DESIGN_JSON))
 export VERILOG_FILES      = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
 export SYNTH_HDL_FRONTEND = slang
 

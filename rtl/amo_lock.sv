@@ -114,12 +114,26 @@ module amo_lock
   logic [LOCK_BANKS-1:0]   queue_busy;
   logic [LOCK_BANKS-1:0]   queue_full;
   logic [SET_W-1:0]        queue_head       [LOCK_BANKS];
+  logic [POINTER_W-1:0]    queue_offset     [LOCK_BANKS][QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]  queue_held       [LOCK_BANKS];
+  logic [QUEUE_DEPTH-1:0]  queue_cancelled  [LOCK_BANKS];
+  logic [QUEUE_DEPTH-1:0]  queue_live       [LOCK_BANKS];
+  logic [LOCK_BANKS-1:0]   queue_head_cancelled;
 
+  // An entry is held from its push until its pop, and live while it is held
+  // and not cancelled by a grant of its slot. The offset from the read
+  // pointer wraps at the queue depth.
   always_comb begin
     for (int bank = 0; bank < LOCK_BANKS; bank++) begin
-      queue_busy[bank] = queue_count[bank] != '0;
-      queue_full[bank] = queue_count[bank] == (POINTER_W + 1)'(QUEUE_DEPTH);
-      queue_head[bank] = queue_entry[bank][queue_read[bank]];
+      queue_busy[bank]           = queue_count[bank] != '0;
+      queue_full[bank]           = queue_count[bank] == (POINTER_W + 1)'(QUEUE_DEPTH);
+      queue_head[bank]           = queue_entry[bank][queue_read[bank]];
+      queue_head_cancelled[bank] = queue_cancelled[bank][queue_read[bank]];
+      for (int index = 0; index < QUEUE_DEPTH; index++) begin
+        queue_offset[bank][index] = POINTER_W'(index) - queue_read[bank];
+        queue_held[bank][index]   = {1'b0, queue_offset[bank][index]} < queue_count[bank];
+        queue_live[bank][index]   = queue_held[bank][index] & ~queue_cancelled[bank][index];
+      end
     end
   end
 
@@ -130,6 +144,8 @@ module amo_lock
   // Priority per bank: clear, lookup, set-write, release, scrub. Only the
   // lookup term comes from this cycle's decode, every other term is a
   // register. Scrubs go one at a time, lowest bank first, so each is counted.
+  // A cancelled release leaves the queue in its turn without a bank access,
+  // and a scrub still waits for the queue to empty.
   logic [LOCK_BANKS-1:0]   scrub_turn;
   logic [LOCK_BANKS-1:0]   background_active;
   logic [SET_W-1:0]        background_set   [LOCK_BANKS];
@@ -153,7 +169,10 @@ module amo_lock
 
   always_comb begin
     for (int bank = 0; bank < LOCK_BANKS; bank++) begin
-      background_active[bank] = clear_active | setwrite_valid[bank] | queue_busy[bank] | scrub_turn[bank];
+      background_active[bank] = clear_active
+                              | setwrite_valid[bank]
+                              | (queue_busy[bank] & ~queue_head_cancelled[bank])
+                              | (~queue_busy[bank] & scrub_turn[bank]);
 
       if (clear_active) begin
         background_set[bank] = clear_set;
@@ -202,6 +221,7 @@ module amo_lock
   logic [BANK_W-1:0]     stage1_bank      [2];
   logic [SET_W-1:0]      stage1_set       [2];
   logic [LOCK_TAG_W-1:0] stage1_tag       [2];
+  logic [1:0]            read_released;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -236,6 +256,7 @@ module amo_lock
   logic [SET_W-1:0]        stage2_set       [2];
   logic [LOCK_TAG_W-1:0]   stage2_tag       [2];
   logic [LOCK_ENTRY_W-1:0] stage2_entry     [2];
+  logic [1:0]              stage2_released;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -246,10 +267,11 @@ module amo_lock
   end
 
   always_ff @(posedge clk) begin
-    stage2_cancel <= lookup_cancel;
-    stage2_ctx    <= stage1_ctx;
-    stage2_two    <= stage1_two;
-    stage2_lost   <= stage1_lost;
+    stage2_cancel   <= lookup_cancel;
+    stage2_ctx      <= stage1_ctx;
+    stage2_two      <= stage1_two;
+    stage2_lost     <= stage1_lost;
+    stage2_released <= read_released;
     for (int way = 0; way < 2; way++) begin
       stage2_bank[way]  <= stage1_bank[way];
       stage2_set[way]   <= stage1_set[way];
@@ -272,7 +294,8 @@ module amo_lock
 
   // A lookup read at edge R cannot see a set-write made at edge R+1, or one
   // still in its register at R+1. The first is caught by the written record,
-  // the second refuses any lookup on that bank.
+  // the second refuses any lookup on that bank. An entry whose release is
+  // queued still reads valid, and the registered compare frees it.
   logic [1:0]      way_active;
   logic [1:0]      way_parity;
   logic [1:0]      way_held;
@@ -293,7 +316,7 @@ module amo_lock
     way_active[1] = stage2_two;
     for (int way = 0; way < 2; way++) begin
       way_parity[way]    = ^stage2_entry[way];
-      way_held[way]      = stage2_entry[way][VALID_BIT];
+      way_held[way]      = stage2_entry[way][VALID_BIT] & ~stage2_released[way];
       way_same[way]      = way_held[way] & (stage2_entry[way][LOCK_TAG_W-1:0] == stage2_tag[way]);
       way_in_flight[way] = written_valid[stage2_bank[way]] & (written_set[stage2_bank[way]] == stage2_set[way]);
       way_busy[way]      = setwrite_valid[stage2_bank[way]];
@@ -555,6 +578,60 @@ module amo_lock
   end
 
   // ----------------------------------------------------------------------------
+  // Queued release compare
+  // ----------------------------------------------------------------------------
+
+  // Each line is compared in the read cycle with the live releases of its
+  // bank, and the result is registered with the bank data, so the decision
+  // takes one more gate only
+  always_comb begin
+    for (int way = 0; way < 2; way++) begin
+      read_released[way] = 1'b0;
+      for (int bank = 0; bank < LOCK_BANKS; bank++) begin
+        for (int index = 0; index < QUEUE_DEPTH; index++) begin
+          read_released[way] = read_released[way]
+                             | ((stage1_bank[way] == BANK_W'(bank))
+                                & queue_live[bank][index]
+                                & (queue_entry[bank][index] == stage1_set[way]));
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Cancel of queued releases
+  // ----------------------------------------------------------------------------
+
+  // In the first cycle of a set-write, every queued release of its slot is
+  // cancelled, or its invalid write would erase the new holder's entry. The
+  // holder's own release cannot be queued yet, because it follows the
+  // decision by at least two cycles.
+  logic [LOCK_BANKS-1:0]  setwrite_seen;
+  logic [LOCK_BANKS-1:0]  setwrite_fresh;
+  logic [QUEUE_DEPTH-1:0] queue_cancel [LOCK_BANKS];
+
+  always_comb begin
+    for (int bank = 0; bank < LOCK_BANKS; bank++) begin
+      setwrite_fresh[bank] = setwrite_valid[bank] & ~setwrite_seen[bank];
+      for (int index = 0; index < QUEUE_DEPTH; index++) begin
+        queue_cancel[bank][index] = setwrite_fresh[bank] & (queue_entry[bank][index] == setwrite_set[bank]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < LOCK_BANKS; bank++) begin
+      if (reset) begin
+        setwrite_seen[bank]   <= 1'b0;
+        queue_cancelled[bank] <= '0;
+      end else begin
+        setwrite_seen[bank]   <= setwrite_valid[bank];
+        queue_cancelled[bank] <= queue_held[bank] & (queue_cancelled[bank] | queue_cancel[bank]);
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Held table update
   // ----------------------------------------------------------------------------
 
@@ -595,6 +672,18 @@ module amo_lock
       for (int bank = 0; bank < LOCK_BANKS; bank++) begin
         assert (!(setwrite_load[bank] && setwrite_valid[bank]))
           else $error("two set-writes pending on bank %0d", bank);
+        for (int index = 0; index < QUEUE_DEPTH; index++) begin
+          if (written_valid[bank] && queue_live[bank][index]) begin
+            assert (queue_entry[bank][index] != written_set[bank])
+              else $error("set-write of bank %0d set %0d left its queued release live", bank, written_set[bank]);
+          end
+          for (int other = index + 1; other < QUEUE_DEPTH; other++) begin
+            if (queue_live[bank][index] && queue_live[bank][other]) begin
+              assert (queue_entry[bank][index] != queue_entry[bank][other])
+                else $error("two live releases of bank %0d set %0d", bank, queue_entry[bank][index]);
+            end
+          end
+        end
       end
       if (release_valid) begin
         release_holds_locks : assert (held_valid[release_ctx][0] || held_valid[release_ctx][1])
