@@ -286,9 +286,11 @@ holder's lock. In the first cycle of a set-write, which is the cycle after the
 grant, every held entry of the same bank and set is therefore cancelled. A
 cancelled entry matches no later lookup, since the slot now belongs to the new
 holder. It stays in the queue in its place and leaves it in its turn without a
-bank access, so it still counts towards a full queue. The release queue drains
-only after the bank's set-write, so no queued invalid write of the slot can be
-performed between the grant and the cancel.
+bank access, so it still counts towards a full queue. It waits for a cycle
+free of clears, lookups and set-writes like any release. An invalid write of
+the slot that is performed before the cancel, at the grant's edge at the
+latest, comes before the set-write as well, because a bank's release queue
+does not drain while its set-write waits, so it cannot erase the new entry.
 
 The cancel must never hit the release of the set-write's own holder. That
 release is accepted two or more cycles after the decision, because the context
@@ -314,7 +316,7 @@ write performed at edge 2 or 3
 invalid write and lookup in one cycle             never occurs: the lookup has the bank, and the
                                                   invalid write waits
 release accepted at edge 2 or later               RETRY (counter 3 or 4)
-queued release already cancelled by another      RETRY (counter 3 or 4): the slot belongs to that
+queued release already cancelled by another       RETRY (counter 3 or 4): the slot belongs to that
 grant                                             grant
 release queued, but another grant of the slot     RETRY by the in-flight compare (counter 4); that
 has a set-write that the read could not see       grant's set-write has cancelled the queued write
@@ -327,8 +329,9 @@ other held                                        stays live
 entry with bad parity                             RETRY for parity (counter 9) even with a queued
                                                   release; the release is performed, and a scrub is
                                                   scheduled if no live context holds the slot
-scrub of the slot pending or performed            the entry read has bad parity, so RETRY for parity;
-                                                  a later lookup after the scrub is granted
+scrub of the slot pending                         RETRY for parity if the entry read has bad parity;
+                                                  if a release or the scrub wrote it invalid before
+                                                  the read, granted, and the grant cancels the scrub
 ================================================  ==================================================
 
 A line counted free does not choose the RETRY counter. A refused lookup

@@ -89,3 +89,8 @@ eco-timing: eco-edit
 # Fill, reports and GDS of the ECO block, as the finish stage of the base
 eco-finish: eco-timing
 	$(call flow_stage,eco-finish,eco-timing,,$(ECO_RESULTS)/6_final.gds,$(ECO_ORFS) do-finish do-gds)
+
+# Hand-off views of the ECO block, in build/views
+eco-views:
+	$(MAKE) --no-print-directory views FINAL_DIR=$(ECO_RESULTS) VIEWS_DIR=$(FLOW_ROOT)/build/views \
+	  VIEWS_SIGNOFF=$(FLOW_ROOT)/build/signoff/amo-eco/timing
