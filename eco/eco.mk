@@ -94,3 +94,14 @@ eco-finish: eco-timing
 eco-views:
 	$(MAKE) --no-print-directory views FINAL_DIR=$(ECO_RESULTS) VIEWS_DIR=$(FLOW_ROOT)/build/views \
 	  VIEWS_SIGNOFF=$(FLOW_ROOT)/build/signoff/amo-eco/timing
+
+# Slack of the lock's paths in the base and the ECO block, for the record
+.PHONY: lock-paths
+lock-paths:
+	mkdir -p $(ECO_WORK)
+	for block in base eco; do \
+	  LOCK_RESULTS=$(FLOW_WORK)/results/asap7/amo/$$block $(FLOW_ORFS) FLOW_VARIANT=$$block run \
+	    RUN_SCRIPT=$(FLOW_DIR)/report/lock_paths.tcl RUN_LOG_NAME_STEM=lock_paths_$$block \
+	    | grep '^lock paths:' > $(ECO_WORK)/lock_paths_$$block.txt; \
+	done
+	cat $(ECO_WORK)/lock_paths_base.txt $(ECO_WORK)/lock_paths_eco.txt
