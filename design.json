@@ -44,8 +44,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seeds=2",
+      "+test=handoff"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,11 +15,12 @@ The Boehmite-AMO Architecture Plan was reviewed before any design work,
 apart from its writing, by working concrete cases through it step by step.
 Cases DR-1 to DR-11 come from that review. Cases R2-1 to R2-5 come from the same kind of
 review of the later detail of the context, scheduler, lock and egress. Cases
-R3-1 to R3-3 were found by the project's own bench and flow runs. The fixes
-are part of the design described in the Boehmite-AMO Specification, and the
-table below gives each failing case, its severity, the fix and the test or run
-that covers it. R3-2 is only partly fixed, and its open part is stated in its
-row.
+R3-1 to R3-3 were found by the project's own bench and flow runs. R4-1 is
+the lock change of release 1.3. R4-2 to R4-5 come from a review of that
+change in the same way as the first round, and R4-6 from the ECO's
+equivalence check and the bench. The fixes are part of the design described
+in the Boehmite-AMO Specification, and the table below gives each failing
+case, its severity, the fix and the test or run that covers it.
 
 Bench runs are selected with ``+test=NAME``. The Murphi models
 ``model/amo_messages.m`` and ``model/amo_lock_pipeline.m`` are run by
@@ -121,17 +122,53 @@ Specification, section 12.
 |        | refused, because its lookup finds the bank's         |           | are at least two cycles apart.               | 1 and 2                            |
 |        | set-write register still busy.                       |           |                                              |                                    |
 +--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
-| R3-2   | A response leaves before the lock has the release of | moderate  | Fixed in part. A response of a lock holder   | bench ``contention`` and           |
-|        | its locks. A new request for the line sent after the |           | waits until the lock has accepted its        | ``random`` (a RETRY fails unless   |
-|        | response can then be refused.                        |           | release. Open: the lock does not compare     | another request on its slot was    |
-|        |                                                      |           | lookups with queued releases, so a release   | unanswered when its header was     |
-|        |                                                      |           | accepted but not yet written can still       | sent)                              |
-|        |                                                      |           | refuse a lookup.                             |                                    |
+| R3-2   | A response leaves before the lock has the release of | moderate  | A response of a lock holder waits until the  | bench ``contention`` and           |
+|        | its locks. A new request for the line sent after the |           | lock has accepted its release. The part left | ``random`` (a RETRY fails unless   |
+|        | response can then be refused.                        |           | open in release 1.2, a release accepted but  | another request on its slot was    |
+|        |                                                      |           | not yet written, is fixed by R4-1.           | unanswered when its header was     |
+|        |                                                      |           |                                              | sent)                              |
 +--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 | R3-3   | The flow releases ``scan_en`` from case analysis, so | moderate  | The flow constraints bound ``scan_en`` at    | flow timing of each stage, with    |
 |        | that repair sees the scan paths, and then times it   |           | half the shift period (5,000 ps), since it   | the ``scan_en`` paths checked      |
 |        | against the functional period of 1,111 ps, although  |           | changes only between shift and capture.      | against 5,000 ps                   |
 |        | it never changes within a functional cycle.          |           |                                              |                                    |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R4-1   | A request sent at once after the holder's response   | moderate  | A lookup compares each line in its read      | bench ``handoff`` (96 handoffs     |
+|        | is refused while the holder's invalid write waits in |           | cycle with the live entries of its bank's    | over every bank, one and two       |
+|        | the release queue behind lookups and set-writes. On  |           | release queue, from registers, and a slot    | lines, queue empty, one deep and   |
+|        | a contended line every such RETRY costs a fabric     |           | with a live queued release counts as free.   | full, and under the full-rate      |
+|        | round trip (specification section 5.5 of release     |           | The first cycle of the grant's set-write     | workload; fails on release 1.2),   |
+|        | 1.2).                                                |           | cancels the queued release of the slot       | bench ``contention`` and           |
+|        |                                                      |           | (specification section 5.5).                 | ``random`` (RETRY rule of interface|
+|        |                                                      |           |                                              | section 11.3), model               |
+|        |                                                      |           |                                              | ``amo_lock_pipeline.m``, faults    |
+|        |                                                      |           |                                              | ``lock_release_*``                 |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R4-2   | A queued release cancelled by the grant of a new     | serious   | A cancelled entry matches no lookup.         | model ``amo_lock_pipeline.m``      |
+|        | holder still frees the slot, so a third request that |           |                                              | (compare of cancelled entries:     |
+|        | reads the new holder's entry is granted too, and two |           |                                              | two owners), bench ``handoff``     |
+|        | requests own one slot.                               |           |                                              | (probe after each handoff)         |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R4-3   | With the cancel made when a set-write is performed,  | serious   | The cancel acts only in the first cycle of   | model ``amo_lock_pipeline.m``      |
+|        | one-beat requests that keep reading a bank hold the  |           | the set-write, before the holder's own       | (own release accepted at the       |
+|        | set-write back, a holder that ends in error has its  |           | release can be accepted.                     | decision edge: lock left with no   |
+|        | release accepted meanwhile, and its own set-write    |           |                                              | owner)                             |
+|        | then cancels it. The slot stays held with no owner   |           |                                              |                                    |
+|        | until a core reset.                                  |           |                                              |                                    |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R4-4   | The interface allowed either outcome for any request | moderate  | Interface section 11.3 gives the outcome by  | bench ``contention``, ``random``   |
+|        | sent before the holder's response, so a bench could  |           | the edge of the header against the holder's  | and ``handoff``                    |
+|        | not catch a grant of a slot that is still held.      |           | last write and its response.                 |                                    |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R4-5   | The RETRY counters were not defined for a refused    | minor     | Counter priority 9, 3, 4, and a line counted | not covered: the bench does not    |
+|        | request with one line freed by a queued release and  |           | free does not choose the counter (interface  | compare counters 3 and 4 on such a |
+|        | the other held under another tag.                    |           | section 8.3).                                | request                            |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R4-6   | The first RTL of R4-1 took an entry's offset from    | serious   | The offset is taken at the pointer width, so | ECO equivalence check (base block  |
+|        | the read pointer one bit wider than the pointer, so  |           | it wraps.                                    | with the written-in change against |
+|        | entries past the end of the queue read as not held:  |           |                                              | the new RTL), bench ``handoff``    |
+|        | their releases did not free the slot, and their      |           |                                              | (full queue, every position)       |
+|        | cancel flags cleared while they waited.              |           |                                              |                                    |
 +--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 
 2 Budgets that held

@@ -1072,8 +1072,10 @@ The model makes the following decisions where the design leaves a choice.
 
 * A live holder of a slot is a granted context whose release the lock has not
   yet accepted. The lock takes the release in the step that decides the
-  response and writes the slot later, so a queued release still refuses
-  lookups, as in the design.
+  response and writes the slot later, and a queued release still refuses
+  lookups, which is the rule of release 1.2. The model therefore does not
+  cover a grant over a queued release (section 5.5), which the lock pipeline
+  model covers cycle by cycle (section 12.3).
 * An error response may release the locks before the other reads of the
   request return. Only the freeing of the context waits for them.
 * A request that the lock refuses answers RETRY, even if an operand error

@@ -380,6 +380,17 @@ package amo_model_pkg;
     bit          expect_status;
     amo_request  next_attempt;
     int          attempt;
+    longint      egress_edge;
+    longint      written_edge;
+
+    // Handoff: a request driven at a fixed cycle, or in answer to the response
+    // of the holder of its slots, at handoff_offset edges from that response
+    longint      send_cycle;
+    amo_request  holder;
+    int          handoff_offset;
+    bit          handoff_strict;
+    bit          compare_at_send;
+    logic [7:0]  send_mismatch [2];
 
     function new();
       serial              = 0;
@@ -413,6 +424,15 @@ package amo_model_pkg;
       expect_status       = 1'b0;
       next_attempt        = null;
       attempt             = 0;
+      egress_edge         = -1;
+      written_edge        = -1;
+      send_cycle          = -1;
+      holder              = null;
+      handoff_offset      = 1;
+      handoff_strict      = 1'b1;
+      compare_at_send     = 1'b0;
+      send_mismatch[0]    = 8'h00;
+      send_mismatch[1]    = 8'h00;
     endfunction
 
     static int unsigned next_serial = 1;
@@ -481,8 +501,13 @@ package amo_model_pkg;
       return opcode >= 4'(OPCODES);
     endfunction
 
+    // A header that carries fab_rx_last takes no lock
+    function bit header_only();
+      return expected_beats() + beat_delta <= 1;
+    endfunction
+
     function bit takes_lock();
-      return !illegal() && !header_parity_error;
+      return !illegal() && !header_parity_error && !header_only();
     endfunction
 
     function int lines();

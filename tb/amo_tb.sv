@@ -464,19 +464,141 @@ module amo_tb;
     return !by_tid.exists(int'(tid)) && !lost_tid.exists(int'(tid));
   endfunction
 
-  function automatic void start_next_request();
-    amo_request request;
-    int         chosen = -1;
-    foreach (send_queue[index]) begin
-      if (send_queue[index].ready_edge <= cycle) begin
-        chosen = index;
-        break;
-      end
-    end
-    if (chosen < 0) return;
-    request = send_queue[chosen];
-    send_queue.delete(chosen);
+  // ----------------------------------------------------------------------------
+  // Fabric neighbour: scheduled requests and handoff followers
+  // ----------------------------------------------------------------------------
 
+  amo_request scheduled [$];
+  int         handoff_late = 0;
+
+  // Last write edge of every line of the holder since its header, else -1
+  function automatic longint written_edge(amo_request holder);
+    longint last = -1;
+    for (int index = 0; index < holder.lines(); index++) begin
+      address_t line;
+      line = holder.line_address(index);
+      if (!write_accept_edge.exists(line) || write_accept_edge[line] <= holder.header_edge) return -1;
+      if (write_accept_edge[line] > last) last = write_accept_edge[line];
+    end
+    return last;
+  endfunction
+
+  // Last read-data edge of the holder, or while a read is outstanding a lower
+  // bound from the cycles at which the memory model may return it
+  function automatic longint data_edge(amo_request holder, output bit known);
+    longint last = -1;
+    known = 1'b1;
+    for (int index = 0; index < holder.lines(); index++) begin
+      address_t line;
+      longint   moment;
+      line = holder.line_address(index);
+      if (read_data_edge.exists(line) && read_data_edge[line] > holder.header_edge) begin
+        moment = read_data_edge[line];
+      end else begin
+        known  = 1'b0;
+        moment = cycle + 2;
+        foreach (reads[position])
+          if (!reads[position].stale && reads[position].line == line && reads[position].due + 1 > moment) moment = reads[position].due + 1;
+      end
+      if (moment > last) last = moment;
+    end
+    return last;
+  endfunction
+
+  // Cycle in which a scheduled request must be driven. While the holder's
+  // response is still to come it is a lower bound (exact = 0) from the
+  // uncontended figures: the response is in the egress register 3 edges after
+  // the last write, and a single-line masked atomic writes 5 edges after its
+  // read data. A holder that writes nothing is bounded from its read data only.
+  function automatic longint drive_cycle(amo_request request, output bit exact);
+    amo_request holder;
+    longint     written;
+    longint     data;
+    bit         known;
+    longint     lower;
+    exact = 1'b1;
+    if (request.holder == null) return request.send_cycle;
+    holder = request.holder;
+    if (holder.egress_edge >= 0 && request.handoff_offset >= 1) return holder.egress_edge + request.handoff_offset - 1;
+    if (!holder.sent) begin
+      exact = 1'b0;
+      return cycle + 4 * HOLD_SLACK;
+    end
+    written = written_edge(holder);
+    data    = data_edge(holder, known);
+    if (request.handoff_offset <= 0) begin
+      if (written >= 0) return written + 2 + request.handoff_offset;
+      if (request.handoff_offset < -3 && known) return data + 7 + request.handoff_offset;
+    end
+    exact = 1'b0;
+    if (holder.expected_status == STATUS_DONE) begin
+      if (written >= 0) return written + 2 + request.handoff_offset;
+      lower = data + 5 > cycle + 2 ? data + 5 : cycle + 2;
+      return lower + 2 + request.handoff_offset;
+    end
+    lower = data + 3 > cycle + 1 ? data + 3 : cycle + 1;
+    return lower + request.handoff_offset - 1;
+  endfunction
+
+  function automatic void schedule_at(amo_request request, longint drive);
+    request.send_cycle = drive;
+    scheduled.push_back(request);
+  endfunction
+
+  function automatic void follow(amo_request request, amo_request holder, int offset);
+    request.holder         = holder;
+    request.handoff_offset = offset;
+    request.retry_on_abort = 1'b0;
+    scheduled.push_back(request);
+  endfunction
+
+  // Scheduled requests that will need a credit soon
+  function automatic int reserved_credits();
+    int count = 0;
+    foreach (scheduled[index]) begin
+      bit exact;
+      if (drive_cycle(scheduled[index], exact) <= cycle + 8) count++;
+    end
+    return count;
+  endfunction
+
+  // A queued request must not hold the port when a scheduled one is driven
+  function automatic bit port_reserved(int beats);
+    foreach (scheduled[index]) begin
+      bit exact;
+      if (drive_cycle(scheduled[index], exact) <= cycle + beats - 1) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The scheduled request to drive now. One that missed its cycle fails the
+  // run, unless it may go late.
+  function automatic int scheduled_due();
+    foreach (scheduled[index]) begin
+      bit     exact;
+      longint drive;
+      drive = drive_cycle(scheduled[index], exact);
+      if (!exact || drive > cycle) continue;
+      if ((drive < cycle || sending != null || rx_credits == 0) && scheduled[index].handoff_strict)
+        fail($sformatf("request %0d was due at cycle %0d and could not be sent (port %s, %0d credits)", scheduled[index].serial,
+                       drive, sending != null ? "busy" : "free", rx_credits));
+      if (sending != null || rx_credits == 0) return -1;
+      if (drive < cycle) begin
+        handoff_late++;
+        note($sformatf("request %0d sent %0d cycle(s) after its cycle", scheduled[index].serial, cycle - drive));
+      end
+      return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic void start_request(amo_request request);
+    if (request.compare_at_send) begin
+      request.set_compare(0, memory_get(request.line), request.send_mismatch[0]);
+      if (request.two_lines) request.set_compare(1, memory_get(request.line + 1), request.send_mismatch[1]);
+      expect_final(request, ((request.send_mismatch[0] & request.enables[0]) != 0 ||
+                             (request.two_lines && (request.send_mismatch[1] & request.enables[1]) != 0)) ? STATUS_CAS_FAIL : STATUS_DONE);
+    end
     while (!tid_free(next_tid)) next_tid++;
     request.tid         = next_tid;
     next_tid++;
@@ -493,6 +615,23 @@ module amo_tb;
     sending = request;
   endfunction
 
+  function automatic void start_next_request();
+    int chosen = -1;
+    foreach (send_queue[index]) begin
+      if (send_queue[index].ready_edge <= cycle) begin
+        chosen = index;
+        break;
+      end
+    end
+    if (chosen < 0) return;
+    if (scheduled.size() != 0) begin
+      if (rx_credits <= reserved_credits()) return;
+      if (port_reserved(send_queue[chosen].expected_beats() + send_queue[chosen].beat_delta)) return;
+    end
+    start_request(send_queue[chosen]);
+    send_queue.delete(chosen);
+  endfunction
+
   function automatic void sender_cycle();
     logic         valid  = 1'b0;
     logic         last   = 1'b0;
@@ -503,7 +642,14 @@ module amo_tb;
       sending = null;
       rx_credits = 0;
     end else begin
-      if (sending == null && rx_credits > 0 && !chance(request_gap_percent)) start_next_request();
+      int due;
+      due = scheduled.size() != 0 ? scheduled_due() : -1;
+      if (due >= 0) begin
+        start_request(scheduled[due]);
+        scheduled.delete(due);
+      end else if (sending == null && rx_credits > 0 && !chance(request_gap_percent)) begin
+        start_next_request();
+      end
       if (sending != null && (sending_index == 0 || !chance(sending.beat_gap_percent))) begin
         valid  = 1'b1;
         data   = sending_data[sending_index];
@@ -575,16 +721,39 @@ module amo_tb;
     return 1'b0;
   endfunction
 
+  // A lock RETRY needs an earlier granted request on a shared slot whose
+  // response was not yet in the egress register when the refused header was
+  // captured. RETRYs leave in the order of the lock decisions, so an earlier
+  // request that is still open here was granted.
   function automatic bit lock_contended(amo_request request);
     foreach (active[index]) begin
       amo_request other;
       other = active[index];
       if (other == request || other.header_edge >= request.header_edge || !other.takes_lock()) continue;
+      if (other.dropped || other.lost) continue;
       if (other.responded && other.status == STATUS_RETRY) continue;
-      if (other.responded && other.response_edge + HOLD_SLACK < request.header_edge) continue;
+      if (other.egress_edge >= 0 && other.egress_edge <= request.header_edge) continue;
       if (slots_shared(request, other)) return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  // The latest earlier granted request on a slot of this one, to explain a refusal
+  function automatic string last_on_slot(amo_request request);
+    amo_request latest;
+    latest = null;
+    foreach (active[index]) begin
+      amo_request other;
+      other = active[index];
+      if (other == request || other.header_edge >= request.header_edge || !other.takes_lock() || !slots_shared(request, other)) continue;
+      if (other.responded && other.status == STATUS_RETRY) continue;
+      if (latest == null || other.header_edge > latest.header_edge) latest = other;
+    end
+    if (latest == null) return "no earlier granted request on its slots";
+    if (latest.egress_edge < 0) return $sformatf("last earlier granted request on its slots tid %h, header at edge %0d", latest.tid, latest.header_edge);
+    return $sformatf("last earlier granted request on its slots tid %h (%s), response in the egress register at edge %0d, %0d edge(s) before the refused header at edge %0d",
+                     latest.tid, latest.responded ? status_name(latest.status) : "open", latest.egress_edge,
+                     request.header_edge - latest.egress_edge, request.header_edge);
   endfunction
 
   function automatic bit slot_corrupt(amo_request request);
@@ -685,6 +854,7 @@ module amo_tb;
     if (ready < last_done_ready)
       fail($sformatf("DONE of tid %h, last write at edge %0d, after a DONE whose last write was at edge %0d", request.tid, ready, last_done_ready));
     last_done_ready = ready;
+    request.written_edge = ready;
     check_no_starvation(request, ready, beats[0].taken);
     begin
       int lines_index;
@@ -694,6 +864,46 @@ module amo_tb;
     expect_count[COUNT_DONE]++;
     lines_read    += request.lines();
     lines_written += request.lines();
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Handoff results
+  // ----------------------------------------------------------------------------
+
+  int handoff_checked    = 0;
+  int handoff_at_edge    = 0;
+  int bank_releases [8]  = '{default: 0};
+  int handoff_early_granted [int];
+  int handoff_early_refused [int];
+
+  function automatic int line_in_bank(amo_request request, logic [2:0] bank);
+    for (int index = 0; index < request.lines(); index++) if (bank_of(request.line_address(index)) == bank) return index;
+    return -1;
+  endfunction
+
+  // A follower whose header was captured at or after the edge at which its
+  // holder's response entered the egress register must be granted. Earlier
+  // followers may be refused, and their outcomes are only counted.
+  function automatic void handoff_result(amo_request request, logic [2:0] status);
+    amo_request holder;
+    longint     offset;
+    holder = request.holder;
+    if (!slots_shared(request, holder)) return;
+    if (holder.egress_edge < 0 || request.header_edge < holder.egress_edge) begin
+      offset = holder.egress_edge < 0 ? -99 : request.header_edge - holder.egress_edge;
+      if (status == STATUS_RETRY) handoff_early_refused[int'(offset)]++;
+      else handoff_early_granted[int'(offset)]++;
+      return;
+    end
+    handoff_checked++;
+    if (request.header_edge == holder.egress_edge) handoff_at_edge++;
+    if (status == STATUS_RETRY) begin
+      string slots;
+      slots = $sformatf("line %h in bank %0d set %0d", request.line, bank_of(request.line), set_of(request.line));
+      if (request.two_lines) slots = {slots, $sformatf(", line %h in bank %0d set %0d", request.line + 1, bank_of(request.line + 1), set_of(request.line + 1))};
+      fail($sformatf("follower tid %h (%s) answered RETRY, but its header was captured at edge %0d, %0d edge(s) after the response of holder tid %h entered the egress register at edge %0d, and no other request uses its slots",
+                     request.tid, slots, request.header_edge, request.header_edge - holder.egress_edge, holder.tid, holder.egress_edge));
+    end
   endfunction
 
   function automatic void complete_response(beat_t beats [$]);
@@ -733,6 +943,10 @@ module amo_tb;
       check_error_beat(request, beats[0]);
     end
 
+    if (request.holder != null) handoff_result(request, status);
+    if (status != STATUS_RETRY && request.takes_lock())
+      for (int index = 0; index < request.lines(); index++) bank_releases[bank_of(request.line_address(index))]++;
+
     case (status)
       STATUS_RETRY: begin
         contended = lock_contended(request);
@@ -742,7 +956,8 @@ module amo_tb;
         end else if (contended) begin
           expect_lock_retries++;
         end else begin
-          fail($sformatf("RETRY for tid %h (line %h) without another request on its lock slot", request.tid, request.line));
+          fail($sformatf("RETRY for tid %h (line %h) without another request holding its lock slot: %s", request.tid, request.line,
+                         last_on_slot(request)));
         end
         if (request.illegal()) fail($sformatf("illegal request tid %h answered RETRY", request.tid));
         if (request.expect_status && request.expected_status != STATUS_RETRY && !contended)
@@ -840,6 +1055,7 @@ module amo_tb;
       beat.taken  = cycle + 1;
       if (fab_tx_par != byte_parity(fab_tx_data)) fail($sformatf("fab_tx_par %h is not the even byte parity of the data", fab_tx_par));
       if (fab_tx_hdr[23:21] != 3'b000 || fab_tx_hdr[63:32] != 32'h0) fail($sformatf("reserved response header bits set: %h", fab_tx_hdr));
+      if (partial.size() == 0 && by_tid.exists(int'(fab_tx_hdr[15:0]))) by_tid[int'(fab_tx_hdr[15:0])].egress_edge = cycle;
       if (partial.size() != 0) begin
         if (fab_tx_hdr[15:0] != partial[0].header[15:0] || fab_tx_hdr[18:16] != partial[0].header[18:16] || !fab_tx_hdr[19] ||
             partial[0].taken != cycle)
@@ -1026,9 +1242,14 @@ module amo_tb;
   // Cycle process
   // ----------------------------------------------------------------------------
 
+  // An answered request stays while a RETRY it could explain may still come,
+  // and long enough for the release queue estimate of the handoff test
   function automatic void retire_active();
+    longint oldest_open = cycle;
+    foreach (by_tid[tid]) if (by_tid[tid].header_edge < oldest_open) oldest_open = by_tid[tid].header_edge;
     for (int index = active.size() - 1; index >= 0; index--) begin
-      if ((active[index].responded && active[index].response_edge + 2 * HOLD_SLACK < cycle) || active[index].dropped || active[index].lost)
+      if ((active[index].responded && active[index].response_edge + 4 * HOLD_SLACK < cycle && active[index].egress_edge < oldest_open) ||
+          active[index].dropped || active[index].lost)
         active.delete(index);
     end
   endfunction
@@ -1308,7 +1529,8 @@ module amo_tb;
 
   task automatic wait_idle(input int limit = 40000);
     int waited = 0;
-    while (send_queue.size() != 0 || sending != null || by_tid.size() != 0 || reads.size() != 0 || presenting || !link_now) begin
+    while (send_queue.size() != 0 || scheduled.size() != 0 || sending != null || by_tid.size() != 0 || reads.size() != 0 || presenting ||
+           !link_now) begin
       tick();
       waited++;
       if (waited > limit) fail($sformatf("traffic did not drain in %0d cycles (%0d queued, %0d open, %0d reads)", limit,
@@ -1360,17 +1582,21 @@ module amo_tb;
   endtask
 
   task automatic finish_run();
+    end_checks("end of run");
+    note($sformatf("%0d reads, %0d writes, %0d retries, %0d stale reads", reads_transferred, writes_transferred, retries_seen, stale_delivered));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic end_checks(input string where);
     wait_idle();
     tick(40);
     if (pending_writes.size() != 0) fail($sformatf("%0d memory writes have no DONE response", pending_writes.size()));
     if (rx_credits != NUM_CONTEXTS) fail($sformatf("neighbour holds %0d request credits after the traffic drained, expected %0d", rx_credits, NUM_CONTEXTS));
     foreach (memory_image[line])
-      if (memory_image[line] !== shadow_get(line)) fail($sformatf("memory line %h differs from the reference at the end", line));
-    check_counters("end of run");
+      if (memory_image[line] !== shadow_get(line)) fail($sformatf("memory line %h differs from the reference at the %s", line, where));
+    check_counters(where);
     apb_expect(REGISTER_STATUS, STATUS_IDLE, "STATUS when idle");
-    note($sformatf("%0d reads, %0d writes, %0d retries, %0d stale reads", reads_transferred, writes_transferred, retries_seen, stale_delivered));
-    $display("BENCH PASS");
-    $finish;
   endtask
 
   // Random request on the pool lines
@@ -1930,6 +2156,7 @@ module amo_tb;
     line = fresh_line(0);
     begin
       amo_request holder;
+      longint     slowest = 0;
       holder = add_one(line, 1'b0);
       latency_override[line] = 400;
       submit(holder);
@@ -1943,8 +2170,10 @@ module amo_tb;
         wait_final(contender);
         if (contender.response_edge - contender.header_edge > ABORT_EDGE)
           fail($sformatf("abort taken %0d cycles after its header on an idle egress", contender.response_edge - contender.header_edge));
+        if (contender.response_edge - contender.header_edge > slowest) slowest = contender.response_edge - contender.header_edge;
         tick(random_range(3, 12));
       end
+      note($sformatf("uncontended abort taken %0d cycles after its header at most, in the egress register at edge %0d", slowest, slowest - 1));
       wait_final(holder);
       if (final_status(holder) != STATUS_DONE) fail("the holder of the line did not complete");
     end
@@ -3146,7 +3375,23 @@ module amo_tb;
   // Test: random
   // ----------------------------------------------------------------------------
 
+  // Each seed runs its own traffic on its own pool, and the end-of-run checks
+  // follow each one
   task automatic test_random();
+    int seeds = 1;
+    if (!$value$plusargs("seeds=%d", seeds)) seeds = 1;
+    for (int index = 0; index < seeds; index++) begin
+      if (index > 0) begin
+        end_checks($sformatf("end of seed %0d", seed_value + index - 1));
+        random_seed(longint'(seed_value + index));
+      end
+      note($sformatf("seed %0d", seed_value + index));
+      random_traffic();
+    end
+    finish_run();
+  endtask
+
+  task automatic random_traffic();
     make_pool(46'h0000_0900_0000 + address_t'(random_range(0, 1 << 20)) * 64, 32);
     for (int segment = 0; segment < 4; segment++) begin
       int requests;
@@ -3192,6 +3437,485 @@ module amo_tb;
     end
     tx_credit_limit     = 255;
     request_gap_percent = 0;
+    idle_noise          = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Test: handoff
+  // ----------------------------------------------------------------------------
+
+  localparam int HANDOFF_LATENCY  = 47;
+  localparam int FOLLOWER_LATENCY = 150;
+  localparam int OTHER_LATENCY    = 400;
+  localparam int PROBE_DELAY      = 24;
+
+  int handoff_cancels = 0;
+
+  // A new line of a request whose line which (0 or 1) lies in the bank, on
+  // slots this case has not used. The two lines of a request share their set
+  // unless the second one carries into bit 3, which split asks for.
+  function automatic address_t bank_line(logic [2:0] bank, bit two_lines, int which, ref bit used [int], input bit split = 1'b0);
+    address_t line;
+    line = fresh_next;
+    while (bank_of(line + address_t'(which)) != bank || used.exists(int'(slot_of(line))) ||
+           (two_lines && (used.exists(int'(slot_of(line + 1))) || (split && set_of(line) == set_of(line + 1)))))
+      line++;
+    used[int'(slot_of(line))] = 1'b1;
+    if (two_lines) used[int'(slot_of(line + 1))] = 1'b1;
+    fresh_next = line + 2;
+    return line;
+  endfunction
+
+  // A new line of the bank and set given, on a slot this case has not used
+  function automatic address_t set_line(logic [2:0] bank, logic [5:0] set, ref bit used [int]);
+    address_t line;
+    line = fresh_next;
+    while (bank_of(line) != bank || set_of(line) != set || used.exists(int'(slot_of(line)))) line++;
+    used[int'(slot_of(line))] = 1'b1;
+    fresh_next = line + 2;
+    return line;
+  endfunction
+
+  // Release queue of one bank at the read edge of a lookup, estimated from
+  // the edges seen at the ports with the bank rules of the specification. A
+  // lookup uses its bank one edge after its header, a set-write takes the
+  // first edge from the fourth on that no lookup uses, and the oldest queued
+  // invalid write is performed at an edge that neither uses. A release is
+  // accepted between two edges after the holder's last write and one edge
+  // before its response. The low estimate takes the earliest acceptance for
+  // draining and the latest for being queued, the high one the reverse. The
+  // edge of the follower's set-write comes out as well.
+  function automatic void queue_estimate(input logic [2:0] bank, input longint from_edge, input longint read_edge, input amo_request holder,
+                                         input amo_request follower, output int depth_low, output int depth_high, output bit pending,
+                                         output bit drained, output longint follower_write);
+    amo_request requests [$];
+    amo_request answered [$];
+    bit         busy [longint];
+    longint     accept_low [$];
+    longint     accept_high [$];
+    int         holder_entry = -1;
+    int         drained_low  = 0;
+    int         drained_high = 0;
+
+    follower_write = -1;
+    foreach (active[index])
+      if (active[index].sent && active[index].takes_lock() && active[index].header_edge >= from_edge &&
+          active[index].header_edge <= read_edge && line_in_bank(active[index], bank) >= 0)
+        requests.push_back(active[index]);
+    requests.sort with (item.header_edge);
+
+    foreach (requests[index]) busy[requests[index].header_edge + 1] = 1'b1;
+    foreach (requests[index]) begin
+      longint moment;
+      if (requests[index].responded && requests[index].status == STATUS_RETRY) continue;
+      moment = requests[index].header_edge + 4;
+      while (busy.exists(moment)) moment++;
+      busy[moment] = 1'b1;
+      if (requests[index] == follower) follower_write = moment;
+      if (requests[index].egress_edge >= 0) answered.push_back(requests[index]);
+    end
+
+    // Releases in the order of the responses
+    answered.sort with (item.egress_edge);
+    foreach (answered[index]) begin
+      longint high;
+      high = answered[index].egress_edge - 1;
+      accept_high.push_back(high);
+      accept_low.push_back(answered[index].written_edge >= 0 && answered[index].written_edge + 2 < high ? answered[index].written_edge + 2 : high);
+      if (answered[index] == holder) holder_entry = index;
+    end
+
+    for (longint moment = from_edge; moment <= read_edge; moment++) begin
+      if (busy.exists(moment)) continue;
+      if (drained_low < answered.size() && accept_low[drained_low] < moment) drained_low++;
+      if (drained_high < answered.size() && accept_high[drained_high] < moment) drained_high++;
+    end
+    depth_low  = 0;
+    depth_high = 0;
+    for (int index = drained_low; index < answered.size(); index++) if (accept_high[index] <= read_edge) depth_low++;
+    for (int index = drained_high; index < answered.size(); index++) if (accept_low[index] <= read_edge) depth_high++;
+    pending = holder_entry >= drained_low && holder_entry >= 0 && accept_high[holder_entry] <= read_edge;
+    drained = holder_entry >= 0 && holder_entry < drained_high;
+  endfunction
+
+  function automatic string signed_text(longint value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  function automatic longint last_read_accept(amo_request request);
+    longint last = -1;
+    for (int index = 0; index < request.lines(); index++) begin
+      address_t line;
+      line = request.line_address(index);
+      if (!read_accept_edge.exists(line) || read_accept_edge[line] <= request.header_edge) return -1;
+      if (read_accept_edge[line] > last) last = read_accept_edge[line];
+    end
+    return last;
+  endfunction
+
+  task automatic wait_reads_accepted(input amo_request request, output longint accepted);
+    int waited = 0;
+    accepted = request.sent ? last_read_accept(request) : -1;
+    while (accepted < 0) begin
+      tick();
+      accepted = request.sent ? last_read_accept(request) : -1;
+      waited++;
+      if (waited > 500) fail($sformatf("the reads of request %0d were not accepted", request.serial));
+    end
+  endtask
+
+  task automatic wait_sent(input amo_request request);
+    int waited = 0;
+    while (!request.sent) begin
+      tick();
+      waited++;
+      if (waited > 2000) fail($sformatf("request %0d was never sent", request.serial));
+    end
+  endtask
+
+  function automatic amo_request lone(address_t line, bit two_lines, int latency);
+    amo_request request;
+    request = add_one(line, two_lines);
+    request.retry_on_abort = 1'b0;
+    expect_final(request, STATUS_DONE);
+    latency_override[line] = latency;
+    if (two_lines) latency_override[line + 1] = latency;
+    return request;
+  endfunction
+
+  // Requests to other sets of the bank, one header every two edges before
+  // and after the follower's header, so that the bank is used by a lookup or
+  // a set-write at every edge around the holder's release
+  task automatic keep_bank_busy(input logic [2:0] bank, input longint header, input int beats, input int leading, ref bit used [int]);
+    for (int index = -leading; index < 2; index++) begin
+      amo_request request;
+      longint     captured;
+      captured = index < 0 ? header + 2 * index : header + beats + 2 * index;
+      request  = lone(bank_line(bank, 1'b0, 0, used), 1'b0, HANDOFF_LATENCY);
+      schedule_at(request, captured - 1);
+    end
+  endtask
+
+  // One holder and one follower on its slots. The follower's header is
+  // captured offset edges after the holder's response enters the egress
+  // register: at once after it is seen (1), at the edge itself (0), or before
+  // it. The holder's release finds its bank idle (depth 0), queued behind
+  // lookups and set-writes (1), or last of four in a full queue (4).
+  task automatic handoff_case(input logic [2:0] bank, input bit two_lines, input int depth, input int offset, input int place = 0);
+    bit         used [int];
+    int         which;
+    int         depth_low;
+    int         depth_high;
+    bit         pending;
+    bit         drained;
+    longint     follower_write;
+    address_t   line;
+    address_t   follow_line;
+    amo_request holder;
+    amo_request follower;
+    amo_request probe;
+    amo_request fillers [$];
+    longint     start;
+    longint     accepted;
+    longint     planned;
+    logic [3:0] opcode;
+
+    // A full queue takes its first entry at the given place of the four,
+    // counted by the releases of the bank since the reset
+    wait_idle();
+    if (depth == 4) begin
+      for (int index = 0; index < (place - bank_releases[bank] % 4 + 4) % 4; index++)
+        schedule_at(lone(bank_line(bank, 1'b0, 0, used), 1'b0, HANDOFF_LATENCY), cycle + 2 + 2 * index);
+      wait_idle();
+      if (bank_releases[bank] % 4 != place) fail($sformatf("bank %0d has taken %0d releases, the case needs %0d modulo 4", bank, bank_releases[bank], place));
+    end
+    tick(20);
+    start = cycle + 2;
+    which = two_lines ? int'(bank[1] ^ bank[2]) : 0;
+    line  = bank_line(bank, two_lines, which, used);
+    for (int index = 0; index < (depth == 4 ? 3 : 0); index++)
+      fillers.push_back(lone(bank_line(bank, 1'b0, 0, used), 1'b0, HANDOFF_LATENCY));
+    holder = lone(line, two_lines, HANDOFF_LATENCY);
+    foreach (fillers[index]) schedule_at(fillers[index], start + 2 * index);
+    schedule_at(holder, start + 2 * fillers.size());
+
+    // Interface figures of an uncontended request: read data RT edges after
+    // the read is accepted, response 8 edges after the read data of one line
+    // and 9 after the second read data of two
+    wait_reads_accepted(holder, accepted);
+    planned = accepted + HANDOFF_LATENCY + (two_lines ? 9 : 8) + offset;
+
+    // A follower of two beats keeps a queue of one entry until its set-write,
+    // where a longer one leaves the bank a free edge first
+    follow_line = (!two_lines && bank[0]) ? slot_alias(line, 1) : line;
+    case ((int'(bank) + depth) % 4)
+      0:       opcode = OPCODE_ADD;
+      1:       opcode = OPCODE_CAS;
+      2:       opcode = OPCODE_CAS;
+      default: opcode = OPCODE_XOR;
+    endcase
+    if (depth == 1 && !two_lines && opcode == OPCODE_CAS) opcode = bank[1] ? OPCODE_UMAX : OPCODE_SWAP;
+    follower = make_request(opcode, two_lines, follow_line);
+    follower.enables[0] = 8'hFF;
+    follower.enables[1] = 8'hFF;
+    if (follower.is_cas()) begin
+      follower.compare_at_send  = 1'b1;
+      follower.send_mismatch[0] = ((int'(bank) + depth) % 4 == 2) ? 8'h10 : 8'h00;
+    end else begin
+      expect_final(follower, STATUS_DONE);
+    end
+    latency_override[follow_line] = FOLLOWER_LATENCY;
+    if (two_lines) latency_override[follow_line + 1] = FOLLOWER_LATENCY;
+    follow(follower, holder, offset);
+    if (depth > 0) keep_bank_busy(bank, planned, follower.expected_beats(), depth == 4 ? 10 : 5, used);
+
+    // Once the queue has drained, a lookup of the slot must still find the
+    // follower's lock, so the holder's queued invalid write did not erase it
+    wait_sent(follower);
+    if (offset >= 0) begin
+      probe = add_one(line + address_t'(which), 1'b0);
+      probe.retry_on_abort = 1'b0;
+      schedule_at(probe, follower.header_edge + PROBE_DELAY - 1);
+      wait_final(probe);
+      if (follower.responded) fail($sformatf("follower tid %h answered before the probe of its slot", follower.tid));
+      if (probe.status != STATUS_RETRY)
+        fail($sformatf("probe tid %h answered %s while follower tid %h held the slot (bank %0d set %0d), so the holder's queued release erased the follower's entry",
+                       probe.tid, status_name(probe.status), follower.tid, bank, set_of(line + address_t'(which))));
+    end else begin
+      tick(PROBE_DELAY + 8);
+    end
+
+    queue_estimate(bank, start, follower.header_edge + 1, holder, follower, depth_low, depth_high, pending, drained, follower_write);
+
+    // The follower's set-write must cancel the holder's queued invalid write
+    // when that is still queued, which the probe then checks
+    if (offset >= 0 && follower_write > 0) begin
+      int     low;
+      int     high;
+      bit     queued;
+      bit     gone;
+      longint unused;
+      queue_estimate(bank, start, follower_write - 1, holder, follower, low, high, queued, gone, unused);
+      if (queued) handoff_cancels++;
+    end
+    wait_final(follower);
+    begin
+      string queue;
+      queue = $sformatf("queue %0d", depth);
+      if (depth == 4) queue = {queue, $sformatf(" from place %0d", place)};
+      note($sformatf("bank %0d, %0d line(s), %s, offset %s: holder tid %h response at edge %0d, follower tid %h header at edge %0d, %s, queue estimate %0d to %0d",
+                     bank, two_lines ? 2 : 1, queue, signed_text(offset), holder.tid, holder.egress_edge, follower.tid, follower.header_edge,
+                     status_name(follower.status), depth_low, depth_high));
+    end
+    if (offset >= 0) begin
+      if (depth == 0 && !drained)
+        fail($sformatf("handoff case bank %0d, %0d line(s): the holder's invalid write may have been queued at the follower's read (%0d to %0d entries), the case needs an idle bank",
+                       bank, two_lines ? 2 : 1, depth_low, depth_high));
+      if (depth > 0 && (!pending || depth_low != depth))
+        fail($sformatf("handoff case bank %0d, %0d line(s): the release queue at the follower's read is estimated at %0d to %0d entries%s, the case needs %0d",
+                       bank, two_lines ? 2 : 1, depth_low, depth_high, pending ? "" : " without the holder's", depth));
+    end
+  endtask
+
+  // A two-line request finds one line held and the other line's bank holding
+  // a queued release of the held line's set. The release frees nothing there.
+  // The two sets differ only when the second line carries into bit 3, so line
+  // 0 is odd, and the held line is line 0 in an odd bank and line 1 in an even one.
+  task automatic other_bank_case(input logic [2:0] bank);
+    bit         used [int];
+    int         depth_low;
+    int         depth_high;
+    bit         pending;
+    bit         drained;
+    longint     unused;
+    logic [2:0] other;
+    int         which;
+    address_t   line;
+    amo_request owner;
+    amo_request releaser;
+    amo_request request;
+    longint     start;
+    longint     accepted;
+
+    wait_idle();
+    tick(20);
+    start    = cycle + 2;
+    which    = bank[0] ? 0 : 1;
+    line     = bank_line(bank, 1'b1, which, used, 1'b1);
+    other    = bank_of(line + address_t'(1 - which));
+    owner    = lone(line + address_t'(which), 1'b0, OTHER_LATENCY);
+    releaser = lone(set_line(other, set_of(line + address_t'(which)), used), 1'b0, HANDOFF_LATENCY);
+    schedule_at(owner, start);
+    schedule_at(releaser, start + 2);
+    wait_reads_accepted(releaser, accepted);
+
+    request = add_one(line, 1'b1);
+    expect_final(request, STATUS_RETRY);
+    follow(request, releaser, 1);
+    keep_bank_busy(other, accepted + HANDOFF_LATENCY + 9, request.expected_beats(), 5, used);
+    wait_final(request);
+    queue_estimate(other, start, request.header_edge + 1, releaser, request, depth_low, depth_high, pending, drained, unused);
+    note($sformatf("bank %0d with line %0d held, release of its set queued in bank %0d: tid %h %s, queue estimate %0d to %0d",
+                   bank, which, other, request.tid, status_name(request.status), depth_low, depth_high));
+    if (!pending) fail($sformatf("other-bank case bank %0d: the release in bank %0d may have been performed before the read", bank, other));
+    if (owner.responded) fail("the owner of the held line answered before the case was done");
+    wait_final(owner);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Handoff under the full-rate workload
+  // ----------------------------------------------------------------------------
+
+  bit         stream_on = 1'b0;
+  logic [2:0] stream_bank = 3'd0;
+  address_t   stream_next;
+  bit         chain_slots [int];
+  amo_request stream_requests [$];
+  int         chain_handoffs = 0;
+  int         chain_pending  = 0;
+
+  // Single-line masked atomics, as fast as the port takes them, three in five
+  // in the bank of the chains and the rest in the opposite bank. The bank then
+  // needs 0.9 accesses per cycle, so its releases often wait.
+  task automatic stream_traffic();
+    while (stream_on) begin
+      if (send_queue.size() < 4) begin
+        amo_request request;
+        logic [2:0] bank;
+        bank = chance(60) ? stream_bank : stream_bank ^ 3'd4;
+        while (chain_slots.exists(int'(slot_of(stream_next))) || bank_of(stream_next) != bank) stream_next++;
+        request = make_request(4'(random_range(1, 9)), 1'b0, stream_next);
+        if (request.enables[0] == 8'h00) request.enables[0] = 8'hFF;
+        stream_next++;
+        submit(request);
+        stream_requests.push_back(request);
+      end
+      tick();
+    end
+  endtask
+
+  // A holder and three followers, each sent as soon as the response before it is seen
+  task automatic handoff_chain(input address_t line, input bit two_lines, input int delay);
+    amo_request stages [$];
+    amo_request holder;
+    tick(delay);
+    holder = add_one(line, two_lines);
+    holder.retry_on_abort = 1'b0;
+    expect_final(holder, STATUS_DONE);
+    submit(holder);
+    stages.push_back(holder);
+    for (int stage = 0; stage < 3; stage++) begin
+      amo_request request;
+      request = make_request(stage == 2 ? OPCODE_XOR : OPCODE_CAS, two_lines, line);
+      request.enables[0] = 8'hFF;
+      request.enables[1] = 8'hFF;
+      if (request.is_cas()) begin
+        request.compare_at_send  = 1'b1;
+        request.send_mismatch[0] = stage == 1 ? 8'h01 : 8'h00;
+      end else begin
+        expect_final(request, STATUS_DONE);
+      end
+      request.handoff_strict = 1'b0;
+      follow(request, stages[stage], 1);
+      stages.push_back(request);
+    end
+    for (int stage = 1; stage < stages.size(); stage++) begin
+      int     depth_low;
+      int     depth_high;
+      bit     pending;
+      bit     drained;
+      longint unused;
+      int     which;
+      wait_final(stages[stage]);
+      which = two_lines ? 1 : 0;
+      queue_estimate(bank_of(line + address_t'(which)), stages[stage].header_edge - 120, stages[stage].header_edge + 1, stages[stage - 1],
+                     stages[stage], depth_low, depth_high, pending, drained, unused);
+      chain_handoffs++;
+      if (pending) chain_pending++;
+    end
+  endtask
+
+  task automatic handoff_full_rate();
+    bit       used [int];
+    address_t lines [8][2];
+    longint   first;
+    longint   last;
+    int       counted;
+
+    wait_idle();
+    read_latency_min = HANDOFF_LATENCY;
+    read_latency_max = HANDOFF_LATENCY;
+    for (int bank = 0; bank < 8; bank++)
+      for (int two = 0; two < 2; two++) lines[bank][two] = bank_line(3'(bank), 1'(two), two, used);
+    chain_slots = used;
+    stream_next = fresh_next;
+    stream_bank = 3'd0;
+    stream_on   = 1'b1;
+    fork
+      stream_traffic();
+    join_none
+    tick(100);
+    first = cycle;
+    header_log.delete();
+    record_headers = 1'b1;
+    for (int bank = 0; bank < 8; bank++) begin
+      stream_bank = 3'(bank);
+      fork
+        handoff_chain(lines[bank][0], 1'b0, 0);
+        handoff_chain(lines[bank][1], 1'b1, 24);
+      join
+    end
+    last = cycle;
+    record_headers = 1'b0;
+    stream_on = 1'b0;
+    wait_idle();
+    fresh_next = stream_next + 2;
+
+    counted = 0;
+    foreach (stream_requests[index]) if (stream_requests[index].header_edge > first && stream_requests[index].header_edge <= last) counted++;
+    note($sformatf("full rate: %0d requests in %0d cycles (%0d of the stream), %0.3f cycles each, %0d chained handoffs, %0d sent late, %0d found the holder's release queued (estimate)",
+                   header_log.size(), last - first, counted, real'(last - first) / real'(header_log.size()), chain_handoffs, handoff_late, chain_pending));
+    if (chain_handoffs != 48) fail($sformatf("%0d chained handoffs completed, 48 planned", chain_handoffs));
+  endtask
+
+  task automatic test_handoff();
+    int directed;
+    read_latency_min = HANDOFF_LATENCY;
+    read_latency_max = HANDOFF_LATENCY;
+
+    note("handoff with the bank idle after the release");
+    for (int bank = 0; bank < 8; bank++)
+      for (int two = 0; two < 2; two++)
+        for (int offset = 0; offset < 2; offset++) handoff_case(3'(bank), 1'(two), 0, offset);
+
+    note("handoff with the holder's release queued behind lookups and set-writes");
+    for (int bank = 0; bank < 8; bank++)
+      for (int two = 0; two < 2; two++)
+        for (int offset = 0; offset < 2; offset++) handoff_case(3'(bank), 1'(two), 1, offset);
+
+    note("handoff with the holder's release last in a full queue, the queue starting at each place");
+    for (int bank = 0; bank < 8; bank++)
+      for (int two = 0; two < 2; two++)
+        for (int offset = 0; offset < 2; offset++) handoff_case(3'(bank), 1'(two), 4, offset, (2 * two + offset + bank) % 4);
+    directed = handoff_checked;
+
+    // Either outcome is allowed before the response, so these are only counted
+    note("followers captured before the holder's response");
+    for (int bank = 0; bank < 8; bank++) handoff_case(3'(bank), 1'b0, 1, -1 - bank % 4);
+
+    note("queued release of the held line's set in the other line's bank");
+    for (int bank = 0; bank < 8; bank++) other_bank_case(3'(bank));
+
+    note("handoff under the full-rate workload");
+    handoff_full_rate();
+
+    foreach (handoff_early_granted[offset]) note($sformatf("follower at offset %s: %0d granted", signed_text(offset), handoff_early_granted[offset]));
+    foreach (handoff_early_refused[offset]) note($sformatf("follower at offset %s: %0d refused", signed_text(offset), handoff_early_refused[offset]));
+    note($sformatf("%0d handoffs checked, %0d of them at the response edge itself, %0d with the holder's release still queued at the follower's set-write (estimate)",
+                   handoff_checked, handoff_at_edge, handoff_cancels));
+    if (handoff_cancels < 48) fail($sformatf("only %0d directed handoffs left the holder's release queued until the follower's set-write, 48 planned", handoff_cancels));
+    if (directed != 96) fail($sformatf("%0d directed handoffs were checked, 96 planned", directed));
+    if (handoff_at_edge < 48) fail($sformatf("only %0d followers were captured at the response edge itself, 48 planned", handoff_at_edge));
     finish_run();
   endtask
 
@@ -3224,7 +3948,7 @@ module amo_tb;
     note("link up, starting");
 
     if (!(test_name inside {"workload", "opcodes", "cas", "contention", "memory", "errors", "lock_parity", "core_reset",
-                             "apb_reset", "registers", "random"}))
+                             "apb_reset", "registers", "random", "handoff"}))
       fail($sformatf("unknown test %s", test_name));
     -> test_start;
   end
@@ -3283,6 +4007,11 @@ module amo_tb;
   initial begin : run_random
     @(test_start);
     if (test_name == "random") test_random();
+  end
+
+  initial begin : run_handoff
+    @(test_start);
+    if (test_name == "handoff") test_handoff();
   end
 
 endmodule
