@@ -201,8 +201,8 @@ Bits     Field   Meaning
 A lookup starts while the header is in the ingress register. The banks of its
 lines are read at edge 1, their entries are registered at edge 2, and the
 decision is registered at edge 3. The request is granted only if, for each of
-its lines, the entry is not valid or its slot's release has been accepted
-(section 5.5), its parity is good, and no earlier grant on the same bank and
+its lines, the entry is not valid or its slot has a live queued release that
+was accepted at edge 1 or earlier (section 5.5), its parity is good, and no earlier grant on the same bank and
 set has a set-write that this lookup's read could not see.
 The last condition is the in-flight compare. A grant stays in it until its
 set-write has been performed, and it is compared with each lookup whose banks
@@ -1032,14 +1032,15 @@ of a miss. The per-layer RC is fitted to the block's own extraction.
 Two Murphi models check the protocol rules that the bench can only sample.
 ``make model`` translates each one with Rumur, runs the verifier on 4 threads
 with a limit of 300 s, and passes only on "No error found". The models are not
-part of CI. The results of the models as they stand at commit 96028b9 are
-given in the table below.
+part of CI. The table below gives the results of the message model as it
+stands at commit 96028b9 and of the lock pipeline model with the release rule
+of section 5.5.
 
 =============================  ==============  ==========  ============
 Model                          Checks          States      Time (s)
 =============================  ==============  ==========  ============
 ``model/amo_messages.m``       message order   829,582     38
-``model/amo_lock_pipeline.m``  lock cycles     477,037     68
+``model/amo_lock_pipeline.m``  lock cycles     315,208     53
 =============================  ==============  ==========  ============
 
 12.2 Message model
@@ -1115,52 +1116,134 @@ the pacing of credit pulses, the APB side and the counters.
 12.3 Lock pipeline model
 ------------------------
 
-The lock pipeline model steps the lock unit one clock edge at a time: the
-bank reads, the registered entries, the decision with its in-flight compare,
-the set-write registers with their slip behind lookups, the release queues,
-the scrub and the clear. It has 3 contexts, 4 lines and 2 banks holding 3
-slots. Lines 0 and 2 share a slot, and a two-line request takes lines L and
-L+1 modulo 4. A release queue holds one entry, so three contexts can fill it.
-The model starts from every combination of empty, held and corrupt entries,
-which also stands for a core reset in mid-traffic, and a parity upset may hit
-an empty entry between any two edges.
+The lock pipeline model steps the lock unit one clock edge at a time. It
+contains the bank reads, the registered entries with their release flags, the
+decision with its in-flight compare, the set-write registers with their slip
+behind lookups, the release queues with their cancel flags, the scrub and the
+clear. It has 3 contexts, 4 lines and 2 banks holding 3 slots. Lines 0 and 2
+share a slot, and a two-line request takes lines L and L+1 modulo 4. A release
+queue holds one entry, which three contexts can fill. The model starts from
+every combination of empty, held and corrupt entries, which also stands for a
+core reset in mid-traffic, and a parity upset may hit any entry between two
+edges unless a live holder has written it.
 
-It checks that no two contexts own a line, that a granted entry reads held
-until its release, that no entry is held without an owner, that a request
-holds both its locks or none, and that every lock is eventually released and
-every queued write performed. Its cover points, all of them reached, are a
-set-write slipping behind a lookup, a refusal by the in-flight compare and one
-by a busy set-write register, a grant cancelling a pending scrub, a scrub
-written, a two-line grant and a release held back by a full queue.
+The release rules of section 5.5 are modelled as the design implements them.
+Each line of a lookup is compared in the read cycle with the live entries of
+its bank's release queue, and the result is registered with the entry at edge
+2. The decision reads only registers. In the first cycle of a set-write, every
+held entry of its slot is cancelled, and a cancelled entry leaves the queue in
+its turn without a bank write. A holder's release is offered at the edge after
+its decision at the earliest and accepted one edge later, as the context unit
+does.
+
+The model checks that no two contexts own a line, that a request holds both
+its locks or none, and that a granted entry reads held until its release is
+accepted. It checks that no entry reads held without a live holder or a live
+queued release, that a queued release is cancelled only by a later grant of
+its slot, and that no queued invalid write or scrub clears the entry of a live
+holder. A live queued release must have no live holder, except in the first
+cycle of a new grant's set-write, and with two entries a queue no slot may
+have two live queued releases. A lookup must be granted when each of its slots
+has good parity, no live holder in the read cycle or at the decision, and no
+set-write waiting in the bank or performed on the slot after the read.
+Finally, every lock must be released and every queued write performed.
+
+The cover points of the lookup and the scrub are a set-write slipping behind a
+lookup, a refusal by the in-flight compare and one by a busy set-write
+register, a grant cancelling a pending scrub, a scrub written, a two-line
+grant and a release refused by a full queue. The cover points of the release
+are listed in the table below with the case of section 5.5 that each one
+reaches. Every cover point is reached.
+
+===============================================  ====================================================
+Cover point                                      Case
+===============================================  ====================================================
+grant over a queued release                      release accepted at edge 1 or earlier, invalid
+                                                 write still queued at edge 3
+grant over a release written after the read      invalid write performed at edge 2 or 3
+release accepted at edge 2 refuses               release accepted at edge 2
+release accepted at edge 3 refuses               release accepted at edge 3
+cancelled release refuses                        queued release already cancelled by another grant
+in-flight compare refuses over a queued release  another grant's set-write not seen by the read
+two-line grant over a queued release             two-line request, the other line free
+two-line refusal over a queued release           two-line request, the other line held
+parity refuses over a queued release             entry with bad parity
+set-write cancels a queued release               cancel in the first cycle of the set-write
+cancelled entry leaves the queue                 cancelled entry leaving without a bank access
+release held back by a cancelled entry           cancelled entry counted towards a full queue
+release queued behind its own set-write          set-write held back by lookups, the holder's own
+                                                 release accepted in the meantime
+===============================================  ====================================================
+
+A variant with two entries a release queue was run by hand and passes with
+every cover point reached, as listed below. It is not run by ``make model``,
+because its check takes close to the time limit on a loaded machine.
+
+===========================  ==================  ============
+Variant                      States (millions)   Time (s)
+===========================  ==================  ============
+two-entry release queues     1.28                255
+===========================  ==================  ============
 
 The model lets lock-taking lookups come in consecutive cycles, which the
-design no longer produces (section 5.3), so it covers a superset of the
+design does not produce (section 5.3), so it covers a superset of the
 design's lookup patterns. It leaves out lookups during the table clear (the
-link is down then), cancelled lookups, a flip of a held entry, more than one
-corrupt entry at a time, the lock-side bypass of queued releases (not built)
-and the event counters.
+link is down then), cancelled lookups, an upset of an entry that a live holder
+has written, more than one corrupt entry at a time and the event counters.
 
-Each mechanism of the lock was removed from the model in turn, and each removal gives a counterexample,
-listed in the table below with the bench run whose traffic exercises the case on the design. The bench
-judges these cases through the responses and memory contents, not through the lock's internals.
+Each mechanism of the lock was removed from the model in turn. The removals
+that give a counterexample are listed in the table below with the bench run
+whose traffic exercises the case on the design. The bench judges these cases
+through the responses and memory contents, not through the lock's internals.
 
-==============================  ======================================================  ================
-Mechanism removed               Counterexample                                          Bench run
-==============================  ======================================================  ================
-in-flight compare               two lookups of one line two cycles apart; the first's   contention
-                                set-write lands just after the second's read, and both
-                                are granted
-busy set-write refusal          two lookups of one slot in consecutive cycles; the      errors
-                                second is decided while the first's set-write waits
-busy refusal on the set only    a set-write slips while another set of the bank is      contention
-                                granted, leaving two set-writes pending on one bank
-set-write above release         a release written before its own set-write leaves a     random
-                                lock that nobody owns
-grant cancels scrub             a repair delayed behind lookups clears a later grant    lock_parity
-                                of its slot (the X, Y, Z case)
-holder check before a scrub     an entry upset between its owner's read and set-write   lock_parity
-                                is scrubbed and the owner's lock erased
-release above scrub             a scrub passes a queued release of its slot, which      lock_parity
-                                could then erase a later grant
-release not behind scrub        a release waits for ever behind scrubs (liveness)       lock_parity
-==============================  ======================================================  ================
+================================  ======================================================  ================
+Mechanism removed                 Counterexample                                          Bench run
+================================  ======================================================  ================
+in-flight compare                 two lookups of one line two cycles apart, where the     contention
+                                  first's set-write lands just after the second's read,
+                                  and both are granted
+busy set-write refusal            two lookups of one slot in consecutive cycles, the      errors
+                                  second decided while the first's set-write waits
+busy refusal on the set only      a set-write slips while another set of the bank is      contention
+                                  granted, which leaves two set-writes pending on one
+                                  bank
+set-write above release           a release accepted while its own set-write is held      random
+                                  back by lookups is written first, and the set-write
+                                  then leaves a lock that nobody owns
+grant cancels scrub               a repair delayed behind lookups clears a later grant    lock_parity
+                                  of its slot (the X, Y, Z case)
+holder check before a scrub       an entry upset between its owner's read and set-write   lock_parity
+                                  is scrubbed and the owner's lock erased
+release compare                   a lookup sent after the holder's release was accepted   handoff
+                                  is refused while the invalid write is queued
+compare in the read cycle         a compare at the decision misses the invalid write      handoff
+                                  performed at edge 2, and the lookup is refused
+compare of live entries only      a lookup read after a new grant's set-write matches     handoff
+                                  the cancelled entry and is granted over the new
+                                  holder
+cancel in the first cycle         a grant over a queued release writes its entry, and     handoff
+                                  the queued invalid write then erases it
+silent exit of cancelled entries  the cancelled entry writes the slot invalid when it     handoff
+                                  leaves and erases the new holder's entry
+late release of the holder        a release accepted at its own decision edge is          errors
+                                  cancelled in the first cycle of its set-write, and
+                                  the entry stays held with no owner
+================================  ======================================================  ================
+
+The release compare and the compare in the read cycle break only the check
+that a lookup of free slots is granted. With that check and the cover points
+taken out, both pass every other check, so the compare makes the grant
+possible and takes no part in keeping one owner per line.
+
+The release queue above the scrub gives no counterexample when removed, with
+one or two entries a queue. A scrub that passes a queued release of its slot
+writes the same invalid entry, and a later grant of the slot cancels the
+release in the first cycle of its set-write. The design keeps the release
+queue first.
+
+The holder's release may also be accepted at the edge after its decision,
+one edge earlier than the context unit allows, without a counterexample with
+one or two entries a queue, because the cancel takes only the entries held
+before the end of the first cycle of the set-write. The timing of section 5.5
+therefore holds with one cycle to spare.
+

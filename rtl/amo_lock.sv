@@ -673,10 +673,6 @@ module amo_lock
         assert (!(setwrite_load[bank] && setwrite_valid[bank]))
           else $error("two set-writes pending on bank %0d", bank);
         for (int index = 0; index < QUEUE_DEPTH; index++) begin
-          if (written_valid[bank] && queue_live[bank][index]) begin
-            assert (queue_entry[bank][index] != written_set[bank])
-              else $error("set-write of bank %0d set %0d left its queued release live", bank, written_set[bank]);
-          end
           for (int other = index + 1; other < QUEUE_DEPTH; other++) begin
             if (queue_live[bank][index] && queue_live[bank][other]) begin
               assert (queue_entry[bank][index] != queue_entry[bank][other])
