@@ -477,7 +477,25 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER         -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN              -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER         -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+# The router can stop on DRT-1231, a pin without an access point, because
+# the wires kept around a rerouted net leave its pin no way in (runs P11 and
+# P12, and run P31 at the scan enable pin of a memory-port register). The
+# database is unchanged when it stops, so every signal wire is then destroyed
+# and the block is routed again from its guides, as the flow's own ECO does.
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {[string first DRT-1231 $message] < 0} {
+    error $message
+  }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco edit: the route of the touched nets stopped on DRT-1231; wires of $destroyed more nets destroyed, guides kept"
+  detailed_route {*}$route_args
+}
 
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
