@@ -23,11 +23,15 @@ gds   = "$results/6_final.gds"
 # Frozen base
 # ------------------------------------------------------------------------------
 
+# The clock tree gains the change's 42 new registers as sinks on the leaves
+# of their neighbours: the 32 cancel flags of the release queues, the 8
+# records of the set-write registers and the 2 release flags of the lookup.
+# No clock cell is added, moved or removed.
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the lock change is written into the signed-off base block, whose ports, pins, outline, placement and clock tree stay as they are"
+except = ["u_lock.queue_cancelled*", "u_lock.setwrite_seen*", "u_lock.stage2_released*"]
+reason = "the lock change is written into the signed-off base block, whose ports, pins, outline, placement and clock tree stay as they are; the new registers of the change join the clock tree as sinks"
 
 # ------------------------------------------------------------------------------
 # Faults of the lock change
