@@ -20,15 +20,25 @@ tree and the repair buffers. The routed layout of the same run is `runs/amo_rout
 
 ## Status
 
-**The block is signed off.** Run P27 was `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8`
-from a clean checkout of commit 8cea345 with an empty `build/`. It built every stage from synthesis to
-GDS, the ECO stages included, wrote and read back the hand-off views, and gave SIGNOFF PASS at `amo`
-with 28 checks passing, the record check included. Every own check passed on the same build (record
-`runs/p27_make_signoff.rst`). `runs/signoff.csv` was then recorded from P27, and `signoff run
-signoff/amo.toml --release` ran on its build (section "Release 1.2"). `signoff/pending` is empty.
+**Release 1.2 is the signed-off block.** Run P27 was `make signoff NUM_CORES=8 ROUTE_CORES=12
+SIGNOFF_JOBS=8` from a clean checkout of commit 8cea345 with an empty `build/`, and gave SIGNOFF PASS
+at `amo` with 28 checks passing and every own check passing (record `runs/p27_make_signoff.rst`,
+section "Release 1.2"). Run P29 rebuilt the same block from commit c8cb40c, whose flow orders every
+timing edit by path and name so that global routing, the ECO and `vt_eco` repeat exactly; it gave
+SIGNOFF PASS with 28 checks and passed every own check (record `runs/p29_base_rebuild.rst`). P29
+is the base of release 1.3.
 
-**RTL freeze** is declared at commit 96028b9, the last change to `rtl/`. After it, an RTL change needs a
-reason from a report, a review or a failing test, written in its commit message.
+**Release 1.3 is in progress.** It changes the lock unit so that a lookup takes a slot whose
+release the lock has already accepted (Boehmite-AMO Specification, section 5.5; design review row
+R4-1), and writes that change into the routed base block as an ECO (`eco/`). The RTL, the bench case
+`+test=handoff`, the lock pipeline model and the faults on the new logic are in place, and the
+equivalence of the written-in change with the new RTL's synthesis passes (record
+`runs/p30_eco_development.rst`). The ECO on the base of P29 is run P31 (record
+`runs/p31_lock_eco.rst`). Release 1.3 needs one `make signoff` from a clean checkout that builds the
+base and the ECO, which has not been run yet. `signoff/pending` is empty.
+
+**RTL freeze** is declared at commit 96028b9. The one RTL change after it is the lock change of
+release 1.3, whose commit gives its reason (specification section 5.5, review row R3-2).
 
 ## Targets and measured results
 
@@ -87,6 +97,13 @@ signoff` from a clean checkout.
 | Own checks | every one passes on the same build (scan shift, four-state reset, floorplan and pin sides, SLVT share, RC correlation, stage margins) |
 | Views | GDS, LEF, netlist, SPEF and Liberty at SS and FF, SDC per mode, insertion delays, all read back by `make views` |
 
+The checkout holds the RTL and bench of release 1.3 in `rtl/` and `tb/`. The base flow builds
+release 1.2 from copies that `make release-sources` writes into `build/release_1_2`: it applies
+`eco/release_1_2.patch`, which `eco/release_patch.sh` generates from the repository's history, and
+checks every file against `eco/release_1_2.sha256`. `make base-signoff` builds release 1.2 alone
+with the current flow, as run P29 did, and signs it off with `signoff/amo.toml`, with its views in
+`build/views_base`.
+
 The release carries no listed miss. Its weaknesses are given under "Open items". Release 1.1
 (commit 5a98b2e, run P26, record `runs/p26_release.rst`) was built from a copy of run P25's build
 rather than from a clean checkout, and release 1.0 (commit f1dd25f, run P22) was SIGNOFF FAIL. Both
@@ -96,8 +113,8 @@ are superseded.
 
     make ci
 
-`make ci` runs `.ci/run`: `signoff run` of the lock, design, bench, mutant and coverage checks, the flow
-through placement with its CI gate (unconstrained endpoints, constraints that match nothing, illegal
+`make ci` runs `.ci/run`: `signoff run signoff/amo_eco.toml` of the lock, design, bench, mutant and
+coverage checks on the current RTL, the base flow through placement with its CI gate (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, the floorplan and scan check and its failing case), `signoff run --early` on
 the placed database, and `make test-checks`, which shows each of the project's own checks failing on its
 bad case. Other entry points:
@@ -111,7 +128,11 @@ bad case. Other entry points:
 | `make flow-ci` | the flow through placement and its CI gate |
 | `make views` | the hand-off views from the final database: GDS, LEF, netlist, SPEF and Liberty per corner, and SDCs written by the timer after the tree, each read back with the netlist and SPEF |
 | `make own-checks` | scan shift through every chain, four-state reset, floorplan, pin sides and port buffers, SLVT share, RC correlation, stage margins |
-| `make signoff` | from a clean checkout to GDS, the views, the full `signoff run` and the own checks |
+| `make release-sources` | the release 1.2 RTL, bench and design file in `build/release_1_2`, from the current ones and `eco/release_1_2.patch` |
+| `make eco-synth`, `make eco-edit`, `make eco-timing`, `make eco-finish` | the lock ECO: synthesis of the current RTL as the reference of equivalence, the new logic of `eco/lock_release.v` written into the base block's final database and routed, threshold-voltage swaps on the paths of the change, fill and GDS, in the flow's variant `eco` |
+| `make eco-views`, `make eco-own-checks`, `make lock-paths` | the ECO block's hand-off views, its scan shift, four-state reset and SLVT checks, and the slack of the lock's paths in the base and the ECO block |
+| `make signoff` | from a clean checkout to the ECO block's GDS and views, `signoff run signoff/amo_eco.toml`, and the own checks of the base and the ECO block |
+| `make base-signoff` | release 1.2 alone: the base flow, its views, `signoff run signoff/amo.toml` and its own checks |
 
 `build/` starts empty on a clean checkout, and may be a link to a folder on another disk.
 
@@ -131,23 +152,25 @@ The repository holds the folders listed below.
 | `tb/` | testbench, reference model and macro simulation models |
 | `model/` | Murphi models of the message protocol and of the lock pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
+| `eco/` | the lock ECO: its new logic, synthesis, edit list, edit and route, timing and make fragment, and the release 1.2 patch with its generator and checksums |
 | `flow/` | ORFS configuration, technology set-up generator, floorplan, power grid, scan, clock tree (`flow/clock`), repair and routing hooks, timing ECO (`flow/eco`), hand-off views (`flow/views`) |
 | `scripts/` | the project's own checks and their make fragments |
-| `signoff/` | sign-off configuration, locked limits and pending list |
+| `signoff/` | sign-off configurations of the base (`amo.toml`) and the ECO block (`amo_eco.toml`) with their shared part, locked limits and pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records, layout pictures |
 | `tests/cases/` | inputs written by the project: the failing cases of the own checks |
+| `tests/faults/` | patches that break the lock change's new logic, each caught by the bench (`[[fault]]` in `signoff/amo_eco.toml`) |
 
 ## Open items
 
 `signoff/pending` is empty: nothing of run P27 is left unmet. Below are the weaknesses and the work
 that remains.
 
-- The ECO's timing edits and the `vt_eco` stage sort the cells of each path by the timer's object
-  handles, whose order follows memory addresses. Runs P25 to P27 agree through routing, but the ECO of
-  P27 swapped 179 cells where that of P26 swapped 177 on the same routed block, so the final figures of
-  two runs at one commit differ by a few picoseconds (setup +21.7 against +23.2 ps). Sorting by name or
-  in path order would make the ECO repeat exactly (Boehmite-AMO Flow, section 7.2).
+- The timing edits, the ECO and `vt_eco` now order their edits by path and name (commit c8cb40c).
+  Two runs of each on one database give the same DEF, netlist and SPEF (`runs/p29_base_rebuild.rst`,
+  section 3). The `.odb` files of two global-route runs still differ by 48 bytes that no dump of
+  their content shows, and a second synthesis of the same RTL names a few alias buffers otherwise,
+  which the floorplan stage takes out. The detailed route of the route stage was not run twice.
 - The upper nets of the egress line trees drive 14 leaf buffers each from one end of a 55 x 40 um
   spread, and those buffers' inputs read up to 202 ps of slew at TT in run P25. Sign-off holds only
   register clock pins to 60 ps, and none behind them reads over 46 ps, but the slow edges cost
@@ -177,14 +200,15 @@ that remains.
   worse than the block alone (integration notes, section 9).
 - The IR figure rests on assumed bumps (50 um apart per rail, 16 um pads) and on the typical-only SRAM
   views, so it is an estimate until the parent's bump map exists.
-- The lock unit does not yet treat a release that it has accepted but not written as free. A request sent
-  right after the previous holder's response can therefore still receive RETRY while that release waits
-  for its bank (specification, section 5.5).
+- Release 1.3 (the lock change) is not yet released: it needs one `make signoff` from a clean
+  checkout that builds the base and the ECO. Counters 3 and 4 for a refused request with one line
+  freed by a queued release are specified (interface section 8.3) but not compared by the bench
+  (review row R4-5).
 - Size: 16,325 flops against the 12,600 of the Boehmite-AMO Architecture Plan (section 10), mostly the
   32-entry read-request queue, the write staging and the egress old-data lines (specification, section
   7.3), so the block has 69,872 cells after synthesis against the estimate of about 50,000.
-- Mutants: 29 of 30 and 19 of 20 caught in run P27. Neither survivor can be reached from the ports in a
-  run. The lock's release-way push (`u_lock.release_way[0]` stuck at 1) matters only for a release
+- Mutants: 29 of 30 and 19 of 20 caught in run P27, and the same with the release 1.3 RTL. Neither
+  survivor can be reached from the ports in a run. The lock's release-way push (`u_lock.release_way[0]` stuck at 1) matters only for a release
   whose first way holds no lock, and every grant sets the first way. The RTL assertion
   `release_holds_locks` checks that in every run. The counter HI shadow load (`u_regs.shadow`) changes a
   read only after 2^32 events.
