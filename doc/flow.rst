@@ -488,15 +488,16 @@ value, or every stage from synthesis runs again. Before the settings were
 sorted, a direct ``make eco`` after ``make signoff`` in run P14 started
 synthesis again.
 
-Runs P25 and P27 ran the same flow from clean checkouts. They agree through
-global routing (setup WNS +20.25 ps and hold WNS +12.38 ps at its end in
-both), but the ECO of P27 swapped 179 cells to a faster threshold voltage
-where that of P26, on the same routed block, swapped 177. The timing edits
-(``flow/eco/timing_edits.tcl``) and ``flow/eco/vt_eco.tcl`` collect the cells
-of each path and sort them with ``lsort -unique`` on the timer's object
-handles, whose order follows memory addresses, so the cells of a path are
-tried in an order that can change from run to run. Sorting them by name or in
-path order would remove this, and has not been done.
+Up to commit d355a9a, the timing edits (``flow/eco/timing_edits.tcl``) and
+``flow/eco/vt_eco.tcl`` sorted the cells of each path with ``lsort -unique``
+on the timer's object handles, whose order follows memory addresses, so the
+ECO of run P27 swapped 179 cells to a faster threshold voltage where that of
+run P26, on the same routed block, swapped 177. Since commit c8cb40c they keep
+each path's cells in path order, and the ECO numbers its clock-sink buffers in
+pin-name order. Global routing, the ECO and ``vt_eco`` were then each run twice
+on one saved database, and gave the same DEF, netlist and SPEF (record of run
+P29). A script that collects objects keeps them in the order of a path, a name
+or the database, never in that of their handles.
 
 7.3 Time and memory
 -------------------
@@ -604,6 +605,38 @@ up with no guide to route it by. The whole-block route converged on the routed
 block of run P14 in runs P15, P17 and P18, with no router marker and clean DRC
 and LVS, in 20 to 26 minutes at 12 threads. The results of the ECO are given in
 its run record. Runs P20 and P22 ran it inside ``make signoff``.
+
+8.1 Lock ECO
+------------
+
+The lock change of release 1.3 is written into the base block's final
+database by ``eco/eco.mk``. The base is built from the release 1.2 sources
+(``make release-sources``), and the current RTL is synthesized in the flow's
+variant ``eco`` only as the reference that the equivalence check compares
+with. A whole synthesis cannot serve as the patch: ABC maps the flat design as
+one network, and a synthesis of the new RTL matched only 30,204 of the base's
+53,442 logic cells by structure (record of run P30).
+
+The change's new logic is written as a module of its own,
+``eco/lock_release.v``, whose inputs are registers of the base block and the
+lock macros' enable pins. ``eco/synth.tcl`` maps it with the flow's libraries
+and barred cells, ``eco/lock_release.py`` turns its cells into an edit list
+against the base netlist's names, and ``eco/edit.tcl`` writes them into the
+database: new cells, the taps, the two outputs that take over the macro enables
+and the non-parity loads of the entry valid bits, the new registers as scan
+flops behind their nearest register on a chain with room, on that register's
+clock leaf and scan enable. Filler is taken out only within 3 um and two rows
+of a new cell, every other cell is locked while the legalizer seats the new
+ones, and the finish stage fills again. Global routing follows the edits
+incrementally. The detailed router first routes the touched nets alone, and
+where it stops on ``DRT-1231`` the script destroys every signal wire and routes
+the block again from its guides. ``eco/timing.tcl`` then swaps threshold
+voltages only on the paths under 10 ps of setup that pass a cell of the change.
+
+``signoff/amo_eco.toml`` signs the ECO block off with the locked limits, a
+``[frozen]`` table that keeps ports, pins, pin order, outline, placement and
+clock tree against the base's final database, and the equivalence check
+against the new RTL's synthesis.
 
 9 Own checks
 ============
