@@ -255,13 +255,68 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
 }
+# The centres crowd the lock's registers: on the block of run P27 they took
+# squares of 10 um to 84% of cell area, and the router of run P31 stopped
+# converging there. Each new cell therefore goes to the nearest square of
+# 5 um whose cell area, new cells included, stays under 65%.
+set square    [expr {5 * $dbu}]
+set area_cap  [expr {0.65 * $square * $square}]
+set used      [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$inst isPlaced] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key "[expr {[$box xMin] / $square}] [expr {[$box yMin] / $square}]"
+  dict incr used $key [expr {[$box getDX] * [$box getDY]}]
+}
+set core    [$block getCoreArea]
+set columns [expr {[$core xMax] / $square}]
+set rows    [expr {[$core yMax] / $square}]
+set spread  0
 foreach inst $new_insts {
   if {![dict exists $placed [$inst getName]]} {
     utl::error FLW 979 "New cell [$inst getName] connects to no placed cell."
   }
-  $inst setLocation {*}[dict get $placed [$inst getName]]
+  lassign [dict get $placed [$inst getName]] x y
+  set master [$inst getMaster]
+  set area   [expr {[$master getWidth] * [$master getHeight]}]
+  set home_x [expr {$x / $square}]
+  set home_y [expr {$y / $square}]
+  set best   ""
+  for {set ring 0} {$ring <= 6 && $best eq ""} {incr ring} {
+    set nearest {}
+    for {set gx [expr {$home_x - $ring}]} {$gx <= $home_x + $ring} {incr gx} {
+      for {set gy [expr {$home_y - $ring}]} {$gy <= $home_y + $ring} {incr gy} {
+        if {max(abs($gx - $home_x), abs($gy - $home_y)) != $ring || $gx < 0 || $gy < 0 ||
+            $gx > $columns || $gy > $rows} {
+          continue
+        }
+        set load [expr {[dict exists $used "$gx $gy"] ? [dict get $used "$gx $gy"] : 0}]
+        if {$load + $area <= $area_cap} {
+          lappend nearest [list [expr {abs($gx - $home_x) + abs($gy - $home_y)}] $gx $gy]
+        }
+      }
+    }
+    if {[llength $nearest]} {
+      set best [lrange [lindex [lsort -integer -index 0 $nearest] 0] 1 2]
+    }
+  }
+  if {$best ne "" && $best ne [list $home_x $home_y]} {
+    lassign $best gx gy
+    set x [expr {$gx * $square + $square / 2}]
+    set y [expr {$gy * $square + $square / 2}]
+    dict set placed [$inst getName] [list $x $y]
+    incr spread
+  }
+  if {$best ne ""} {
+    dict incr used [join $best] $area
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+puts "eco edit: $spread new cells moved to a square of 5 um under 65% of cell area"
 
 # ------------------------------------------------------------------------------
 # Clock and scan of the new registers
@@ -286,23 +341,60 @@ proc clock_root {net} {
   return $net
 }
 
-# Scan input pin that a register's output reaches, through hold buffers, and
-# the pin on the register's own net that leads there
+# Scan input pin that a register's output reaches, and the pin on the
+# register's own net that leads there. Only buffers that drive nothing but
+# the scan path are followed: moving a buffer that also drives logic would
+# hand that logic to the new register (seen on the block of run P27, where
+# u_lock.stage2_set[0][0] then took a new register's output).
+proc scan_only {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      continue
+    }
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [scan_only [[$inst findITerm Y] getNet]]} {
+      continue
+    }
+    return 0
+  }
+  return [expr {[llength [$net getBTerms]] == 0}]
+}
+
 proc scan_next {flop} {
-  set start [[$flop findITerm QN] getNet]
-  set queue [list [list $start {}]]
-  while {[llength $queue]} {
-    set queue [lassign $queue item]
-    lassign $item net first
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin  [[$iterm getMTerm] getName]
-      if {$pin eq "SI"} {
-        return [list $iterm [expr {$first eq "" ? $iterm : $first}]]
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    set inst [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      return [list $iterm $iterm]
+    }
+  }
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {![scan_only $net]} {
+      continue
+    }
+    while {1} {
+      set next {}
+      foreach load [$net getITerms] {
+        if {[[$load getMTerm] getName] eq "SI"} {
+          return [list $load $iterm]
+        }
+        if {[$load isInputSignal]} {
+          set next [[[$load getInst] findITerm Y] getNet]
+        }
       }
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $pin eq "A"} {
-        lappend queue [list [[$inst findITerm Y] getNet] [expr {$first eq "" ? $iterm : $first}]]
+      if {$next eq ""} {
+        break
       }
+      set net $next
     }
   }
   return {}
@@ -395,22 +487,38 @@ foreach flop $new_flops {
 # Filler is taken out only around the new cells, every other cell is locked,
 # and the legalizer seats the new cells in the free sites. The finish stage
 # fills again.
-set window_x [expr {3 * $dbu}]
-set window_y [expr {2 * 270}]
+# The windows are marked on a grid of 1 um by one row, so that each filler is
+# tested against its own grid squares only
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set window_x   [expr {3 * $dbu}]
+set window_y   [expr {2 * $row_height}]
+set marked     [dict create]
+foreach new $new_insts {
+  lassign [$new getLocation] x y
+  for {set gx [expr {($x - $window_x) / $dbu}]} {$gx <= ($x + $window_x) / $dbu} {incr gx} {
+    for {set gy [expr {($y - $window_y) / $row_height}]} {$gy <= ($y + $window_y) / $row_height} {incr gy} {
+      dict set marked "$gx $gy" 1
+    }
+  }
+}
 set fillers 0
 foreach inst [$block getInsts] {
   if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
-  foreach new $new_insts {
-    lassign [$new getLocation] x y
-    if {[$box xMax] > $x - $window_x && [$box xMin] < $x + $window_x &&
-        [$box yMax] > $y - $window_y && [$box yMin] < $y + $window_y} {
-      odb::dbInst_destroy $inst
-      incr fillers
-      break
+  set hit 0
+  for {set gx [expr {[$box xMin] / $dbu}]} {$gx <= ([$box xMax] - 1) / $dbu && !$hit} {incr gx} {
+    for {set gy [expr {[$box yMin] / $row_height}]} {$gy <= ([$box yMax] - 1) / $row_height} {incr gy} {
+      if {[dict exists $marked "$gx $gy"]} {
+        set hit 1
+        break
+      }
     }
+  }
+  if {$hit} {
+    odb::dbInst_destroy $inst
+    incr fillers
   }
 }
 puts "eco edit: $fillers filler cells taken out around the new cells"
