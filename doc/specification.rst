@@ -355,7 +355,9 @@ edge 2 unless a record of it is kept. The compare in the read cycle, with the
 cancel in the first cycle of the set-write, keeps the decision one gate longer
 and needs a cancel flag for each queue entry, a flag for each line of the
 lookup and a record of each bank's set-write register from the cycle before.
-It was chosen as the smallest change that keeps the lookup timing. Because
+It was chosen as the smallest change that keeps the lookup timing. The lock
+unit synthesized alone grows from 8,515 to 9,320 cells, 42 of them registers,
+and from 1,850 to 1,977 um2 with its macros. Because
 every input of the new logic is a register, the change can also be written
 into a routed block without touching the timing of the lock's existing paths
 beyond the one gate. A compare that also took the release accepted in the read
