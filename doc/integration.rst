@@ -21,6 +21,13 @@ north edge. Ports,
 formats and protocol rules are given in the Boehmite-AMO Interface, and the
 design in the Boehmite-AMO Specification.
 
+The figures and views in these notes are those of release 1.2 (run P27). The
+lock change of release 1.3 (specification section 5.5) is written into the
+same routed block as an ECO that keeps ports, pins, pin order, outline,
+placement and clock tree. It changes no port or timing budget of the
+interface, only which requests on a contended line receive RETRY (interface
+section 11.3). Its views replace those of release 1.2 once it is signed off.
+
 2 Clocks
 ========
 

@@ -33,9 +33,12 @@ release the lock has already accepted (Boehmite-AMO Specification, section 5.5; 
 R4-1), and writes that change into the routed base block as an ECO (`eco/`). The RTL, the bench case
 `+test=handoff`, the lock pipeline model and the faults on the new logic are in place, and the
 equivalence of the written-in change with the new RTL's synthesis passes (record
-`runs/p30_eco_development.rst`). The ECO on the base of P29 is run P31 (record
-`runs/p31_lock_eco.rst`). Release 1.3 needs one `make signoff` from a clean checkout that builds the
-base and the ECO, which has not been run yet. `signoff/pending` is empty.
+`runs/p30_eco_development.rst`). The ECO on the base of P29, run P31, has not yet routed: the route of
+the touched nets stops on DRT-1231 at a pin that the change does not touch, and the route of the whole
+block from its guides did not converge around the lock, where the change adds about 3,600
+connections (record `runs/p31_lock_eco.rst`). Release 1.3 then needs one `make signoff` from a clean
+checkout that builds the base and the ECO. `signoff/pending` is empty: nothing of the released block
+is unmet, and the ECO block has not been judged yet.
 
 **RTL freeze** is declared at commit 96028b9. The one RTL change after it is the lock change of
 release 1.3, whose commit gives its reason (specification section 5.5, review row R3-2).
@@ -200,8 +203,9 @@ that remains.
   worse than the block alone (integration notes, section 9).
 - The IR figure rests on assumed bumps (50 um apart per rail, 16 um pads) and on the typical-only SRAM
   views, so it is an estimate until the parent's bump map exists.
-- Release 1.3 (the lock change) is not yet released: it needs one `make signoff` from a clean
-  checkout that builds the base and the ECO. Counters 3 and 4 for a refused request with one line
+- Release 1.3 (the lock change) is not yet released. Its ECO does not route yet (run P31), and it
+  then needs one `make signoff` from a clean checkout that builds the base and the ECO. The ECO's
+  scan insertion fills the lock's chains up to 391 to 400 registers against the limit of 400. Counters 3 and 4 for a refused request with one line
   freed by a queued release are specified (interface section 8.3) but not compared by the bench
   (review row R4-5).
 - Size: 16,325 flops against the 12,600 of the Boehmite-AMO Architecture Plan (section 10), mostly the
