@@ -203,6 +203,10 @@ that remains.
   worse than the block alone (integration notes, section 9).
 - The IR figure rests on assumed bumps (50 um apart per rail, 16 um pads) and on the typical-only SRAM
   views, so it is an estimate until the parent's bump map exists.
+- The bench case `handoff` estimates each bank's release-queue depth from the edges seen at the ports
+  and the bank rules of specification section 5, and fails when a case did not build the depth that
+  it claims. A later change of the lock's internal timing would fail the case on its construction
+  rather than on the lock's behaviour.
 - Release 1.3 (the lock change) is not yet released. Its ECO does not route yet (run P31), and it
   then needs one `make signoff` from a clean checkout that builds the base and the ECO. The ECO's
   scan insertion fills the lock's chains up to 391 to 400 registers against the limit of 400. Counters 3 and 4 for a refused request with one line
