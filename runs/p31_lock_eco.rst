@@ -12,7 +12,7 @@ Run P31 wrote the lock change of release 1.3 (specification section 5.5) into th
 of run P29 with the ECO stages of ``eco/eco.mk``, in a clean checkout whose ``build/`` held a copy
 of P29's build. It ran ``make -o finish eco-finish NUM_CORES=8 ROUTE_CORES=12``, so that the base
 stages were taken as P29 built them, at commit 744ae6e for its first attempt and 712dd22 for its
-second. It did not reach sign-off in this session.
+second. It did not route, and neither attempt reached sign-off.
 
 1 Netlist edit
 ==============
@@ -60,9 +60,13 @@ markers were shorts and end-of-line keep-outs on M2 to M4 for the most part.
 ``eco/edit.tcl`` now moves each new cell to the nearest square of 5 um whose cell area stays under
 65% (906 of 1,275 cells moved), which brought the fullest square of 10 um down to 72%. The route
 of the touched nets stopped again on DRT-1231 at the same scan enable pin, which the change does
-not touch, and the route from guides gave 23,729 markers after its first iteration and 8,971 after
-its second, with 822.8 mm of wire. The state it had reached when the session's work was landed is
-given in section 5.
+not touch. The route from guides then went down more slowly than in the first attempt, but levelled
+off, and it was stopped after twelve iterations, with 822.9 mm of wire. The router's marker count
+after each iteration is listed below.
+
+.. code-block:: text
+
+   34399 8971 7572 4108 3385 3097 3002 2918 2882 2798 2681 2666
 
 4 Cause, and what follows
 =========================
@@ -78,6 +82,7 @@ every wire.
 5 State at landing
 ==================
 
-The second attempt was still in detailed routing. No extraction, timing edit, views or sign-off of
-the ECO block was reached, so the lock paths' slack after the change, the block's figures and the
-ECO sign-off verdict are not known yet.
+Both attempts were stopped in detailed routing, the second at 2,666 markers. No extraction, timing
+edit, views or sign-off of the ECO block was reached, so the lock paths' slack after the change,
+the block's figures and the ECO sign-off verdict are not known yet. These are the first two of
+the three attempts that the ECO gets before it is listed as a miss with its best figure.
