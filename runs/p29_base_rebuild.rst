@@ -4,9 +4,9 @@
    Run P29: release 1.2 rebuilt with an edit order that repeats
    ------------------------------------------------------------------------------
 
-==========================================================
+============================================================
 Run P29: release 1.2 rebuilt with an edit order that repeats
-==========================================================
+============================================================
 
 Run P29 was ``make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8`` from a clean checkout of
 commit c8cb40c with an empty ``build/``. That commit is the RTL, bench and flow of release 1.2
@@ -76,16 +76,16 @@ other steps on 8), and their results compared as DEF (placement and routed wires
 SPEF and the stage's own log lines. The table below gives the first 16 hex digits of each
 file's SHA-256.
 
-==============================================  ================  ================  ==============================
-Stage and runs                                  DEF               netlist           also equal
-==============================================  ================  ================  ==============================
-global route: two runs from P27's tree           ba4403597f585c51  9b3214c5cbc5fa47  guides (9f9b799666c4d800),
-database, and P29 from its own clean build                                           slack +21.01 / +12.38 ps
-ECO: P29 and a second run from P29's            49fc7bf5c34a6bef  4e2c98b1605ba0cf  SPEF, edit log (setup +15.5,
-``5_3_fillcell.odb``                                                                 hold +8.0 ps in its view)
-``vt_eco``: P29 and a second run from P29's     0b079d67cfa4dd3d  b172354800945eb5  SPEF, swap log (setup +24.0,
-``5_4_eco.odb``                                                                      hold +7.9 ps in its view)
-==============================================  ================  ================  ==============================
+================================================  ================  ================  ==============================
+Stage and runs                                    DEF               netlist           also equal
+================================================  ================  ================  ==============================
+global route: two runs from P27's tree            ba4403597f585c51  9b3214c5cbc5fa47  guides (9f9b799666c4d800),
+database, and P29 from its own clean build                                            slack +21.01 / +12.38 ps
+ECO: P29 and a second run from P29's              49fc7bf5c34a6bef  4e2c98b1605ba0cf  SPEF, edit log (setup +15.5,
+``5_3_fillcell.odb``                                                                  hold +8.0 ps in its view)
+``vt_eco``: P29 and a second run from P29's       0b079d67cfa4dd3d  b172354800945eb5  SPEF, swap log (setup +24.0,
+``5_4_eco.odb``                                                                       hold +7.9 ps in its view)
+================================================  ================  ================  ==============================
 
 The SPEF files differ only in their ``*DATE`` line. The ``.odb`` files of the two global-route
 runs from P27's tree differ by 48 bytes in size although their DEF, netlist, guides, marker

@@ -4,9 +4,9 @@
    Run P30: the lock change written into the block of run P27
    ------------------------------------------------------------------------------
 
-=========================================================
+==========================================================
 Run P30: the lock change written into the block of run P27
-=========================================================
+==========================================================
 
 Run P30 developed the netlist edit of the lock change (specification section 5.5) on a copy of
 the final database of run P27, the release 1.2 block, before the base of run P29 was routed. It
