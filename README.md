@@ -46,7 +46,10 @@ release 1.3, whose commit gives its reason (specification section 5.5, review ro
 ## Targets and measured results
 
 Each figure names the run that produced it (see `runs/index.rst`). Figures that rest on the
-typical-only SRAM views are estimates.
+typical-only SRAM views are estimates. The table gives release 1.2. With the release 1.3 RTL and
+bench, the workload run gives the same 2.000 and 5.000 cycles and the uncontended abort is in the
+egress register at edge 5 (`signoff run signoff/amo_eco.toml --only bench` at commit 878cb5b, and
+CI at commit 0ff4bd6).
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
