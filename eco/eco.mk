@@ -21,7 +21,7 @@ ECO_RTL       := $(addprefix $(FLOW_ROOT)/,$(shell python3 -c \
 
 ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=eco DESIGN_JSON=$(FLOW_ROOT)/design.json
 
-.PHONY: release-sources eco-synth eco-edit eco-timing eco-finish eco-views eco-own-checks eco-signoff
+.PHONY: release-sources eco-synth eco-edit eco-route eco-timing eco-finish eco-views eco-own-checks eco-signoff
 
 # ------------------------------------------------------------------------------
 # Release 1.2 sources
@@ -54,7 +54,8 @@ eco-synth: platform
 
 # The new logic of eco/lock_release.v is synthesized with the flow's
 # libraries and barred cells, listed as edits against the base block's
-# registers and pins, and written into the base block's final database
+# registers and pins, written into the base block's final database and
+# routed globally
 ECO_PRINT = $(ECO_ORFS) print-$(1) | sed 's/^$(1): //'
 
 ECO_EDIT = mkdir -p $(ECO_WORK) \
@@ -73,7 +74,13 @@ ECO_EDIT = mkdir -p $(ECO_WORK) \
 eco-edit: finish eco-synth
 	$(call flow_stage,eco-edit,finish,$(FLOW_STAMPS)/eco-synth \
 	  $(addprefix $(ECO_DIR)/,lock_release.v synth.tcl lock_release.py edit.tcl), \
-	  $(ECO_RESULTS)/eco_2_route.odb,$(ECO_EDIT))
+	  $(ECO_RESULTS)/eco_1_edit.odb,$(ECO_EDIT))
+
+# Detailed route of the touched nets and of the nets around the new cells
+ECO_ROUTE = $(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=eco_2_route
+
+eco-route: eco-edit
+	$(call flow_stage,eco-route,eco-edit,$(ECO_DIR)/route.tcl,$(ECO_RESULTS)/eco_2_route.odb,$(ECO_ROUTE))
 
 # Extraction in a session of its own, then the timing edits on the paths
 # that the change made critical
@@ -82,8 +89,8 @@ ECO_TIMING = $(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/extract.tcl RUN_LOG_NAME_STEM
              && cp $(ECO_RESULTS)/eco_4_timing.odb $(ECO_RESULTS)/5_route.odb \
              && cp $(ECO_RESULTS)/eco_4_timing.sdc $(ECO_RESULTS)/5_route.sdc
 
-eco-timing: eco-edit
-	$(call flow_stage,eco-timing,eco-edit,$(addprefix $(ECO_DIR)/,extract.tcl timing.tcl) $(FLOW_DIR)/eco/timing_edits.tcl, \
+eco-timing: eco-route
+	$(call flow_stage,eco-timing,eco-route,$(addprefix $(ECO_DIR)/,extract.tcl timing.tcl) $(FLOW_DIR)/eco/timing_edits.tcl, \
 	  $(ECO_RESULTS)/eco_4_timing.odb,$(ECO_TIMING))
 
 # Fill, reports and GDS of the ECO block, as the finish stage of the base

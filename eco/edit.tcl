@@ -6,7 +6,8 @@
 # Reads the base block's final database, adds the cells of the synthesized
 # lock_release module with the taps and outputs that eco/lock_release.py
 # listed, hooks the new registers to a clock leaf and a scan chain, seats the
-# new cells in free sites and routes the nets that the edits touched.
+# new cells in free sites and routes the nets that the edits touched
+# globally. eco/route.tcl routes them in detail.
 # ECO_STOP=place writes the database after placement, for an equivalence
 # check before routing.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -210,6 +211,41 @@ foreach entry $eco_splits {
 }
 puts "eco edit: $moved loads moved to the new held lines"
 
+# A base net that the change loads with more than eight inputs gets a buffer
+# that takes those loads, so that the base register behind it sees one new
+# load. The stage-1 set registers take 29 to 35 each, spread over the queue
+# registers, and the reset synchronizer 22.
+set tap_limit 8
+set tap_loads [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && ![string match eco_* [$net getName]] &&
+        [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      dict lappend tap_loads $net $iterm
+    }
+  }
+}
+set tap_buffers 0
+dict for {net iterms} $tap_loads {
+  if {[llength $iterms] <= $tap_limit} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] eco_lock_tap_$tap_buffers]
+  set tap_net [odb::dbNet_create $block eco_net_tap_$tap_buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tap_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend new_insts $buffer
+  touch $net
+  touch $tap_net
+  incr tap_buffers
+}
+puts "eco edit: $tap_buffers buffers on base nets with more than $tap_limit new loads"
+
 # ------------------------------------------------------------------------------
 # Seats
 # ------------------------------------------------------------------------------
@@ -255,68 +291,114 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
 }
-# The centres crowd the lock's registers: on the block of run P27 they took
-# squares of 10 um to 84% of cell area, and the router of run P31 stopped
-# converging there. Each new cell therefore goes to the nearest square of
-# 5 um whose cell area, new cells included, stays under 65%.
-set square    [expr {5 * $dbu}]
-set area_cap  [expr {0.65 * $square * $square}]
-set used      [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$inst isPlaced] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set key "[expr {[$box xMin] / $square}] [expr {[$box yMin] / $square}]"
-  dict incr used $key [expr {[$box getDX] * [$box getDY]}]
-}
-set core    [$block getCoreArea]
-set columns [expr {[$core xMax] / $square}]
-set rows    [expr {[$core yMax] / $square}]
-set spread  0
+# The centres are only the global placer's starting points (see Legalization)
 foreach inst $new_insts {
   if {![dict exists $placed [$inst getName]]} {
     utl::error FLW 979 "New cell [$inst getName] connects to no placed cell."
   }
-  lassign [dict get $placed [$inst getName]] x y
-  set master [$inst getMaster]
-  set area   [expr {[$master getWidth] * [$master getHeight]}]
-  set home_x [expr {$x / $square}]
-  set home_y [expr {$y / $square}]
-  set best   ""
-  for {set ring 0} {$ring <= 6 && $best eq ""} {incr ring} {
-    set nearest {}
-    for {set gx [expr {$home_x - $ring}]} {$gx <= $home_x + $ring} {incr gx} {
-      for {set gy [expr {$home_y - $ring}]} {$gy <= $home_y + $ring} {incr gy} {
-        if {max(abs($gx - $home_x), abs($gy - $home_y)) != $ring || $gx < 0 || $gy < 0 ||
-            $gx > $columns || $gy > $rows} {
-          continue
-        }
-        set load [expr {[dict exists $used "$gx $gy"] ? [dict get $used "$gx $gy"] : 0}]
-        if {$load + $area <= $area_cap} {
-          lappend nearest [list [expr {abs($gx - $home_x) + abs($gy - $home_y)}] $gx $gy]
+  $inst setLocation {*}[dict get $placed [$inst getName]]
+  $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+# The new cells are seated by the global placer, with every base cell fixed,
+# at the flow's placement density and in its routability mode, and then
+# legalized. Their centres alone crowded the lock's queue registers (run P31:
+# squares of 10 um to 84% of cell area), and spreading them to the nearest
+# square of 5 um under 65% left the route there at 2,666 markers; in run P32
+# the router's markers after its second pass lay in M2 to M5 over those
+# squares, so the change's wires, not only its cells, need room. The placer
+# weighs both.
+# Filler and decap cells are taken out for the placer, which would take them
+# for fixed cells, and every one that no new cell overlaps goes back, under
+# its own name in its own place. The route fills the rest.
+set fill_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fill_cells [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient] \
+                          [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
+  }
+}
+
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new $inst 1
+}
+set status [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new $inst]} {
+    continue
+  }
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set gpl_args [list -skip_initial_place -routability_driven -density $::env(PLACE_DENSITY)]
+append_env_var gpl_args CELL_PAD_IN_SITES_GLOBAL_PLACEMENT -pad_left 1
+append_env_var gpl_args CELL_PAD_IN_SITES_GLOBAL_PLACEMENT -pad_right 1
+global_placement {*}$gpl_args
+detailed_placement
+dict for {name state} $status {
+  [$block findInst $name] setPlacementStatus $state
+}
+
+# Base fill back where no new cell stands
+set covered [dict create]
+foreach new $new_insts {
+  set box [$new getBBox]
+  for {set gx [expr {[$box xMin] / $dbu}]} {$gx <= ([$box xMax] - 1) / $dbu} {incr gx} {
+    for {set gy [expr {[$box yMin] / $dbu}]} {$gy <= ([$box yMax] - 1) / $dbu} {incr gy} {
+      dict lappend covered "$gx $gy" $box
+    }
+  }
+}
+proc overlaps_new {xl yl xh yh} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set gx [expr {$xl / $dbu}]} {$gx <= ($xh - 1) / $dbu} {incr gx} {
+    for {set gy [expr {$yl / $dbu}]} {$gy <= ($yh - 1) / $dbu} {incr gy} {
+      if {![dict exists $::covered "$gx $gy"]} {
+        continue
+      }
+      foreach box [dict get $::covered "$gx $gy"] {
+        if {[$box xMin] < $xh && [$box xMax] > $xl && [$box yMin] < $yh && [$box yMax] > $yl} {
+          return 1
         }
       }
     }
-    if {[llength $nearest]} {
-      set best [lrange [lindex [lsort -integer -index 0 $nearest] 0] 1 2]
-    }
   }
-  if {$best ne "" && $best ne [list $home_x $home_y]} {
-    lassign $best gx gy
-    set x [expr {$gx * $square + $square / 2}]
-    set y [expr {$gy * $square + $square / 2}]
-    dict set placed [$inst getName] [list $x $y]
-    incr spread
-  }
-  if {$best ne ""} {
-    dict incr used [join $best] $area
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  return 0
 }
-puts "eco edit: $spread new cells moved to a square of 5 um under 65% of cell area"
+set restored 0
+foreach cell $fill_cells {
+  lassign $cell name master x y orient state
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  if {[overlaps_new [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    odb::dbInst_destroy $inst
+    continue
+  }
+  $inst setPlacementStatus $state
+  incr restored
+}
+puts "eco edit: [expr {[llength $fill_cells] - $restored}] of [llength $fill_cells] filler and decap cells stay out, under new cells"
+check_placement
+
+set moved_far 0
+foreach inst $new_insts {
+  lassign [dict get $placed [$inst getName]] x y
+  lassign [$inst getLocation] nx ny
+  if {abs($nx - $x) + abs($ny - $y) > 10 * $dbu} {
+    incr moved_far
+  }
+}
+puts "eco edit: [llength $new_insts] new cells seated, $moved_far of them over 10 um from their starting point"
 
 # ------------------------------------------------------------------------------
 # Clock and scan of the new registers
@@ -480,82 +562,13 @@ foreach flop $new_flops {
   puts "eco edit: [$flop getName] clocked and chained behind [$anchor getName] (chain of [expr {$length + 1}])"
 }
 
-# ------------------------------------------------------------------------------
-# Legalization
-# ------------------------------------------------------------------------------
-
-# Filler is taken out only around the new cells, every other cell is locked,
-# and the legalizer seats the new cells in the free sites. The finish stage
-# fills again.
-# The windows are marked on a grid of 1 um by one row, so that each filler is
-# tested against its own grid squares only
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set window_x   [expr {3 * $dbu}]
-set window_y   [expr {2 * $row_height}]
-set marked     [dict create]
-foreach new $new_insts {
-  lassign [$new getLocation] x y
-  for {set gx [expr {($x - $window_x) / $dbu}]} {$gx <= ($x + $window_x) / $dbu} {incr gx} {
-    for {set gy [expr {($y - $window_y) / $row_height}]} {$gy <= ($y + $window_y) / $row_height} {incr gy} {
-      dict set marked "$gx $gy" 1
-    }
-  }
-}
-set fillers 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set hit 0
-  for {set gx [expr {[$box xMin] / $dbu}]} {$gx <= ([$box xMax] - 1) / $dbu && !$hit} {incr gx} {
-    for {set gy [expr {[$box yMin] / $row_height}]} {$gy <= ([$box yMax] - 1) / $row_height} {incr gy} {
-      if {[dict exists $marked "$gx $gy"]} {
-        set hit 1
-        break
-      }
-    }
-  }
-  if {$hit} {
-    odb::dbInst_destroy $inst
-    incr fillers
-  }
-}
-puts "eco edit: $fillers filler cells taken out around the new cells"
-
-set status [dict create]
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_insts $inst] >= 0} {
-    continue
-  }
-  dict set status [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {name state} $status {
-  [$block findInst $name] setPlacementStatus $state
-}
-check_placement
-
-set moved_far 0
-foreach inst $new_insts {
-  lassign [dict get $placed [$inst getName]] x y
-  lassign [$inst getLocation] nx ny
-  if {abs($nx - $x) + abs($ny - $y) > 10 * $dbu} {
-    incr moved_far
-  }
-}
-puts "eco edit: [llength $new_insts] new cells seated, $moved_far of them over 10 um from their first place"
-
 if {$stop eq "place"} {
   orfs_write_db $::env(RESULTS_DIR)/eco_1_edit.odb
   exit
 }
 
 # ------------------------------------------------------------------------------
-# Routing of the touched nets
+# Global routing of the touched nets
 # ------------------------------------------------------------------------------
 
 foreach inst $new_insts {
@@ -565,8 +578,6 @@ foreach inst $new_insts {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# Only the touched nets lose their wires. The router keeps every other wire
-# and routes these from their new guides.
 set destroyed 0
 foreach net [dict keys $touched] {
   set wire [$net getWire]
@@ -575,44 +586,7 @@ foreach net [dict keys $touched] {
     incr destroyed
   }
 }
-puts "eco edit: [dict size $touched] nets touched, wires of $destroyed destroyed"
+puts "eco edit: [dict size $touched] nets touched, [llength $new_insts] new cells, wires of $destroyed destroyed"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
-append_env_var route_args OR_SEED                      -or_seed 1
-append_env_var route_args OR_K                         -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER         -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER         -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN              -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER         -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# The router can stop on DRT-1231, a pin without an access point, because
-# the wires kept around a rerouted net leave its pin no way in (runs P11 and
-# P12, and run P31 at the scan enable pin of a memory-port register). The
-# database is unchanged when it stops, so every signal wire is then destroyed
-# and the block is routed again from its guides, as the flow's own ECO does.
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {[string first DRT-1231 $message] < 0} {
-    error $message
-  }
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "eco edit: the route of the touched nets stopped on DRT-1231; wires of $destroyed more nets destroyed, guides kept"
-  detailed_route {*}$route_args
-}
-
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/eco_2_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/eco_2_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/eco_1_edit.odb
+orfs_write_sdc $::env(RESULTS_DIR)/eco_1_edit.sdc
