@@ -625,13 +625,33 @@ against the base netlist's names, and ``eco/edit.tcl`` writes them into the
 database: new cells, the taps, the two outputs that take over the macro enables
 and the non-parity loads of the entry valid bits, the new registers as scan
 flops behind their nearest register on a chain with room, on that register's
-clock leaf and scan enable. Filler is taken out only within 3 um and two rows
-of a new cell, every other cell is locked while the legalizer seats the new
-ones, and the finish stage fills again. Global routing follows the edits
-incrementally. The detailed router first routes the touched nets alone, and
-where it stops on ``DRT-1231`` the script destroys every signal wire and routes
-the block again from its guides. ``eco/timing.tcl`` then swaps threshold
-voltages only on the paths under 10 ps of setup that pass a cell of the change.
+clock leaf and scan enable. A base net that the change loads with more than
+eight inputs (the stage-1 set registers, 29 to 35 loads each, and the reset
+synchronizer, 22) gets a buffer that takes those loads.
+
+The new cells are seated by the global placer with every base cell locked, at
+the flow's placement density and in its routability mode, and then legalized.
+Filler and decap cells are taken out for the placer and every one that no new
+cell covers is put back under its own name. Two earlier ways to seat them
+failed in routing (records of runs P31 and P32): the centres of each cell's
+connections crowded the lock's queue registers, and moving each cell to the
+nearest square of 5 um under 65% of cell area still left the router at 2,666
+markers after twelve passes (run P31), and with up to 772 markers a 10 um
+square over the new logic after three (run P32). Global
+routing follows the edits incrementally and the stage ``eco-edit`` ends there
+(``eco_1_edit.odb``).
+
+The stage ``eco-route`` (``eco/route.tcl``) takes filler out, destroys every
+signal wire, routes the block in detail from its guides, puts the base filler
+back in place and fills the gaps around the new cells. A route that kept every
+other wire stopped on ``DRT-1231`` at scan enable pins 60 to 130 um from the
+change, three times in 40 minutes, and its first pass covered the whole die
+anyway (run P32). Should the router still stop on ``DRT-1231``, the script
+destroys the wires around that pin and on the same pin of every cell of that
+master, and routes again, at most eight times.
+
+``eco/timing.tcl`` then swaps threshold voltages only on the paths under 10 ps
+of setup that pass a cell of the change.
 
 ``signoff/amo_eco.toml`` signs the ECO block off with the locked limits, a
 ``[frozen]`` table that keeps ports, pins, pin order, outline, placement and
