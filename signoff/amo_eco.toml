@@ -34,6 +34,17 @@ except = ["u_lock.queue_cancelled*", "u_lock.setwrite_seen*", "u_lock.stage2_rel
 reason = "the lock change is written into the signed-off base block, whose ports, pins, outline, placement and clock tree stay as they are; the new registers of the change join the clock tree as sinks"
 
 # ------------------------------------------------------------------------------
+# Renamed registers
+# ------------------------------------------------------------------------------
+
+# The cancel flags of the release queues are packed by Yosys into two words
+# of sixteen, as the queue arrays of the shared configuration are, so a name
+# of the netlist means another bit in the RTL
+[[retimed]]
+registers = ["u_lock.queue_cancelled*"]
+reason    = "synthesis packs the cancel flags of the eight release queues into two words under other names"
+
+# ------------------------------------------------------------------------------
 # Faults of the lock change
 # ------------------------------------------------------------------------------
 
