@@ -342,6 +342,55 @@ set gpl_args [list -skip_initial_place -routability_driven -density $::env(PLACE
 append_env_var gpl_args CELL_PAD_IN_SITES_GLOBAL_PLACEMENT -pad_left 1
 append_env_var gpl_args CELL_PAD_IN_SITES_GLOBAL_PLACEMENT -pad_right 1
 global_placement {*}$gpl_args
+
+# Slew and capacitance of the change's nets are repaired on the placement's
+# parasitics, before anything is routed: in run P32 sign-off found 51 load
+# pins of the change over the 320 ps slew limit at SS (worst 400 ps), behind
+# new cells that drive 14 to 19 loads and on base nets whose new loads lie
+# far from their register. Base cells and the base nets that the change does
+# not load are marked do-not-touch, so only new cells are resized or added,
+# and only nets that the change loads are buffered. The repair works 20%
+# under the limits, as the route is not known yet.
+set change_nets [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set change_nets $net 1
+    }
+  }
+}
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair $inst 1
+  if {![dict exists $is_new $inst]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $change_nets $net]} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set repaired 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_repair $inst]} {
+    $inst rename eco_lock_repair_$repaired
+    lappend new_insts $inst
+    dict set is_new $inst 1
+    incr repaired
+  }
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+puts "eco edit: $repaired buffers added by the slew and capacitance repair of the change's nets"
+
 detailed_placement
 dict for {name state} $status {
   [$block findInst $name] setPlacementStatus $state
@@ -392,6 +441,9 @@ check_placement
 
 set moved_far 0
 foreach inst $new_insts {
+  if {![dict exists $placed [$inst getName]]} {
+    continue
+  }
   lassign [dict get $placed [$inst getName]] x y
   lassign [$inst getLocation] nx ny
   if {abs($nx - $x) + abs($ny - $y) > 10 * $dbu} {

@@ -19,6 +19,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     set unit macro
+  } elseif {[regexp {^eco_lock_|^u_lock\.(queue_cancelled|setwrite_seen|stage2_released)} $name]} {
+    # Cells of the lock ECO of release 1.3
+    set unit eco
   } elseif {[regexp {^(u_[a-z_]+|g_lane)} $name -> unit]} {
   } else {
     set unit other

@@ -18,6 +18,7 @@ COLOURS = {
     "u_regs":     0xe377c2,
     "u_apb":      0xbcbd22,
     "other":      0xa0a0a0,
+    "eco":        0xffc000,
 }
 
 layout = pya.Layout()
