@@ -631,6 +631,10 @@ synchronizer, 22) gets a buffer that takes those loads.
 
 The new cells are seated by the global placer with every base cell locked, at
 the flow's placement density and in its routability mode, and then legalized.
+Between the two, ``repair_design`` mends slew and capacitance on the
+placement's parasitics, 20% under the limits, with every base cell and every
+base net that the change does not load marked do-not-touch; without it,
+sign-off found 51 of the change's load pins over the slew limit (run P32).
 Filler and decap cells are taken out for the placer and every one that no new
 cell covers is put back under its own name. Two earlier ways to seat them
 failed in routing (records of runs P31 and P32): the centres of each cell's

@@ -27,6 +27,9 @@ same routed block as an ECO that keeps ports, pins, pin order, outline,
 placement and clock tree. It changes no port or timing budget of the
 interface, only which requests on a contended line receive RETRY (interface
 section 11.3). Its views replace those of release 1.2 once it is signed off.
+In development run P32 the ECO block's port-register skew was 37.3 ps, against
+36.9 ps in the base rebuild of run P29; its own views are handed over with
+release 1.3.
 
 2 Clocks
 ========

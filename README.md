@@ -31,14 +31,17 @@ is the base of release 1.3.
 **Release 1.3 is in progress.** It changes the lock unit so that a lookup takes a slot whose
 release the lock has already accepted (Boehmite-AMO Specification, section 5.5; design review row
 R4-1), and writes that change into the routed base block as an ECO (`eco/`). The RTL, the bench case
-`+test=handoff`, the lock pipeline model and the faults on the new logic are in place, and the
-equivalence of the written-in change with the new RTL's synthesis passes (record
-`runs/p30_eco_development.rst`). The ECO on the base of P29, run P31, has not yet routed: the route of
-the touched nets stops on DRT-1231 at a pin that the change does not touch, and the route of the whole
-block from its guides did not converge around the lock, where the change adds about 3,600
-connections (record `runs/p31_lock_eco.rst`). Release 1.3 then needs one `make signoff` from a clean
-checkout that builds the base and the ECO. `signoff/pending` is empty: nothing of the released block
-is unmet, and the ECO block has not been judged yet.
+`+test=handoff`, the lock pipeline model and the faults on the new logic are in place (record
+`runs/p30_eco_development.rst`). The ECO's first two attempts did not route (run P31). The third,
+run P32, seats the new cells with the global placer around the locked base cells, repairs the slew
+of the change's nets and routes the block from its guides; on a copy of P29's build at commit
+2cd5b67 it routed clean and `signoff run signoff/amo_eco.toml` passed 29 checks, with setup
++18.0 ps at SS, hold +5.8 ps at FF, 1,294 cells added and none removed or moved, `[frozen]` 7 of 7,
+`equiv` 6 of 6 and `rtl` 7 of 7; the one check left, `record`, needs the `--record` row of the
+release run. Two runs of the ECO on one database gave byte-identical databases (record
+`runs/p32_lock_eco.rst`). Release 1.3 itself, one `make signoff` from a clean checkout that builds
+the base and the ECO, then `--record` and `--release`, has not been run yet. `signoff/pending` is
+empty: nothing of the released block is unmet.
 
 **RTL freeze** is declared at commit 96028b9. The one RTL change after it is the lock change of
 release 1.3, whose commit gives its reason (specification section 5.5, review row R3-2).
@@ -210,9 +213,12 @@ that remains.
   and the bank rules of specification section 5, and fails when a case did not build the depth that
   it claims. A later change of the lock's internal timing would fail the case on its construction
   rather than on the lock's behaviour.
-- Release 1.3 (the lock change) is not yet released. Its ECO does not route yet (run P31), and it
-  then needs one `make signoff` from a clean checkout that builds the base and the ECO. The ECO's
-  scan insertion fills the lock's chains up to 391 to 400 registers against the limit of 400. Counters 3 and 4 for a refused request with one line
+- Release 1.3 (the lock change) is not yet released. Its ECO passed every check but `record` in
+  development run P32, on a copy of P29's build; it needs one `make signoff` from a clean checkout
+  that builds the base and the ECO, then `signoff run --record` and `--release`. The ECO routes the
+  whole block again from its guides (40,477 nets rerouted in P32), which costs the base block's
+  paths 5.8 ps of setup at SS and 2.0 ps of hold at FF. Its new registers join chains that then
+  hold up to 382 registers against the limit of 400. Counters 3 and 4 for a refused request with one line
   freed by a queued release are specified (interface section 8.3) but not compared by the bench
   (review row R4-5).
 - Size: 16,325 flops against the 12,600 of the Boehmite-AMO Architecture Plan (section 10), mostly the
