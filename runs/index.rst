@@ -59,5 +59,5 @@ lock ECO on a copy of P27's final database and was judged by the equivalence and
 only. The row of P31 is its second attempt, whose router was stopped after twelve iterations with
 2,666 markers; its first attempt (744ae6e) stopped at 7,618 and is in its record. The row of P32
 is its sixth step, the lock ECO at commit 2cd5b67 on a copy of P29's build, with the figures of
-``signoff run signoff/amo_eco.toml`` on its result (every check passed but ``record``); its
+``signoff run signoff/amo_eco.toml --record`` on its result (SIGNOFF PASS, 29 checks); its
 diagnosis steps and the attempt before the slew repair are in its record.

@@ -131,7 +131,11 @@ The route ended clean after nine passes (29,012, 3,917, 2,646, 118, 18, 6, 5, 5,
 swapped no cell; no path of the change was under 10 ps of setup. ``make eco-views`` built and read
 back every view. ``signoff run signoff/amo_eco.toml`` passed 29 checks and failed one,
 ``record``: ``runs/signoff.csv`` had no row for ``amo-eco`` yet, which only ``--record`` writes.
-``make eco-own-checks`` passed. The figures, from that sign-off run, against the base of run P29:
+``make eco-own-checks`` passed. ``signoff run signoff/amo_eco.toml --record`` on the same build
+then gave SIGNOFF PASS with 29 checks passing (``lock``, ``antenna``, ``rebuilt``, ``levels`` not
+applicable, ``record`` writing its 15 figures, equal to the first run's), and its ``amo-eco`` rows
+are committed in ``runs/signoff.csv``. The figures, from that sign-off run, against the base of
+run P29:
 
 =============================  ==============  ==============
 Figure                         P29 (base)      P32, step 6
@@ -183,5 +187,6 @@ route of the base nets; the two were not separated.
 
 - Release 1.3 itself: one ``make signoff`` from a clean checkout with an empty ``build/``,
   then ``signoff run --record`` and ``--release``, was not run in this series.
-- The ``lock`` check is N/A in these checkouts, which have no lock folder beside them.
+- The ``lock`` check is N/A in these checkouts, which have no lock folder beside them;
+  ``signoff lock`` passes in the project's own checkout.
 - Steps 1 to 3 and the stopped steps were judged by the router's marker counts only.

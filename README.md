@@ -37,8 +37,9 @@ run P32, seats the new cells with the global placer around the locked base cells
 of the change's nets and routes the block from its guides; on a copy of P29's build at commit
 2cd5b67 it routed clean and `signoff run signoff/amo_eco.toml` passed 29 checks, with setup
 +18.0 ps at SS, hold +5.8 ps at FF, 1,294 cells added and none removed or moved, `[frozen]` 7 of 7,
-`equiv` 6 of 6 and `rtl` 7 of 7; the one check left, `record`, needs the `--record` row of the
-release run. Two runs of the ECO on one database gave byte-identical databases (record
+`equiv` 6 of 6 and `rtl` 7 of 7. Its `--record` run on the same build gave SIGNOFF PASS with 29
+checks (the lock check not applicable in that checkout), and `runs/signoff.csv` holds its `amo-eco`
+rows. Two runs of the ECO on one database gave byte-identical databases (record
 `runs/p32_lock_eco.rst`). Release 1.3 itself, one `make signoff` from a clean checkout that builds
 the base and the ECO, then `--record` and `--release`, has not been run yet. `signoff/pending` is
 empty: nothing of the released block is unmet.
@@ -213,8 +214,8 @@ that remains.
   and the bank rules of specification section 5, and fails when a case did not build the depth that
   it claims. A later change of the lock's internal timing would fail the case on its construction
   rather than on the lock's behaviour.
-- Release 1.3 (the lock change) is not yet released. Its ECO passed every check but `record` in
-  development run P32, on a copy of P29's build; it needs one `make signoff` from a clean checkout
+- Release 1.3 (the lock change) is not yet released. Its ECO gave SIGNOFF PASS in development run
+  P32, on a copy of P29's build; it needs one `make signoff` from a clean checkout
   that builds the base and the ECO, then `signoff run --record` and `--release`. The ECO routes the
   whole block again from its guides (40,477 nets rerouted in P32), which costs the base block's
   paths 5.8 ps of setup at SS and 2.0 ps of hold at FF. Its new registers join chains that then
