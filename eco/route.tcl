@@ -9,7 +9,7 @@
 # guides in any case: in run P32 a route that kept all other wires (the
 # touched nets and those of the cells within 2 um of a new cell unrouted) ran
 # its first pass over the whole die, to 20,481 markers and 823 mm of wire, as
-# the route from guides alone did (31,865 and 823 mm). Kept wires only added
+# the route from guides alone did (31,865 and 825 mm). Kept wires only added
 # stops on DRT-1231, at the scan enable pins of registers 60 to 130 um from
 # the change, one pin a restart (three in 40 minutes).
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -32,9 +32,9 @@ flow runs before the fill step. The router stopped at the same pin. With the wir
 nets around that pin destroyed it stopped again at 90% of its first pass, at the scan enable pin
 of ``u_mem_port.g_write_entry[1].data_q[104]``, and after the next restart in its second pass at
 that of ``u_egress.g_line[3].data_q[226]``; it was stopped there. Its one complete first pass
-ended at 20,481 markers and 823.0 mm of wire, which is a route of the whole die, not of the
-touched nets: the router's first pass reroutes every net from its guides whatever wires are kept,
-and kept wires only add stops on ``DRT-1231``.
+ended at 20,481 markers and 823.0 mm of wire, the size of a route of the whole die (step 3's
+first pass from guides alone: 31,865 markers and 825.0 mm), not of some 8,000 nets. Keeping the
+other wires therefore saved the router little, and it added the stops on ``DRT-1231``.
 
 Step 3 destroyed every signal wire and routed P31's second seating from its guides, writing the
 markers after each pass: 31,865, 6,422 and 5,178 after three passes. After the second pass,
@@ -104,7 +104,8 @@ Step 4's own checks passed: ``make eco-own-checks`` (scan shift, four-state rese
 ===============
 
 Step 5 ran ``eco-edit`` and ``eco-route`` again from a fresh copy of the same build, at commit
-ad9761f, whose scripts differ from step 4's in one comment line. Both databases are byte for byte
+ad9761f, whose scripts differ from step 4's in one comment line. (Later commits change comments of
+``eco/route.tcl`` only.) Both databases are byte for byte
 those of step 4:
 
 ========================  ====================================================================
