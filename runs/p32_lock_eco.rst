@@ -81,9 +81,10 @@ replaced by a copy with one more comment line while it ran, and the interpreter 
 last line from the new file. The database and SDC had been written in full; the stamp of the
 stage was written by hand with the key of the script that ran, and the later stages went on.
 
-Sign-off of step 4 (``signoff run signoff/amo_eco.toml``) failed on two checks and passed the
-rest, ``frozen`` (7 of 7), ``equiv`` (6 of 6), ``drc``, ``lvs``, ``slack``, ``gatesim`` and
-``ir`` among them:
+Sign-off of step 4 (``signoff run signoff/amo_eco.toml``) passed 27 checks, ``frozen`` (7 of 7),
+``equiv`` (6 of 6), ``drc``, ``lvs``, ``slack``, ``gatesim`` and ``ir`` among them, with setup
++23.2 ps at SS and hold +7.0 ps at FF. It failed on three: ``record``, for want of an
+``amo-eco`` row (see section 4), and these two:
 
 - ``electrical``: 51 load pins over the 320 ps slew limit at SS, worst 400.4 ps at
   ``eco_lock_1221/C``. 48 of them are the loads of three new cells that drive 14, 15 and 19
@@ -117,7 +118,7 @@ File                      SHA-256 (steps 4 and 5)
 ========================  ====================================================================
 
 The edit lists of both steps were identical; the two syntheses of the current RTL, which serve
-only as the equivalence reference, differ in a few alias names, as in run P29.
+only as the equivalence reference, differ in the net names of 32 alias buffers, as in run P29.
 
 4 Slew repair
 =============
