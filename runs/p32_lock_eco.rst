@@ -118,7 +118,7 @@ File                      SHA-256 (steps 4 and 5)
 ========================  ====================================================================
 
 The edit lists of both steps were identical; the two syntheses of the current RTL, which serve
-only as the equivalence reference, differ in the net names of 32 alias buffers, as in run P29.
+only as the equivalence reference, differ in 32 lines, the net names on alias buffers, as in run P29.
 
 4 Slew repair
 =============
