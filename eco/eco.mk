@@ -112,3 +112,14 @@ lock-paths:
 	    | grep '^lock paths:' > $(ECO_WORK)/lock_paths_$$block.txt; \
 	done
 	cat $(ECO_WORK)/lock_paths_base.txt $(ECO_WORK)/lock_paths_eco.txt
+
+# Clock advance of the SRAM macros at FF in the base and the ECO block, for the record
+.PHONY: macro-advance
+macro-advance:
+	mkdir -p $(ECO_WORK)
+	for block in base eco; do \
+	  ADVANCE_RESULTS=$(FLOW_WORK)/results/asap7/amo/$$block $(FLOW_ORFS) FLOW_VARIANT=$$block run \
+	    RUN_SCRIPT=$(FLOW_DIR)/report/macro_advance.tcl RUN_LOG_NAME_STEM=macro_advance_$$block \
+	    | grep '^macro advance:' > $(ECO_WORK)/macro_advance_$$block.txt; \
+	done
+	cat $(ECO_WORK)/macro_advance_base.txt $(ECO_WORK)/macro_advance_eco.txt

@@ -140,7 +140,7 @@ bad case. Other entry points:
 | `make own-checks` | scan shift through every chain, four-state reset, floorplan, pin sides and port buffers, SLVT share, RC correlation, stage margins |
 | `make release-sources` | the release 1.2 RTL, bench and design file in `build/release_1_2`, from the current ones and `eco/release_1_2.patch` |
 | `make eco-synth`, `make eco-edit`, `make eco-route`, `make eco-timing`, `make eco-finish` | the lock ECO: synthesis of the current RTL as the reference of equivalence, the new logic of `eco/lock_release.v` written into the base block's final database, seated by the global placer and routed globally, the block routed in detail from its guides, threshold-voltage swaps on the paths of the change, fill and GDS, in the flow's variant `eco` |
-| `make eco-views`, `make eco-own-checks`, `make lock-paths` | the ECO block's hand-off views, its scan shift, four-state reset and SLVT checks, and the slack of the lock's paths in the base and the ECO block |
+| `make eco-views`, `make eco-own-checks`, `make lock-paths`, `make macro-advance` | the ECO block's hand-off views, its scan shift, four-state reset and SLVT checks, the slack of the lock's paths in the base and the ECO block, and each SRAM macro's clock advance at FF in both |
 | `make signoff` | from a clean checkout to the ECO block's GDS and views, `signoff run signoff/amo_eco.toml`, and the own checks of the base and the ECO block |
 | `make base-signoff` | release 1.2 alone: the base flow, its views, `signoff run signoff/amo.toml` and its own checks |
 
