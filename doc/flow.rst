@@ -507,7 +507,12 @@ peak of 24.6 GB in detailed routing in run P27 (release 1.2), 2 h 16 min in
 run P25, and 2 h 09 min with a peak of
 19.3 GB in run P22 (release 1.0). In P27 the flow to GDS, with the ECO and
 ``vt_eco`` stages, took 1 h 39 min, the views 9.5 min, ``signoff run``
-21 min and the own checks 5.5 min (record ``runs/p27_make_signoff.rst``). Run P10, whose tree still had the tree builder's
+21 min and the own checks 5.5 min (record ``runs/p27_make_signoff.rst``).
+Run P33 (release 1.3), which builds the base and then the lock ECO, took
+3 h 7 min: the base flow to GDS 1 h 57 min, the ECO stages 34 min (22 min of
+them in ``eco-route``, peak 16.9 GB), the ECO block's views 9 min, ``signoff
+run`` 19 min and the own checks of both blocks 7.6 min (record
+``runs/p33_release.rst``). Run P10, whose tree still had the tree builder's
 non-default rule, took 3 h 00 min and 37.8 GB. The flow stages took the times
 below.
 
@@ -661,6 +666,10 @@ of setup that pass a cell of the change.
 ``[frozen]`` table that keeps ports, pins, pin order, outline, placement and
 clock tree against the base's final database, and the equivalence check
 against the new RTL's synthesis.
+
+Run P33 ran these stages inside one ``make signoff`` from a clean checkout.
+Its base block came out with the DEF, netlist and SPEF of run P29, and its ECO
+block with those of run P32's last step, which ran on a copy of P31's build.
 
 9 Own checks
 ============

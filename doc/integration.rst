@@ -21,15 +21,13 @@ north edge. Ports,
 formats and protocol rules are given in the Boehmite-AMO Interface, and the
 design in the Boehmite-AMO Specification.
 
-The figures and views in these notes are those of release 1.2 (run P27). The
-lock change of release 1.3 (specification section 5.5) is written into the
-same routed block as an ECO that keeps ports, pins, pin order, outline,
-placement and clock tree. It changes no port or timing budget of the
-interface, only which requests on a contended line receive RETRY (interface
-section 11.3). Its views replace those of release 1.2 once it is signed off.
-In development run P32 the ECO block's port-register skew was 37.3 ps, against
-36.9 ps in the base rebuild of run P29; its own views are handed over with
-release 1.3.
+The figures and views in these notes are those of release 1.3 (run P33),
+unless a figure names another run. Release 1.3 writes the lock change of the
+specification (section 5.5) into the routed block of release 1.2 as an ECO
+that keeps ports, pins, pin order, outline, placement and clock tree. It
+changes no port or timing budget of the interface, only which requests on a
+contended line receive RETRY (interface section 11.3). Its views replace those
+of release 1.2 (run P27).
 
 2 Clocks
 ========
@@ -48,15 +46,16 @@ The port budgets are counted from the mean arrival of ``clk`` at the block's
 registers, and the port registers lie within 55.5 ps of it. The parent must deliver ``clk``
 to the neighbouring transaction layer and memory controller with the skew
 that those budgets assume. The table below gives the insertion delay of
-``clk`` at the port registers of the routed block of run P27 (release 1.2),
-from ``signoff run`` on the extracted layout.
+``clk`` at the port registers of the routed block of run P33 (release 1.3),
+from ``signoff run`` on the extracted layout. Release 1.2 read 396, 298 and
+243 ps, with port registers up to 35.3 ps from the mean.
 
 ========  ================================  ================================
 Corner    Mean arrival at the registers     Largest distance of a port register
 ========  ================================  ================================
-SS        396 ps                            33.3 ps
-TT        298 ps                            32.4 ps
-FF        243 ps                            35.3 ps
+SS        395 ps                            31.6 ps
+TT        297 ps                            34.4 ps
+FF        242 ps                            37.3 ps
 ========  ================================  ================================
 
 3 Resets
@@ -163,8 +162,8 @@ checkerboard, each rail's bumps 50 um apart in rows 50 um apart. Each bump is
 taken as a pad of about 16 um on one M9 strap of its rail, entered as three
 feed points 6 um apart along the strap. A parent whose bump map is sparser,
 or whose pads land elsewhere, must compute the drop again with its own map.
-With this bump model the drop in run P27 was 2.26% on ``VDD`` and 2.11% on
-``VSS``. The figure is an estimate, because the bumps are assumed and the
+With this bump model the drop in run P33 was 2.26% on ``VDD`` and 2.11% on
+``VSS``, as in run P27. The figure is an estimate, because the bumps are assumed and the
 macro power rests on assumed figures and typical-only SRAM views.
 
 8 Scan
@@ -178,13 +177,16 @@ clocks run at 10 ns. The path from the ``scan_en`` pin to every scan flop is
 timed within 5 ns, half the shift period, so ``scan_en`` must change only while
 the clocks run at the shift period. The chains invert, because the ASAP7 scan
 flops have only an inverted output. The length of each chain is set at scan
-insertion, and ``CONFIG[15:8]`` reports the chain count.
+insertion, and ``CONFIG[15:8]`` reports the chain count. In release 1.3 the
+ECO's 42 new registers join seven ``clk`` chains, which then hold 379 to 397
+flops; the other chains hold 377 or 378 (run P33).
 
 9 Hand-off views
 ================
 
 ``make views`` writes the views listed below into ``build/views`` from the
-final database, each corner in an openroad session of its own with only that
+final database, and ``make eco-views`` does the same from the ECO block's
+final database (release 1.3), each corner in an openroad session of its own with only that
 corner's Liberty loaded, and reads each one back.
 
 ===================  ========================  =========================================================
@@ -209,7 +211,8 @@ again counts them twice, and they list VDD and VSS as plain inputs. The LEF
 obstructs every metal layer over the block, M8 and M9 included. In run P10
 ``make signoff`` wrote the views and read them back: the netlist linked with
 2,596 ports and 91,077 instances, and both SPEF files annotate every loaded
-driver. In run P27 the netlist linked with 87,747 instances.
+driver. In run P27 the netlist linked with 87,747 instances, and in run P33
+(release 1.3) with 89,040.
 
 The SDCs hold plain constraints only. The port delays of the block's own
 constraints count from the mean clock arrival at the registers, which
@@ -217,29 +220,30 @@ constraints count from the mean clock arrival at the registers, which
 The written SDCs keep that pin as the ``-reference_pin`` of every port delay,
 so a timer of the parent that reads them with the netlist and SPEF times the
 ports against the same arrival. The table below gives the insertion delay that
-the port delays of ``func`` assume, read from the final database of run P27
-(both corners loaded, as the written SDC was made). Early and late are the
-derated arrivals at the reference pin. The midpoints of the register means
-(396.4 ps at SS, 243.6 ps at FF) agree within 1 ps with the means that
+the port delays of ``func`` assume, from ``insertion_delay.txt`` of the views
+of run P33 (both corners loaded, as the written SDC was made). Early and late
+are the derated arrivals at the reference pin. The midpoints of the register
+means (395.5 ps at SS, 243.2 ps at FF) agree within 1 ps with the means that
 ``signoff run`` reads with one corner loaded.
 
 ========  ======  ==================  ==================  ========================================
 Corner    Clock   Reference, early    Reference, late     Register mean, early to late
 ========  ======  ==================  ==================  ========================================
-SS        clk     367.8 ps            425.5 ps            365.0 to 427.7 ps (16,272 registers)
-FF        clk     226.4 ps            261.0 ps            224.9 to 262.2 ps
-SS        pclk    162.0 ps            194.0 ps            158.0 to 187.3 ps (77 registers)
-FF        pclk    90.7 ps             106.7 ps            90.1 to 105.2 ps
+SS        clk     366.7 ps            424.6 ps            364.2 to 426.8 ps (16,314 registers)
+FF        clk     225.8 ps            260.8 ps            224.6 to 261.8 ps
+SS        pclk    161.6 ps            193.7 ps            157.8 to 187.1 ps (77 registers)
+FF        pclk    90.6 ps             106.6 ps            90.1 to 105.2 ps
 ========  ======  ==================  ==================  ========================================
 
 ``make views`` times each written SDC again with ``amo.v`` and one corner's
-SPEF in a fresh session, and fails on an object that is not found. On run P27
-that gave setup +25.4 ps at SS and hold +8.6 ps at FF in ``func``, against
-+21.7 and +7.3 ps from ``signoff run``. In ``shift`` the kit's
+SPEF in a fresh session, and fails on an object that is not found. On run P33
+that gave setup +16.0 ps at SS and hold +5.3 ps at FF in ``func``, against
++18.0 and +5.8 ps from ``signoff run`` (run P27: +25.4 and +8.6 ps against
++21.7 and +7.3 ps). In ``shift`` the kit's
 Liberty gives the clock-gate arc of ``ICGx1`` the condition ``ENA + !ENA * SE``,
 which OpenSTA reads as no clock edge through the gate once ``scan_en`` is held
-at 1. A timer with the kit's Liberty therefore clocks only the 5,726 ungated
-``clk`` registers and 30 ``pclk`` registers in ``shift``, and the ``shift``
+at 1. A timer with the kit's Liberty therefore clocks only the 5,768 ungated
+``clk`` registers (5,726 in release 1.2) and 30 ``pclk`` registers in ``shift``, and the ``shift``
 SDC's reference pins are chosen among those. ``signoff run`` times the gated
 registers in ``shift`` as well.
 
@@ -247,7 +251,7 @@ The SRAM macros have typical-only timing views, with a 10% derate. Timing of
 the block that passes through a macro, the macro power (36 mW) and the IR
 figure of section 7 are therefore estimates.
 
-The block's hold slack at FF is +7.3 ps (run P27). Hold timed flat across a
+The block's hold slack at FF is +5.8 ps (run P33; +7.3 ps in run P27). Hold timed flat across a
 parent and its blocks can read a few picoseconds worse than in the block
 alone, because the parent's clock tree and parasitics replace the block's
 boundary model. The parent should therefore keep hold margin of its own on
