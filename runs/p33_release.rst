@@ -154,7 +154,29 @@ at commit e3aa86a (16:39 to 16:58 UTC). It wrote the 15 figures of ``amo-eco`` i
                PASS  record       17 of 17 items passed, 0 s
                SIGNOFF PASS amo-eco: 31 passed; not applicable: antenna, rebuilt, levels
 
-6 Time and memory
+6 The ECO run twice on one database
+===================================
+
+After the release, ``make eco-route NUM_CORES=8 ROUTE_CORES=12`` ran again at commit e3aa86a in a
+second clean checkout whose ``build/`` held a copy of this run's ``flow``, ``eco``, ``platform``
+and ``release_1_2`` folders, with the stamps and databases of ``eco-edit`` and later removed
+(17:24 to 17:44 UTC). Every stage up to ``eco-synth`` was up to date; ``eco-edit`` and
+``eco-route`` ran again from the same ``6_0_base.odb``. The edit list (``build/eco/edits.tcl``)
+was equal, the router's marker counts after each pass were those of section 3, and both databases
+are byte for byte those of the release build:
+
+========================  ====================================================================
+File                      SHA-256 (release build and second run)
+========================  ====================================================================
+``6_0_base.odb``          ``afd7366be6f6464cea657e8dbdf1968c80f6a31bbfc315dc01c0d58308ae869e``
+``eco_1_edit.odb``        ``038f6473b9df4aeccd1325d23f163e506d78ea46c8dd6de8cd01027c709ef8f3``
+``eco_2_route.odb``       ``100f4ddc42b717e0e3e2b85368679ee8f09668fa2b3588f4e689217f3651e310``
+========================  ====================================================================
+
+``eco-timing`` and ``eco-finish`` were not run again; the first swapped no cell in the release
+build.
+
+7 Time and memory
 =================
 
 ==========================  ========  ==============================================
@@ -179,16 +201,14 @@ signoff run (ECO)           19.2 min  8 jobs; the base's run (3 jobs) beside it
 own checks                  7.6 min   base and ECO
 ==========================  ========  ==============================================
 
-7 Not checked
+8 Not checked
 =============
 
 - ``make views`` was not run on the base block in this build (``make base-signoff`` does it);
   the base's views of release 1.2 are those of run P27.
-- No stage was run twice on one database in this run. Two runs of the ECO on one database gave
-  byte-identical databases in run P32, with the scripts of its steps 4 and 5, before the slew
-  repair; the final scripts were run twice only as P32's step 6 and this run, on two base
-  databases whose bytes differ and whose DEF is the same, with the same DEF, netlist and SPEF as
-  result.
+- Of the base stages, none was run twice on one database in this run (run P29 did that for
+  global routing, the base's ECO and ``vt_eco``). The ECO's ``eco-timing`` and ``eco-finish``
+  were run once.
 - The inputs of the leaf buffers of the egress line trees are not held to a limit by sign-off and
   were not read on this build (see run P28).
 - The ``lock`` check inside ``make signoff`` was not applicable (no locked limits beside the clean

@@ -117,10 +117,9 @@ The base figures are those of the base block in the same build, which equals the
 The check-and-set loses 10.6 ps, within the 56.1 ps that it has in the base. The worst paths of the
 block are base paths in both corners: the route from the guides lays the base nets again, which
 costs them 5.8 ps of setup and 2.0 ps of hold. The bench, the gate simulations and the mutants are
-those of the release 1.3 RTL; the targets table above gives this run. Two runs of the ECO on one database gave
-byte-identical databases in run P32 (steps 4 and 5, before the slew repair was added), and the final
-ECO scripts, run in P32's step 6 on a copy of an earlier build and again in P33 on a base rebuilt
-from committed files, gave the same DEF, netlist and SPEF.
+those of the release 1.3 RTL; the targets table above gives this run. A second run of `eco-edit` and `eco-route` on P33's
+base database gave byte-identical databases (record, section 6), and the ECO block's DEF, netlist
+and SPEF equal those of development run P32's last step, which ran on a copy of an earlier build.
 
 ## Release 1.2
 
