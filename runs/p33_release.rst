@@ -140,7 +140,9 @@ miss, SLVT 0.22%. The 42 new registers joined seven chains, which hold 379, 379,
 ====================
 
 ``signoff run signoff/amo_eco.toml --record -j 8`` ran on this build from the project's checkout
-at commit e3aa86a (16:39 to 16:58 UTC). It wrote the 15 figures of ``amo-eco`` into
+at commit e3aa86a (16:39 to 16:58 UTC), started after the sign-off run of ``make signoff`` and
+while its own checks were still running (they write only ``build/checks`` and
+``build/checks_eco``, which sign-off does not read). It wrote the 15 figures of ``amo-eco`` into
 ``runs/signoff.csv``, which came out unchanged: they equal those of run P32's step 6.
 ``signoff run signoff/amo_eco.toml --release -j 8`` ran on the same build at the same commit
 (16:58:50 to 17:17:58 UTC). They printed:
@@ -153,6 +155,9 @@ at commit e3aa86a (16:39 to 16:58 UTC). It wrote the 15 figures of ``amo-eco`` i
    --release:  PASS  lock         1 of 1 items passed, 0 s
                PASS  record       17 of 17 items passed, 0 s
                SIGNOFF PASS amo-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+``.ci/run`` passed on a clean clone of commit 39dc0e1 (this record before this sentence) with an
+empty home folder in 1,201 s.
 
 6 The ECO run twice on one database
 ===================================
