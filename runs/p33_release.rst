@@ -181,7 +181,33 @@ File                      SHA-256 (release build and second run)
 ``eco-timing`` and ``eco-finish`` were not run again; the first swapped no cell in the release
 build.
 
-7 Time and memory
+7 The bench case on the release 1.2 RTL
+=======================================
+
+After the release, ``signoff run signoff/amo_eco.toml --only design,bench -j 8`` ran in a clean
+checkout of commit 9685eba whose ``rtl/`` was replaced by the release 1.2 RTL that ``make
+release-sources`` wrote in this run (only ``rtl/amo_lock.sv`` differs, and its SHA-256 matches
+``eco/release_1_2.sha256``), with the release 1.3 bench. The bench failed on 2 of its 12 cases:
+
+.. code-block:: text
+
+   BENCH FAIL handoff: follower tid 0166 (line 0200000000e6 in bank 0 set 24) answered RETRY, but
+     its header was captured at edge 8672, 0 edge(s) after the response of holder tid 0160
+     entered the egress register at edge 8672, and no other request uses its slots
+     (cycle 8677, 9639792)
+   BENCH FAIL contention: RETRY for tid 0516 (line 02000000017e) without another request holding
+     its lock slot: last earlier granted request on its slots tid 04e9 (DONE), response in the
+     egress register at edge 3937, 0 edge(s) before the refused header at edge 3937
+     (cycle 3942, 4379207)
+
+On the release 1.3 RTL, the sign-off runs of section 1 passed every case, ``handoff`` and
+``contention`` included, in RTL and in gate simulation of the synthesized and the final netlist.
+
+``make model`` at the same commit passed both Murphi models: the lock pipeline model with the
+release rule of specification section 5.5 in 315,208 states and 50 s, and the message model in
+829,582 states and 31 s (the state counts of specification section 12.1).
+
+8 Time and memory
 =================
 
 ==========================  ========  ==============================================
@@ -206,7 +232,7 @@ signoff run (ECO)           19.2 min  8 jobs; the base's run (3 jobs) beside it
 own checks                  7.6 min   base and ECO
 ==========================  ========  ==============================================
 
-8 Not checked
+9 Not checked
 =============
 
 - ``make views`` was not run on the base block in this build (``make base-signoff`` does it);
