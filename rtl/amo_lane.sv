@@ -15,6 +15,7 @@ module amo_lane
   input  logic [6:0]       lb_write_address,
   input  logic [63:0]      lb_write_data,
   input  logic             od_write_enable,
+  input  logic             od_write_clock_enable,
   input  logic [5:0]       od_write_address,
   input  logic [63:0]      od_write_data,
   input  logic             pass_valid,
@@ -50,6 +51,8 @@ module amo_lane
 
   amo_sram_lb u_lb (
     .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
     .read_enable   (lb_read_enable),
     .read_address  (lb_read_address),
     .read_data     (lb_read_data),
@@ -59,13 +62,16 @@ module amo_lane
   );
 
   amo_sram_od u_od (
-    .clk           (clk),
-    .read_enable   (od_read_enable),
-    .read_address  (od_read_address),
-    .read_data     (od_read_data),
-    .write_enable  (od_write_enable),
-    .write_address (od_write_address),
-    .write_data    (od_write_data)
+    .clk                (clk),
+    .reset              (reset),
+    .scan_en            (scan_en),
+    .read_enable        (od_read_enable),
+    .read_address       (od_read_address),
+    .read_data          (od_read_data),
+    .write_enable       (od_write_enable),
+    .write_clock_enable (od_write_clock_enable),
+    .write_address      (od_write_address),
+    .write_data         (od_write_data)
   );
 
   // ----------------------------------------------------------------------------

@@ -37,6 +37,7 @@ module amo_mem_port
   output logic              return_line,
   output logic              return_error,
   output logic              od_write_enable,
+  output logic              od_write_clock_enable,
   output logic [5:0]        od_write_address,
   output logic [BEAT_W-1:0] od_write_data,
 
@@ -266,9 +267,10 @@ module amo_mem_port
     end
   end
 
-  assign od_write_enable  = take & expected;
-  assign od_write_address = rd_tag_q;
-  assign od_write_data    = rd_data_q;
+  assign od_write_enable       = take & expected;
+  assign od_write_clock_enable = take;
+  assign od_write_address      = rd_tag_q;
+  assign od_write_data         = rd_data_q;
 
   assign return_valid = take;
   assign return_ctx   = rd_tag_q[5:1];

@@ -5,6 +5,8 @@
 
 module amo_sram_lb (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -13,12 +15,44 @@ module amo_sram_lb (
   input  logic [63:0] write_data
 );
 
+  // ----------------------------------------------------------------------------
+  // Clock gates
+  // ----------------------------------------------------------------------------
+
+  // The macro draws most of its power at its clock pins, on every edge, so each
+  // port is clocked only in the cycles that use it.
+  logic read_gate_enable;
+  logic write_gate_enable;
+  logic read_clk;
+  logic write_clk;
+
+  assign read_gate_enable  = read_enable | reset;
+  assign write_gate_enable = write_enable | reset;
+
+  amo_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  amo_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Macro
+  // ----------------------------------------------------------------------------
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
