@@ -6,10 +6,9 @@
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eu -o pipefail -c
 CONFIG       := signoff/amo.toml
-ECO_CONFIG   := signoff/amo_eco.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench mutants model early ci signoff base-signoff own-checks eco-own-checks test-checks lock clean
+.PHONY: all bench mutants model early ci signoff own-checks test-checks lock clean
 
 all: bench
 
@@ -21,10 +20,10 @@ lock:
 	signoff lock
 
 bench:
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 mutants:
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
 model:
 	model/run.sh
@@ -35,7 +34,6 @@ model:
 
 -include flow/flow.mk
 -include flow/views.mk
--include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Own checks
@@ -71,40 +69,17 @@ test-checks:
 ci:
 	.ci/run
 
-# From a clean checkout to the ECO block's GDS, its hand-off views, the
-# sign-off command on it and the own checks on the base and the ECO block.
-# Every part after the flow runs even when one fails.
+# From a clean checkout to the block's GDS, its hand-off views, the sign-off
+# command on it and the own checks. Every part after the flow runs even when
+# one fails.
 signoff:
-	$(MAKE) eco-finish
-	@failed=""; \
-	$(MAKE) --no-print-directory eco-views || failed="$$failed eco-views"; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/amo-eco || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed in:$$failed"; exit 1; fi; \
-	echo "signoff: passed"
-
-# The base block alone, release 1.2, with its views in build/views_base
-base-signoff:
 	$(MAKE) finish
 	@failed=""; \
-	$(MAKE) --no-print-directory views VIEWS_DIR=$(CURDIR)/build/views_base || failed="$$failed views"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/amo || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "base-signoff: failed in:$$failed"; exit 1; fi; \
-	echo "base-signoff: passed"
-
-# Checks of the ECO block's own netlist and cell mix. Floorplan, RC
-# correlation and stage margins are the base block's, which the ECO keeps.
-eco-own-checks:
-	@failed=""; \
-	for check in check-scan-shift check-reset-x check-slvt; do \
-	  $(MAKE) --no-print-directory $$check NETLIST=$(ECO_RESULTS)/6_final.v \
-	    SLVT_DESIGN=$(ECO_RESULTS)/6_final.odb CHECKS_DIR=build/checks_eco STA_CHECKS=build/checks_eco \
-	    || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco-own-checks: failed in:$$failed"; exit 1; fi; \
-	echo "eco-own-checks: passed"
+	if [ -n "$$failed" ]; then echo "signoff: failed in:$$failed"; exit 1; fi; \
+	echo "signoff: passed"
 
 clean:
 	rm -rf build/*

@@ -16,6 +16,11 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Clock-path transition of the core clock's period tenth less a margin for the
+# extraction's spread (Boehmite-AMO Specification, section 10.6). The tree is
+# built to it at SS, and the own clock-slew check reads every tree pin.
+set_max_transition -clock_path 100 [all_clocks]
+
 # ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------

@@ -28,9 +28,7 @@ export SYNTH_EXCLUDED_VT = SLVT
 # Sources and constraints
 # ------------------------------------------------------------------------------
 
-# The base block is built from the release 1.2 sources in build/release_1_2
-# (eco/eco.mk), the ECO's synthesis from design.json
-DESIGN_JSON ?= $(PROJECT_DIR)/build/release_1_2/design.json
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
 RTL_FILES := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
                      $(DESIGN_JSON))
 export VERILOG_FILES      = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))

@@ -22,7 +22,7 @@ include $(FLOW_ROOT)/scripts/check_floorplan.mk
 
 FLOW_RTL = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(addprefix $(FLOW_ROOT)/,$(shell python3 -c \
            "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
-           $(FLOW_ROOT)/build/release_1_2/design.json)))
+           $(FLOW_ROOT)/design.json)))
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -61,7 +61,7 @@ endef
 FLOW_DIE_SCRIPT ?= $(FLOW_DIR)/floorplan/die_size.tcl
 
 FLOW_PLATFORM_INPUTS  = $(FLOW_DIR)/platform/generate.tcl $(FLOW_KIT)/config.mk $(wildcard $(FLOW_DIR)/platform/layer_rc.tcl)
-FLOW_SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_ROOT)/build/release_1_2/design.json $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.sdc \
+FLOW_SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_ROOT)/design.json $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.sdc \
                         $(FLOW_ROOT)/constraints/amo_func.sdc $(FLOW_DIR)/hooks/synth_report.tcl
 FLOW_FLOORPLAN_INPUTS = $(sort $(wildcard $(FLOW_DIR)/floorplan/*.tcl $(FLOW_DIR)/scan/*.tcl) $(FLOW_DIE_SCRIPT))
 FLOW_PLACE_INPUTS     = $(wildcard $(FLOW_DIR)/scan/*.tcl) $(addprefix $(FLOW_DIR)/hooks/,port_buffers.tcl post_place.tcl supply.tcl)
@@ -79,7 +79,7 @@ platform:
 	$(call flow_stage,platform,,$(FLOW_PLATFORM_INPUTS),$(FLOW_KIT_OUT)/config.mk,tclsh $(FLOW_DIR)/platform/generate.tcl $(FLOW_KIT) $(FLOW_KIT_OUT))
 
 # Sign-off reads the synthesised netlist as 1_synth.v
-synth: platform release-sources
+synth: platform
 	$(call flow_stage,synth,platform,$(FLOW_SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 	@cmp -s $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v || cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
 
@@ -142,3 +142,21 @@ flow-ci: place
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk test-check-floorplan || failed="$$failed floorplan-test"; \
 	if [ -n "$$failed" ]; then echo "flow-ci: placed design fails in:$$failed"; exit 1; fi; \
 	echo "flow-ci: placed design passed"
+
+# ------------------------------------------------------------------------------
+# Reports for the run records
+# ------------------------------------------------------------------------------
+
+# Each reads the final database and SPEF of a results folder, the flow's own
+# unless REPORT_RESULTS names another, such as a build of an earlier release
+REPORT_RESULTS ?= $(FLOW_RESULTS)
+
+.PHONY: lock-paths macro-advance
+
+lock-paths:
+	LOCK_RESULTS=$(REPORT_RESULTS) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report/lock_paths.tcl \
+	  RUN_LOG_NAME_STEM=lock_paths | grep '^lock paths:'
+
+macro-advance:
+	ADVANCE_RESULTS=$(REPORT_RESULTS) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report/macro_advance.tcl \
+	  RUN_LOG_NAME_STEM=macro_advance | grep '^macro advance:'

@@ -110,13 +110,15 @@ set feeds {}
 foreach macro $macros {
   set inst [$block findInst $macro]
   set pins {}
+  set macro_pins {}
   foreach entry $::macro_clock_pins {
-    lassign $entry name pin
+    lassign $entry name macro_pin sink_inst sink_pin
     if {$name eq $macro} {
-      lappend pins [$inst findITerm $pin]
+      lappend pins [[$block findInst $sink_inst] findITerm $sink_pin]
+      lappend macro_pins $macro/$macro_pin
     }
   }
-  set box [[lindex $pins 0] getBBox]
+  set box [[$inst findITerm [lindex [split [lindex $macro_pins 0] /] end]] getBBox]
   set px  [$box xMin]
   set py  [$box yMin]
 
@@ -144,7 +146,7 @@ foreach macro $macros {
   [$feed findITerm Y] connect $feed_net
   [$drive findITerm A] connect $feed_net
   [$feed findITerm A] connect $tap_net
-  lappend feeds [list $macro $feed $drive $px $py]
+  lappend feeds [list $macro $feed $drive $px $py $macro_pins]
   incr index
 }
 
@@ -157,9 +159,8 @@ set wanted [expr {$mean_arrival - $macro_advance_ps}]
 for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -placement
   foreach feed_entry $feeds {
-    lassign $feed_entry macro feed drive px py
-    set drive_cell [get_cells [$drive getName]]
-    set macro_arrival [get_property [get_pins -of_objects $drive_cell -filter "name == Y"] arrival_max_rise]
+    lassign $feed_entry macro feed drive px py macro_pins
+    set macro_arrival [tcl::mathfunc::max {*}[lmap pin $macro_pins {get_property [get_pins $pin] arrival_max_rise}]]
     set input [$feed findITerm A]
     set feed_arrival [get_property [get_pins -of_objects [get_cells [$feed getName]] -filter "name == A"] arrival_max_rise]
     set error_ps [expr {$macro_arrival - $wanted}]

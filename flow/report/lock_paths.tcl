@@ -4,10 +4,10 @@
 # ------------------------------------------------------------------------------
 
 # Reads a results folder's final database and SPEF (LOCK_RESULTS) in the
-# flow's environment and prints the worst setup slack at the slow corner and the
-# worst hold slack at the fast corner of each group of lock paths, for the
-# record of the lock ECO. The SDC is read after the parasitics, as in the
-# flow's ECO, so that the port budgets take the extracted arrivals.
+# flow's environment and prints the worst setup slack at the slow corner and
+# the worst hold slack at the fast corner of each group of lock paths. The SDC
+# is read after the parasitics, as in the flow's ECO, so that the port budgets
+# take the extracted arrivals.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::env(RESULTS_DIR) $::env(LOCK_RESULTS)
 load_design 6_final.odb 6_final.sdc
