@@ -46,7 +46,7 @@ model:
 own-checks:
 	@failed=""; \
 	for check in check-floorplan check-scan-shift check-reset-x check-slvt check-rc-correlation \
-	             check-stage-margins; do \
+	             check-stage-margins check-clock-slew; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed in:$$failed"; exit 1; fi; \
@@ -56,7 +56,7 @@ own-checks:
 test-checks:
 	@failed=""; \
 	for test in test-check-floorplan test-check-scan-shift test-check-reset-x test-check-slvt \
-	            test-check-rc-correlation test-check-stage-margins test-views-check; do \
+	            test-check-rc-correlation test-check-stage-margins test-check-clock-slew test-views-check; do \
 	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test-checks: failed in:$$failed"; exit 1; fi; \

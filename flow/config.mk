@@ -84,6 +84,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan/macros.tcl
+export POST_TAPCELL_TCL    = $(PROJECT_DIR)/flow/floorplan/lock_channel.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/floorplan/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan/swap.tcl
 
@@ -133,6 +134,8 @@ export GRT_SETUP_SLACK_MARGIN   = 40
 export ROUTE_SETUP_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN       = 0
 export HOLD_SLACK_MARGIN        = 20
+# Scan shift paths get their own hold margin (flow/hooks/scan_hold.tcl)
+export SHIFT_HOLD_SLACK_MARGIN  = 8
 export TNS_END_PERCENT          = 100
 
 # ------------------------------------------------------------------------------

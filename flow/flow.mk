@@ -65,8 +65,8 @@ FLOW_SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_ROOT)/design.json $(FLOW_DIR)/config.
                         $(FLOW_ROOT)/constraints/amo_func.sdc $(FLOW_DIR)/hooks/synth_report.tcl
 FLOW_FLOORPLAN_INPUTS = $(sort $(wildcard $(FLOW_DIR)/floorplan/*.tcl $(FLOW_DIR)/scan/*.tcl) $(FLOW_DIE_SCRIPT))
 FLOW_PLACE_INPUTS     = $(wildcard $(FLOW_DIR)/scan/*.tcl) $(addprefix $(FLOW_DIR)/hooks/,port_buffers.tcl post_place.tcl supply.tcl)
-FLOW_CTS_INPUTS       = $(FLOW_DIR)/hooks/cts.tcl $(sort $(wildcard $(FLOW_DIR)/clock/*.tcl))
-FLOW_ROUTE_INPUTS     = $(addprefix $(FLOW_DIR)/hooks/,pre_grt.tcl post_grt.tcl supply.tcl grt_record.tcl) \
+FLOW_CTS_INPUTS       = $(addprefix $(FLOW_DIR)/hooks/,cts.tcl scan_hold.tcl) $(sort $(wildcard $(FLOW_DIR)/clock/*.tcl))
+FLOW_ROUTE_INPUTS     = $(addprefix $(FLOW_DIR)/hooks/,pre_grt.tcl post_grt.tcl supply.tcl grt_record.tcl scan_hold.tcl) \
                         $(FLOW_DIR)/eco/timing_edits.tcl
 
 FLOW_DIE_SIZE    = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIE_SCRIPT) RUN_LOG_NAME_STEM=2_0_die_size

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # sta_checks.mk
-# SLVT share, RC correlation, stage margins and layer RC
+# SLVT share, RC correlation, stage margins, clock slew, layer RC
 # ------------------------------------------------------------------------------
 
 STA_CHECKS       ?= build/checks
@@ -52,7 +52,7 @@ LAYER_RC_OUT    ?= flow/platform/layer_rc.tcl
 # Every part runs even when an earlier one fails
 sta-checks:
 	@failed=""; \
-	for check in check-slvt check-rc-correlation check-stage-margins; do \
+	for check in check-slvt check-rc-correlation check-stage-margins check-clock-slew; do \
 	  $(MAKE) --no-print-directory -f scripts/sta_checks.mk $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sta-checks: failed in:$$failed"; exit 1; fi; \
@@ -60,7 +60,7 @@ sta-checks:
 
 test-sta-checks:
 	@failed=""; \
-	for test in test-check-slvt test-check-rc-correlation test-check-stage-margins; do \
+	for test in test-check-slvt test-check-rc-correlation test-check-stage-margins test-check-clock-slew; do \
 	  $(MAKE) --no-print-directory -f scripts/sta_checks.mk $$test || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test-sta-checks: failed in:$$failed"; exit 1; fi; \
@@ -157,3 +157,61 @@ layer-rc:
 	LAYER_RC_RUN=$(LAYER_RC_RUN) LAYER_RC_DESIGN=$(LAYER_RC_DESIGN) LAYER_RC_SPEF=$(LAYER_RC_SPEF) \
 	  LAYER_RC_OUT=$(LAYER_RC_OUT) LAYER_RC_REPORT=$(STA_OUT)/layer_rc.txt \
 	  openroad -python -exit scripts/layer_rc_fit.py
+
+# ------------------------------------------------------------------------------
+# Clock-tree slew
+# ------------------------------------------------------------------------------
+
+CLOCK_SLEW_CORNERS   ?= SS TT FF
+CLOCK_SLEW_DESIGN    ?= $(STA_RESULTS)/6_final.odb
+CLOCK_SLEW_SDC_FUNC  ?= constraints/amo_func.sdc
+CLOCK_SLEW_SDC_SHIFT ?= constraints/amo_shift.sdc
+# Sign-off's own extraction of each corner. Before sign-off has run, the flow's
+# $(STA_RESULTS)/6_final.spef can stand in for every corner.
+CLOCK_SLEW_SPEF_DIR  ?= build/signoff/amo/parasitics
+CLOCK_SLEW_SPEF_SS   ?= $(CLOCK_SLEW_SPEF_DIR)/SS.spef
+CLOCK_SLEW_SPEF_TT   ?= $(CLOCK_SLEW_SPEF_DIR)/TT.spef
+CLOCK_SLEW_SPEF_FF   ?= $(CLOCK_SLEW_SPEF_DIR)/FF.spef
+
+CLOCK_SLEW_ENV = CHECK_DESIGN=$(abspath $(CLOCK_SLEW_DESIGN)) \
+                 CHECK_SDC_FUNC=$(abspath $(CLOCK_SLEW_SDC_FUNC)) CHECK_SDC_SHIFT=$(abspath $(CLOCK_SLEW_SDC_SHIFT)) \
+                 CHECK_SPEF_SS=$(abspath $(CLOCK_SLEW_SPEF_SS)) CHECK_SPEF_TT=$(abspath $(CLOCK_SLEW_SPEF_TT)) \
+                 CHECK_SPEF_FF=$(abspath $(CLOCK_SLEW_SPEF_FF)) CHECK_REPORT=$(STA_OUT)/clock_slew
+
+.PHONY: check-clock-slew test-check-clock-slew
+
+# One session a corner, each run even when an earlier one fails
+check-clock-slew:
+	@mkdir -p $(STA_OUT)/clock_slew
+	@failed=""; \
+	for corner in $(CLOCK_SLEW_CORNERS); do \
+	  $(CLOCK_SLEW_ENV) CHECK_CORNER=$$corner \
+	    $(STA_ORFS) run RUN_SCRIPT=$(abspath scripts/check_clock_slew.tcl) \
+	    RUN_LOG_NAME_STEM=check_clock_slew_$$corner || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-clock-slew: failed at:$$failed"; exit 1; fi; \
+	echo "check-clock-slew: passed"
+
+# A BUFx2 on a long leaf wire must fail the 100 ps limit, and constraints
+# without the limit must fail too
+CLOCK_SLEW_CASE = CHECK_DESIGN=$(abspath tests/cases/clock_slew_tree.v) CHECK_TOP=clock_slew_tree \
+                  CHECK_SPEF_SS=$(abspath tests/cases/clock_slew_tree.spef) CHECK_CORNER=SS \
+                  CHECK_REPORT=$(STA_OUT)/test_clock_slew
+
+test-check-clock-slew:
+	@mkdir -p $(STA_OUT)
+	! $(CLOCK_SLEW_CASE) \
+	  CHECK_SDC_FUNC=$(abspath tests/cases/clock_slew_limit.sdc) \
+	  CHECK_SDC_SHIFT=$(abspath tests/cases/clock_slew_limit.sdc) \
+	  $(STA_ORFS) run RUN_SCRIPT=$(abspath scripts/check_clock_slew.tcl) \
+	  RUN_LOG_NAME_STEM=test_clock_slew > $(STA_OUT)/test_clock_slew.log 2>&1
+	grep -q "MISS  17 clock pins over the 100 ps limit in func at SS" $(STA_OUT)/test_clock_slew.log
+	grep -q "MISS  17 clock pins over the 100 ps limit in shift at SS" $(STA_OUT)/test_clock_slew.log
+	! $(CLOCK_SLEW_CASE) \
+	  CHECK_SDC_FUNC=$(abspath tests/cases/clock_slew_limit.sdc) \
+	  CHECK_SDC_SHIFT=$(abspath tests/cases/clock_slew_no_limit.sdc) \
+	  $(STA_ORFS) run RUN_SCRIPT=$(abspath scripts/check_clock_slew.tcl) \
+	  RUN_LOG_NAME_STEM=test_clock_slew_no_limit > $(STA_OUT)/test_clock_slew_no_limit.log 2>&1
+	grep -q "MISS  no set_max_transition -clock_path for clock clk in shift" \
+	  $(STA_OUT)/test_clock_slew_no_limit.log
+	@echo "Clock slew check failed on the weak-buffer case and on the missing limit, as expected"

@@ -87,6 +87,8 @@ set ::balance_loaded [dict create]
 
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
   estimate_parasitics -placement
+  timer_check "balance pass $pass" [concat [all_registers -clock [get_clocks clk] -clock_pins] \
+                                      [get_pins -of_objects [get_cells clkbuf_*] -filter "name == A"]]
 
   # ----------------------------------------------------------------------------
   # Register latencies
@@ -255,6 +257,7 @@ set sink_radius_um  20
 set sink_new_loads  4
 
 estimate_parasitics -placement
+timer_check "balance registers" [all_registers -clock [get_clocks clk] -clock_pins]
 set total 0.0
 set count 0
 set leaf_sum   [dict create]
@@ -355,3 +358,4 @@ foreach sink $sinks {
 puts [format "balance: %d registers moved to leaves nearer the mean of %.1f ps, %d of them off upper nets" $moved $mean $lifted]
 
 estimate_parasitics -placement
+timer_check "balance end" [all_registers -clock [get_clocks clk] -clock_pins]

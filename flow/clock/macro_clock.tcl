@@ -14,6 +14,7 @@
 # net, whose other branches would otherwise be slowed by it.
 set macro_advance_ps  135
 set macro_buffer_ps   70
+set macro_gate_ps     65
 set tap_window_ps     40
 
 set block  [ord::get_db_block]
@@ -102,10 +103,45 @@ proc nearest_tap {taps target window_start x0 y0} {
   return ""
 }
 
+# The feed stands at its tap. A feed wire longer than the repeater distance
+# gets a buffer halfway, because the wire's own delay sets the slew at its end
+# (122.5 ps at SS on release 1.3, run P35).
+set ::repeater_um 50
+proc place_feed {feed drive x y px py} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  $feed setLocation $x $y
+  set feed_net    [[$feed findITerm Y] getNet]
+  set drive_input [$drive findITerm A]
+  set name        [string map {clkbuf_macro_feed_ clkbuf_macro_mid_} [$feed getName]]
+  set repeater    [$block findInst $name]
+  set long        [expr {abs($x - $px) + abs($y - $py) > $::repeater_um * $dbu}]
+  if {$long && $repeater eq "NULL"} {
+    set repeater [odb::dbInst_create $block [$feed getMaster] $name]
+    $repeater setPlacementStatus PLACED
+    set repeater_net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm Y] connect $repeater_net
+    [$repeater findITerm A] connect $feed_net
+    $drive_input disconnect
+    $drive_input connect $repeater_net
+  } elseif {!$long && $repeater ne "NULL"} {
+    set repeater_net [[$repeater findITerm Y] getNet]
+    $drive_input disconnect
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $repeater_net
+    $drive_input connect $feed_net
+  }
+  if {$long} {
+    $repeater setLocation [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]
+  }
+}
+
 set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set drive_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set macros [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]]
 set index 0
+set gate_index 0
 set feeds {}
 foreach macro $macros {
   set inst [$block findInst $macro]
@@ -122,7 +158,40 @@ foreach macro $macros {
   set px  [$box xMin]
   set py  [$box yMin]
 
-  set tap [nearest_tap $taps $target $tap_window_ps $px $py]
+  # A port behind its own clock gate gets a buffer at its pin, because the
+  # gate of the production list drives the macro's 25 fF pin with over 400 ps
+  # of slew at SS. The gate stands beside the buffer.
+  set gated 0
+  foreach pin $pins {
+    set gate [$pin getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated 1
+    set gate_output [$gate findITerm GCLK]
+    set gate_net [$gate_output getNet]
+    set macro_pin ""
+    foreach load [$gate_net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set macro_pin $load
+      }
+    }
+    set pin_box [$macro_pin getBBox]
+    set gate_buffer [odb::dbInst_create $block $feed_master clkbuf_macro_gate_$gate_index]
+    $gate_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $gate_buffer setPlacementStatus PLACED
+    set gate_buffer_net [odb::dbNet_create $block clknet_macro_gate_$gate_index]
+    $gate_buffer_net setSigType CLOCK
+    $macro_pin disconnect
+    $macro_pin connect $gate_buffer_net
+    [$gate_buffer findITerm Y] connect $gate_buffer_net
+    [$gate_buffer findITerm A] connect $gate_net
+    $gate setLocation [$pin_box xMin] [$pin_box yMin]
+    incr gate_index
+  }
+  set macro_target [expr {$gated ? $target - $macro_gate_ps : $target}]
+
+  set tap [nearest_tap $taps $macro_target $tap_window_ps $px $py]
   if {$tap eq ""} {
     error "macro_clock: no tap for $macro"
   }
@@ -146,6 +215,7 @@ foreach macro $macros {
   [$feed findITerm Y] connect $feed_net
   [$drive findITerm A] connect $feed_net
   [$feed findITerm A] connect $tap_net
+  place_feed $feed $drive $x $y $px $py
   lappend feeds [list $macro $feed $drive $px $py $macro_pins]
   incr index
 }
@@ -154,28 +224,42 @@ foreach macro $macros {
 # Correction
 # ------------------------------------------------------------------------------
 
-# The feed is moved to another tap by the error measured at the macro pin
+# The feed is moved to another tap by the error measured at the macro pins.
+# A move changes the load of both taps, so the moves are made twice and the
+# third pass only measures.
 set wanted [expr {$mean_arrival - $macro_advance_ps}]
-for {set pass 1} {$pass <= 2} {incr pass} {
+set all_macro_pins {}
+foreach feed_entry $feeds {
+  foreach pin [lindex $feed_entry 5] {
+    lappend all_macro_pins [get_pins $pin]
+  }
+}
+set last_pass 3
+for {set pass 1} {$pass <= $last_pass} {incr pass} {
   estimate_parasitics -placement
+  timer_check "macro_clock pass $pass" $all_macro_pins
+  set worst_error 0.0
   foreach feed_entry $feeds {
     lassign $feed_entry macro feed drive px py macro_pins
     set macro_arrival [tcl::mathfunc::max {*}[lmap pin $macro_pins {get_property [get_pins $pin] arrival_max_rise}]]
     set input [$feed findITerm A]
     set feed_arrival [get_property [get_pins -of_objects [get_cells [$feed getName]] -filter "name == A"] arrival_max_rise]
     set error_ps [expr {$macro_arrival - $wanted}]
-    if {abs($error_ps) > 10} {
-      set tap [nearest_tap $taps [expr {$feed_arrival - $error_ps + 10}] 20 $px $py]
+    set worst_error [expr {max($worst_error, abs($error_ps))}]
+    if {$pass < $last_pass && abs($error_ps) > 8} {
+      set tap [nearest_tap $taps [expr {$feed_arrival - $error_ps + 5}] 10 $px $py]
       if {$tap ne ""} {
         lassign $tap tap_net x y arrival
         $input disconnect
         $input connect $tap_net
-        $feed setLocation $x $y
+        place_feed $feed $drive $x $y $px $py
       }
     }
     puts [format "macro_clock: pass %d %-40s at %6.1f ps, %+6.1f ps from the wanted %6.1f ps" \
       $pass $macro $macro_arrival $error_ps $wanted]
   }
+  puts [format "macro_clock: pass %d, largest error %.1f ps" $pass $worst_error]
 }
 
 estimate_parasitics -placement
+timer_check "macro_clock end" $all_macro_pins

@@ -216,12 +216,12 @@ while {[llength $late] > 0} {
   incr buffers
 
   # Delay of this buffer for the next group
-  estimate_parasitics -placement
+  timer_check "port_leaves buffer $index" [get_pins "clkbuf_port_$index/A clkbuf_port_$index/Y"]
   set buffer_ps [expr {[get_property [get_pins clkbuf_port_$index/Y] arrival_max_rise] -
                        [get_property [get_pins clkbuf_port_$index/A] arrival_max_rise]}]
 }
 
-estimate_parasitics -placement
+timer_check "port_leaves end" [all_registers -clock [get_clocks clk] -clock_pins]
 set mean   [mean_register_arrival]
 set worst  0.0
 dict for {net leaf} $leaves {

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # die_size.tcl
-# Die and core outline from the synthesized area
+# Die and core outline, checked against the synthesized area
 # ------------------------------------------------------------------------------
 
 set synth_odb      [expr {[info exists ::env(SYNTH_ODB)] ? $::env(SYNTH_ODB) : "$::env(RESULTS_DIR)/1_synth.odb"}]
@@ -57,6 +57,14 @@ set core_height [expr {(-1.2 * $margin + sqrt(1.44 * $margin * $margin + 6.4 * $
 # steps of 0.432 um do the same for the sites and the M5 tracks.
 set core_height [expr {$row_pitch * round($core_height / $row_pitch)}]
 set core_width  [expr {$column_pitch * round($core_target / $core_height / $column_pitch)}]
+set sized_width $core_width
+
+# The outline was fixed at RTL freeze from the frozen netlist. Later RTL keeps
+# it, as long as the first utilization stays within a point of its target.
+set frozen_width  225.072
+set frozen_height 140.400
+set core_width    $frozen_width
+set core_height   $frozen_height
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
@@ -68,6 +76,11 @@ puts [format "Core                         %8.3f x %.3f um" $core_width $core_he
 puts [format "Die                          %8.3f x %.3f um, aspect %.3f" $die_width $die_height \
   [expr {$die_width / $die_height}]]
 puts [format "Utilization                  %10.1f %%" $first_utilization]
+puts [format "Core width at 50%%            %8.3f um" $sized_width]
+if {abs($first_utilization - 100.0 * $utilization) > 1.0} {
+  utl::error FLW 902 [format "The frozen outline gives %.1f%% utilization, more than a point from %.0f%%." \
+    $first_utilization [expr {100.0 * $utilization}]]
+}
 
 # ------------------------------------------------------------------------------
 # Settings

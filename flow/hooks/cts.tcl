@@ -7,7 +7,10 @@
 # Clock tree
 # ------------------------------------------------------------------------------
 
+source $::env(PROJECT_DIR)/flow/clock/timer_check.tcl
+source $::env(PROJECT_DIR)/flow/clock/root_buffer.tcl
 source $::env(PROJECT_DIR)/flow/clock/leaf_places.tcl
+source $::env(PROJECT_DIR)/flow/clock/upper_split.tcl
 source $::env(PROJECT_DIR)/flow/clock/balance.tcl
 source $::env(PROJECT_DIR)/flow/clock/port_leaves.tcl
 source $::env(PROJECT_DIR)/flow/clock/macro_clock.tcl
@@ -29,9 +32,14 @@ estimate_parasitics -placement
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_SLACK_MARGIN)
 repair_timing_helper -setup
 
-# Delay cells serve hold repair only
+# Delay cells serve hold repair only. Functional paths are repaired to the
+# hold margin first, with the scan inputs left out, and the scan shift paths
+# then to a margin of their own.
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
+source $::env(PROJECT_DIR)/flow/hooks/scan_hold.tcl
+scan_hold_exclude
 repair_timing_helper -hold
+scan_hold_repair
 set_dont_use $::env(HOLD_BUFFER_CELLS)
 
 detailed_placement

@@ -6,6 +6,21 @@
 source $::env(PROJECT_DIR)/flow/hooks/supply.tcl
 
 # ------------------------------------------------------------------------------
+# Scan shift paths
+# ------------------------------------------------------------------------------
+
+# The stage's repair has left the scan inputs out (pre_grt.tcl), and they are
+# repaired here to their own margin before the timing edits
+estimate_parasitics -global_routing
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+global_route -start_incremental
+scan_hold_repair
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_scan_hold.rpt
+set_dont_use $::env(HOLD_BUFFER_CELLS)
+global_connect
+
+# ------------------------------------------------------------------------------
 # Delay cells and hold buffers
 # ------------------------------------------------------------------------------
 

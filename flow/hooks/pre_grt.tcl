@@ -41,3 +41,8 @@ foreach layer_name {M2 M3} {
 
 # The stage's repair after global routing works to its own setup margin
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
+
+# Scan inputs leave the stage's hold repair, and post_grt.tcl repairs them to
+# the shift margin (flow/hooks/scan_hold.tcl)
+source $::env(PROJECT_DIR)/flow/hooks/scan_hold.tcl
+scan_hold_exclude
