@@ -113,6 +113,10 @@ foreach net [$block getNets] {
   lappend candidates [list $net $driver $loads $span]
 }
 
+# insert_buffer refuses to edit while the parasitics predate odb edits of the
+# steps before (EST-0104)
+estimate_parasitics -placement
+
 set split_nets 0
 set split_buffers 0
 foreach candidate $candidates {
