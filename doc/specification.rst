@@ -764,6 +764,11 @@ total for the outline                                  15,807
 
 At 50% utilization the core is 225.1 x 140.4 um. With a 2.16 um margin on every
 side the die is 229.4 x 144.7 um (aspect 1.59), with the long side east-west.
+The outline was fixed at RTL freeze and stays for later RTL as long as the
+first utilization is within a point of 50%. The RTL of release 1.4, with the
+lock change of section 5.5 and the macro clock gates of section 13, sizes to
+11,147 um2 of scan-sized cells and 50.5% of that core, where a new outline
+would have been 227.7 um wide and over the die area goal.
 
 10.2 Zones
 ----------
@@ -794,7 +799,11 @@ old-data macro flush with the south edge, with the lane's ALU between them. The
 pin side faces that channel. The middle band between the macro rows is 140.4 -
 33.6 - 28.0 = 78.8 um high. The eight lock banks (14.63 x 6.0 um) form a 2 x 4
 array of 29.3 x 24 um in the control zone's middle band, next to the context
-table. Macros block M1 to M4 over their area.
+table. Macros block M1 to M4 over their area. The channel between the two lock
+columns carries the banks' pin wires only, and its row segments are removed
+after the tap cells are placed. In run P25 a lock register placed in the
+2.2 um of row left there got a clock branch routed round the banks, with
+67.2 ps of clock slew at TT.
 
 The east-west buses (operands east, read data west, write data east, old data
 west) carry about 1,000 wires at any cut. They run on M4 and M6 in the middle
@@ -867,23 +876,45 @@ of hold slack. An advance built as 70 ps at SS would shrink to about 40 ps at
 FF and leave about 7 ps. The paths into the macros are checked for setup with
 the advance (section 11).
 
-The tree is built in six steps, each a script of the flow.
+Every pin of the clock trees, from the clock pin through buffers, clock gates
+and leaves to the register and macro clock pins, must see at most 100 ps of
+transition at every corner and in both modes. The SDC of each mode sets it
+with ``set_max_transition -clock_path``. A tenth of the 1,111 ps period is
+111 ps, and the limit keeps 11 ps of that for the error of the placement
+estimate with which the tree is built. Release 1.3 had no such limit, and 107
+of its tree pins read over 100 ps at SS (run P35), 96 of them the leaf inputs
+on the upper nets of the egress line trees. The tree builder does not hold its
+nets to this limit, so the steps below do, and the own clock-slew check reads
+every tree pin of the final layout.
 
-1. The SRAM clock pins are taken off the clock net, so that the tree builder
-   balances registers and clock gates only.
+The tree is built in nine steps, each a script of the flow.
+
+1. The SRAM clock sinks are taken off the clock net, so that the tree builder
+   balances registers and clock gates only. A register-file port behind its
+   own clock gate (section 13) is reached through that gate, whose clock
+   input is then the sink.
 2. The tree builder makes an H-tree for the free registers and one for the
    clock gates, with sub-trees below each gate, from ``BUFx12f`` and
    ``BUFx24`` cells with a buffer at least every 30 um. Its clock wires are
    estimated on M5, the lowest clock layer with a resistance near that of the
    routed tree.
-3. A leaf buffer that stands more than 15 um from the centre of its registers
+3. A ``BUFx12f`` at the ``clk`` pin takes the wire to the root buffers. The
+   port's driver, a ``BUFx2`` in the SDC, read 123.5 ps on that wire at SS in
+   release 1.3.
+4. A leaf buffer that stands more than 15 um from the centre of its registers
    is set on that centre, or on its nearest register where the centre lies on
    a macro keep-out. The tree builder places a leaf at the centre of its
    cluster, and where that falls on a macro the legalizer takes the buffer to
    the nearest free row, which can be on the far side. In run P24 the leaves of
    lane 1's result registers stood 53 um away, across the old-data macros, and
    the far registers saw 61.4 ps of clock slew at TT against the 60 ps limit.
-4. Each leaf buffer and each clock gate is moved, as a whole, onto the tree
+5. An upper net that drives eight or more leaf buffers over more than 40 um
+   keeps its driver, and its leaves are shared out, at most five to a group,
+   among new ``BUFx24`` cells at the centres of their groups. The egress line
+   trees' upper nets drive 14 leaves over about 150 um of wire from one end,
+   and their far leaves read up to 204.8 ps at TT in release 1.3, with 12 ps
+   at the driver, because the wire's resistance sits ahead of the whole load.
+6. Each leaf buffer and each clock gate is moved, as a whole, onto the tree
    net whose latency at its place brings its registers to the mean arrival.
    A net takes at most one moved unit, so that no upper net of the tree
    gathers the extra wire of many moves, and a leaf buffer is never moved onto
@@ -893,17 +924,34 @@ The tree is built in six steps, each a script of the flow.
    sit at the mean. A register that the tree builder left on an upper net (one
    that drives four or more tree cells) is moved to a leaf within 40 um,
    because the upper net's long wire gives its clock pin a slow edge.
-5. The west edge is the far end of the free tree, and its leaves stay 25 to
+7. The west edge is the far end of the free tree, and its leaves stay 25 to
    65 ps after the mean arrival. The fabric inputs count from the mean, so a
    late capture register needs that much more hold delay at FF, which costs
    about twice as much setup at SS. Groups of up to four such leaves within
    30 um are therefore fed by a ``BUFx24`` of their own from an earlier tap
    within 60 um, aimed 5 ps ahead of the mean.
-6. Each macro gets a ``BUFx24`` at its clock pins, fed by a ``BUFx12f``
-   beside a tap of the free tree that is ahead of every clock gate. The taps
-   are chosen 135 ps ahead of the mean arrival at SS, and corrected twice by
-   the arrival measured at the macro. The long wire to the macro then loads the
-   feed alone and slows no other branch.
+8. Each macro gets a ``BUFx24`` at its clock pins, fed by a ``BUFx12f``
+   beside a tap of the free tree that is ahead of every clock gate. A feed
+   longer than 50 um gets a ``BUFx12f`` halfway, because its wire sets the
+   slew at its end (122.5 ps at SS in release 1.3). A gated port's clock gate
+   stands at the macro pin with a ``BUFx12f`` after it, since the gate cell of
+   the production list drove the 25 fF pin with over 400 ps of slew at SS in
+   the first trial tree of release 1.4. The taps are chosen 135 ps ahead of the
+   mean arrival at SS, less a further 74 ps for a gated port, and corrected
+   twice by the arrival measured at the macro pins. The long wire to the macro
+   loads the feed alone and slows no other branch.
+9. Each scan chain keeps its flops and its ends and visits the flops of one
+   leaf in a row. The next leaf is the nearest, with 1 um added for each
+   picosecond by which it is clocked later than the leaf in hand, so that most
+   hops across leaves go to a leaf clocked no later.
+
+Each step that reconnects pins by odb calls tells the timer and estimates the
+parasitics again before it reads arrivals, and prints the largest change that
+the full update made. In the first trial tree of release 1.4 the register
+arrivals were already fresh after every balance pass (0.000 ps), but the new
+feed buffers of step 7 read up to 31.7 ps stale at their outputs until the
+timer was told, so step 7 measured each buffer's delay wrongly for the next
+group before.
 
 A register that sits across a macro from its leaf can still get a branch that
 the router takes round the macro. The ECO after routing gives a register whose
@@ -1020,10 +1068,20 @@ global route                detailed route  38.6 at the 99th percentile of paths
 detailed route              final           0.0 (P10)                                     10
 ==========================  ==============  ============================================  ===========
 
-The hold margin is 20 ps at every stage. It covers the hold loss from global
-routing to the extracted block at FF, which in run P10 was 13.3 ps at the 99th
-percentile and 21.8 ps at most over the 3,095 endpoints that ended within 25 ps
-of a miss. The per-layer RC is fitted to the block's own extraction.
+The hold margin is 20 ps at every stage for the functional paths. It covers
+the hold loss from global routing to the extracted block at FF, which in run
+P10 was 13.3 ps at the 99th percentile and 21.8 ps at most over the 3,095
+endpoints that ended within 25 ps of a miss. That loss comes from clock
+arrivals that move between the estimate and the extraction, which a scan shift
+hop from one flop to the next on the same leaf does not see. On release 1.3,
+which repaired every path to 20 ps, 8,516 of the block's 15,395 hold buffers sat
+on such hops, and every one of those hops read at least 8.3 ps of hold at FF
+on the final block with its buffers taken away (run P35). The scan inputs of
+hops inside one leaf are therefore repaired to a margin of their own, 8 ps,
+after the functional paths. Hops across leaves see the arrivals move and keep
+20 ps, since on release 1.3 they lost at least 9.1 ps from the margin by the
+final block.
+The per-layer RC is fitted to the block's own extraction.
 
 12 Protocol models
 ==================

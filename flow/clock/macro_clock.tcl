@@ -14,7 +14,7 @@
 # net, whose other branches would otherwise be slowed by it.
 set macro_advance_ps  135
 set macro_buffer_ps   70
-set macro_gate_ps     65
+set macro_gate_ps     74
 set tap_window_ps     40
 
 set block  [ord::get_db_block]
@@ -62,17 +62,26 @@ proc clock_root {net} {
   return ""
 }
 
-set taps {}
-foreach cell [concat [get_cells clkbuf_*] [get_cells -quiet delaybuf_*]] {
-  set pin   [get_pins -of_objects $cell -filter "name == A"]
-  set iterm [sta::sta_to_db_pin $pin]
-  set net   [$iterm getNet]
-  if {$net eq "NULL" || [clock_root $net] ne "clk"} {
-    continue
+# The macros' own buffers are no taps. Arrivals are read afresh for each
+# pass, because every feed loads the net that it hangs on.
+proc collect_taps {} {
+  set taps {}
+  foreach cell [concat [get_cells clkbuf_*] [get_cells -quiet delaybuf_*]] {
+    if {[string match clkbuf_macro_* [get_full_name $cell]]} {
+      continue
+    }
+    set pin   [get_pins -of_objects $cell -filter "name == A"]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    if {$net eq "NULL" || [clock_root $net] ne "clk"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend taps [list $net $x $y [get_property $pin arrival_max_rise]]
   }
-  lassign [[$iterm getInst] getLocation] x y
-  lappend taps [list $net $x $y [get_property $pin arrival_max_rise]]
+  return $taps
 }
+set taps [collect_taps]
 puts "macro_clock: [llength $taps] tap points"
 
 # ------------------------------------------------------------------------------
@@ -81,13 +90,19 @@ puts "macro_clock: [llength $taps] tap points"
 
 # A two-port macro loads its clock with 50 fF, so a strong buffer sits at its
 # clock pins, fed by a smaller one beside the tap
-proc nearest_tap {taps target window_start x0 y0} {
+#
+# A net takes one feed at most, so that no feed slows the taps of another.
+set ::feed_taps [dict create]
+proc nearest_tap {taps target window_start x0 y0 {own ""}} {
   for {set window $window_start} {$window <= 400} {incr window 20} {
     set best ""
     set best_distance 1e12
     foreach tap $taps {
       lassign $tap net x y arrival
       if {$arrival > $target || $arrival < $target - $window} {
+        continue
+      }
+      if {[dict exists $::feed_taps $net] && [dict get $::feed_taps $net] ne $own} {
         continue
       }
       set distance [expr {abs($x - $x0) + abs($y - $y0)}]
@@ -215,6 +230,7 @@ foreach macro $macros {
   [$feed findITerm Y] connect $feed_net
   [$drive findITerm A] connect $feed_net
   [$feed findITerm A] connect $tap_net
+  dict set ::feed_taps $tap_net [$feed getName]
   place_feed $feed $drive $x $y $px $py
   lappend feeds [list $macro $feed $drive $px $py $macro_pins]
   incr index
@@ -238,6 +254,7 @@ set last_pass 3
 for {set pass 1} {$pass <= $last_pass} {incr pass} {
   estimate_parasitics -placement
   timer_check "macro_clock pass $pass" $all_macro_pins
+  set taps [collect_taps]
   set worst_error 0.0
   foreach feed_entry $feeds {
     lassign $feed_entry macro feed drive px py macro_pins
@@ -246,10 +263,12 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
     set feed_arrival [get_property [get_pins -of_objects [get_cells [$feed getName]] -filter "name == A"] arrival_max_rise]
     set error_ps [expr {$macro_arrival - $wanted}]
     set worst_error [expr {max($worst_error, abs($error_ps))}]
-    if {$pass < $last_pass && abs($error_ps) > 8} {
-      set tap [nearest_tap $taps [expr {$feed_arrival - $error_ps + 5}] 10 $px $py]
+    if {$pass < $last_pass && abs($error_ps) > 12} {
+      set tap [nearest_tap $taps [expr {$feed_arrival - $error_ps + 5}] 10 $px $py [$feed getName]]
       if {$tap ne ""} {
         lassign $tap tap_net x y arrival
+        dict unset ::feed_taps [$input getNet]
+        dict set ::feed_taps $tap_net [$feed getName]
         $input disconnect
         $input connect $tap_net
         place_feed $feed $drive $x $y $px $py
