@@ -18,7 +18,9 @@ review of the later detail of the context, scheduler, lock and egress. Cases
 R3-1 to R3-3 were found by the project's own bench and flow runs. R4-1 is
 the lock change of release 1.3. R4-2 to R4-5 come from a review of that
 change in the same way as the first round, and R4-6 from the ECO's
-equivalence check and the bench. The fixes are part of the design described
+equivalence check and the bench. R5-1 is the power change of release 1.4,
+and R5-2 to R5-5 come from a review of that change and from its trial runs.
+The fixes are part of the design described
 in the Boehmite-AMO Specification, and the table below gives each failing
 case, its severity, the fix and the test or run that covers it.
 
@@ -169,6 +171,35 @@ Specification, section 12.
 |        | entries past the end of the queue read as not held:  |           |                                              | the new RTL), bench ``handoff``    |
 |        | their releases did not free the slot, and their      |           |                                              | (full queue, every position)       |
 |        | cancel flags cleared while they waited.              |           |                                              |                                    |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R5-1   | Release 1.3 clocks the 16 register-file macros on    | moderate  | Each register-file port is clocked through   | bench (every run, unchanged),      |
+|        | every edge, and the views charge 1.345 pJ per edge   |           | its own clock gate, opened by its enable or  | mutants, run P36 power and macro   |
+|        | at each clock pin whatever the enables, 96.9 mW of   |           | the core reset, with scan_en on the test     | clock advance                      |
+|        | its 163.1 mW on the workload (run P35).              |           | enable. The old-data write gate opens on     |                                    |
+|        |                                                      |           | every read return, a superset of the write   |                                    |
+|        |                                                      |           | enable (specification section 13).           |                                    |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R5-2   | The gate cell of the production list drives the      | serious   | A BUFx12f after each gate at the macro pin,  | own clock-slew check, make macro-  |
+|        | macro clock pin (27 fF with its wire) at 410 ps of   |           | the gate moved beside it, and the tap aimed  | advance, run P36                   |
+|        | slew at SS, 176 ps of delay, and the macros then sit |           | a further 74 ps ahead (specification section |                                    |
+|        | 150 to 210 ps behind their aim (first trial tree).   |           | 10.6).                                       |                                    |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R5-3   | With the scan inputs excluded from the functional    | moderate  | Only hops whose launch and capture flops     | sign-off hold in shift at FF, run  |
+|        | hold repair, every shift hop gets the 8 ps margin,   |           | share a leaf net get the 8 ps margin; hops   | P36                                |
+|        | but hops across leaves lose 9.1 ps or more by the    |           | across leaves keep 20 ps (specification      |                                    |
+|        | final block (release 1.3), so they would miss hold   |           | section 11).                                 |                                    |
+|        | in shift at FF.                                      |           |                                              |                                    |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R5-4   | The tree stage's reconnections by odb calls leave    | serious   | The split estimates the parasitics again     | trial tree of run P36's flow, run  |
+|        | the parasitics stale, and insert_buffer in the split |           | before it inserts buffers.                   | P36                                |
+|        | of the upper nets stops the stage with EST-0104, so  |           |                                              |                                    |
+|        | no tree is built.                                    |           |                                              |                                    |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R5-5   | The register-to-clock-gate enable paths had no       | minor     | The gated ports are aimed 74 ps earlier, and | sign-off setup at SS, run P36      |
+|        | budget: the gate's enable setup (86 ps at SS) and    |           | the worst enable path is reported in run     |                                    |
+|        | its clock 74 ps ahead of the macro pin leave about   |           | P36. A copy of the reset near the lanes is   |                                    |
+|        | 733 ps, against the 838 ps of the register-to-macro  |           | left for when that path binds.               |                                    |
+|        | row of section 11.                                   |           |                                              |                                    |
 +--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 
 2 Budgets that held

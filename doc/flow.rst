@@ -16,9 +16,10 @@ ASAP7 at a 1.111 ns clock (900 MHz) at SS. The block's own settings are in
 ``flow/config.mk``, and ``flow/flow.mk`` runs the ORFS steps as stages of the
 top Makefile, each redone only when the content of its inputs changes (section
 7.1). The technology set-up is generated from the installed kit by the first
-stage (section 3). ``make finish`` runs every stage to GDS, the timing ECO on the routed block included, ``make views``
-writes the hand-off views, and ``make signoff`` runs both, then ``signoff
-run`` and the own checks.
+stage (section 3). ``make finish`` runs every stage to GDS, the timing ECO on
+the routed block included, and ``make views`` writes the hand-off views.
+``make signoff`` builds the RTL of ``design.json`` through both in one pass,
+then runs ``signoff run signoff/amo.toml`` and the own checks.
 
 The stages, the ORFS steps they call and the project scripts (under ``flow/``)
 that run within them are listed below in order.
@@ -30,15 +31,18 @@ Target          ORFS step                   Project scripts, in order
 ``synth``       yosys, ``1_synth``          ``hooks/synth_report.tcl``
 ``floorplan``   ``2_0_die_size``            ``floorplan/die_size.tcl``
                 floorplan                   ``floorplan/pins.tcl``, ``scan/swap.tcl``, ``floorplan/macros.tcl``,
-                                            the kit's ``tapcell.tcl``, ``floorplan/pdn.tcl``
+                                            the kit's ``tapcell.tcl``, ``floorplan/lock_channel.tcl``,
+                                            ``floorplan/pdn.tcl``
 ``place``       place                       ``scan/stitch.tcl`` (with ``scan/enable_tree.tcl``) after global
                                             placement, ``hooks/port_buffers.tcl`` before sizing,
                                             ``hooks/post_place.tcl`` (``hooks/supply.tcl``) after detailed
                                             placement
 ``cts``         cts                         ``clock/pre_cts.tcl``, tree builder with ``CTS_ARGS``,
-                                            ``hooks/cts.tcl`` (``clock/leaf_places.tcl``, ``clock/balance.tcl``,
-                                            ``clock/port_leaves.tcl``, ``clock/macro_clock.tcl``,
-                                            ``scan/reorder.tcl``)
+                                            ``hooks/cts.tcl`` (``clock/root_buffer.tcl``,
+                                            ``clock/leaf_places.tcl``, ``clock/upper_split.tcl``,
+                                            ``clock/balance.tcl``, ``clock/port_leaves.tcl``,
+                                            ``clock/macro_clock.tcl``, ``scan/reorder.tcl``,
+                                            ``hooks/scan_hold.tcl``)
 ``route``       global and detailed route   ``hooks/pre_grt.tcl``, ORFS repair, ``hooks/post_grt.tcl``
                                             (``eco/timing_edits.tcl``, ``hooks/grt_record.tcl``), router
 ``eco``         ``run`` sessions            ``eco/extract.tcl``, then ``eco/eco.tcl`` (``eco/timing_edits.tcl``),
@@ -63,46 +67,51 @@ sections 10.1 to 10.6. Every stage reads ``flow/flow.sdc``, which releases
 Each project script of the flow is listed below with its function. The own
 checks in ``scripts/`` are listed in section 9.
 
-==================================  ========================================================================
-Script                              Function
-==================================  ========================================================================
-``flow/platform/generate.tcl``      production copy of the kit in ``build/platform/asap7`` (section 3)
-``flow/platform/layer_rc.tcl``      per-layer wire RC fitted to the block's extraction (section 5)
-``flow/flow.sdc``                   functional constraints with ``scan_en`` left free
-``flow/hooks/synth_report.tcl``     cell, flop, area and Vt summary, and a stop on any barred cell
-``flow/floorplan/die_size.tcl``     die and core outline from the synthesized area, into ``build/flow/die.mk``
-``flow/floorplan/pins.tcl``         ports by edge, in register bit order
-``flow/floorplan/macros.tcl``       zones from register counts, lane and lock macros, halos
-``flow/floorplan/pdn.tcl``          power grid from the M1 and M2 rails to the M9 straps
-``flow/scan/swap.tcl``              every plain flop rebuilt as its scan twin
-``flow/scan/stitch.tcl``            chains stitched by placement, one clock per chain, scan-output buffers
-``flow/hooks/port_buffers.tcl``     port buffers set back at their pins before sizing
-``flow/scan/enable_tree.tcl``       scan-enable buffer tree built by sink location
-``flow/scan/reorder.tcl``           scan chains reordered by clock leaf and distance once the tree is built
-``flow/hooks/post_place.tcl``       setup repair to the placement margin
-``flow/hooks/supply.tcl``           supply connections of the cells that a stage adds
-``flow/clock/pre_cts.tcl``          clock wires estimated on M5, SRAM clock pins taken off the clock net
-``flow/clock/leaf_places.tcl``      leaf buffers set among their registers
-``flow/clock/balance.tcl``          leaf buffers, clock gates and outlying registers moved to matching taps
-``flow/clock/port_leaves.tcl``      late leaves of the fabric input registers fed from earlier taps
-``flow/clock/macro_clock.tcl``      SRAM clock pins driven from taps ahead of the registers
-``flow/hooks/cts.tcl``              tree scripts, then setup and hold repair with the tree in place
-``flow/hooks/pre_grt.tcl``          layer adjustments, M2 and M3 kept out of the die margin, the global-route margin
-``flow/hooks/post_grt.tcl``         timing edits, supplies and the arrival record after global routing
-``flow/eco/timing_edits.tcl``       delay-cell swaps and surplus hold buffers on inputs, Vt swaps, hold buffers
-``flow/hooks/grt_record.tcl``       slow-corner arrivals at the 500 worst setup endpoints
-``flow/hooks/check_placed.tcl``     CI checks of the placed block in one mode
-``flow/eco/extract.tcl``            extraction of the routed block in a session of its own
-``flow/eco/eco.tcl``                timing ECO on the routed block (section 8)
-``flow/eco/vt_extract.tcl``         extraction of the ECO's routed block in a session of its own
-``flow/eco/vt_eco.tcl``             threshold-voltage swaps for slew and setup on the extracted ECO block (section 8)
-``flow/views/abstract.tcl``         abstract LEF and netlist
-``flow/views/corner.tcl``           SPEF and Liberty timing model of one corner (``views.sdc``)
-``flow/views/sdc.tcl``              plain SDC and insertion delays of one mode
-``flow/views/timing.tcl``           written SDC of one mode timed on the netlist view
-``flow/views/check.tcl``            read-back checks of the hand-off views
-``flow/report/*``                   layout pictures of the placed and the routed block
-==================================  ========================================================================
+====================================  ========================================================================
+Script                                Function
+====================================  ========================================================================
+``flow/platform/generate.tcl``        production copy of the kit in ``build/platform/asap7`` (section 3)
+``flow/platform/layer_rc.tcl``        per-layer wire RC fitted to the block's extraction (section 5)
+``flow/flow.sdc``                     functional constraints with ``scan_en`` left free
+``flow/hooks/synth_report.tcl``       cell, flop, area and Vt summary, and a stop on any barred cell
+``flow/floorplan/die_size.tcl``       frozen die and core outline, checked against the synthesized area, into ``build/flow/die.mk``
+``flow/floorplan/pins.tcl``           ports by edge, in register bit order
+``flow/floorplan/macros.tcl``         zones from register counts, lane and lock macros, halos
+``flow/floorplan/lock_channel.tcl``   row segments and taps removed between the lock macro columns
+``flow/floorplan/pdn.tcl``            power grid from the M1 and M2 rails to the M9 straps
+``flow/scan/swap.tcl``                every plain flop rebuilt as its scan twin
+``flow/scan/stitch.tcl``              chains stitched by placement, one clock per chain, scan-output buffers
+``flow/hooks/port_buffers.tcl``       port buffers set back at their pins before sizing
+``flow/scan/enable_tree.tcl``         scan-enable buffer tree built by sink location
+``flow/scan/reorder.tcl``             scan chains reordered by clock leaf, distance and leaf latency once the tree is built
+``flow/hooks/post_place.tcl``         setup repair to the placement margin
+``flow/hooks/supply.tcl``             supply connections of the cells that a stage adds
+``flow/clock/pre_cts.tcl``            clock wires estimated on M5, SRAM clock sinks (or their gates) taken off the clock net
+``flow/clock/timer_check.tcl``        the timer told of odb reconnections, with the largest arrival change printed
+``flow/clock/root_buffer.tcl``        buffer at the clk pin ahead of the root buffers
+``flow/clock/leaf_places.tcl``        leaf buffers set among their registers
+``flow/clock/upper_split.tcl``        wide upper clock nets split among buffers at the centres of their leaf groups
+``flow/clock/balance.tcl``            leaf buffers, clock gates and outlying registers moved to matching taps
+``flow/clock/port_leaves.tcl``        late leaves of the fabric input registers fed from earlier taps
+``flow/clock/macro_clock.tcl``        SRAM clock pins and their gates driven from taps ahead of the registers
+``flow/hooks/scan_hold.tcl``          scan hops inside one leaf repaired to their own hold margin
+``flow/hooks/cts.tcl``                tree scripts, then setup and hold repair with the tree in place
+``flow/hooks/pre_grt.tcl``            layer adjustments, M2 and M3 kept out of the die margin, the global-route margin
+``flow/hooks/post_grt.tcl``           timing edits, supplies and the arrival record after global routing
+``flow/eco/timing_edits.tcl``         delay-cell swaps and surplus hold buffers on inputs, Vt swaps, hold buffers
+``flow/hooks/grt_record.tcl``         slow-corner arrivals at the 500 worst setup endpoints
+``flow/hooks/check_placed.tcl``       CI checks of the placed block in one mode
+``flow/eco/extract.tcl``              extraction of the routed block in a session of its own
+``flow/eco/eco.tcl``                  timing ECO on the routed block (section 8)
+``flow/eco/vt_extract.tcl``           extraction of the ECO's routed block in a session of its own
+``flow/eco/vt_eco.tcl``               threshold-voltage swaps for slew and setup on the extracted ECO block (section 8)
+``flow/views/abstract.tcl``           abstract LEF and netlist
+``flow/views/corner.tcl``             SPEF and Liberty timing model of one corner (``views.sdc``)
+``flow/views/sdc.tcl``                plain SDC and insertion delays of one mode
+``flow/views/timing.tcl``             written SDC of one mode timed on the netlist view
+``flow/views/check.tcl``              read-back checks of the hand-off views
+``flow/report/*``                     layout pictures of the placed and the routed block, reports for the run records (section 8.1)
+====================================  ========================================================================
 
 3 Technology set-up
 ===================
@@ -353,6 +362,8 @@ Setting                         Value   Covers
 ``SETUP_SLACK_MARGIN``          0 ps    every other repair
 ``HOLD_SLACK_MARGIN``           20 ps   hold loss from global route to extraction at FF, 13.3 ps at
                                         the 99th percentile and 21.8 ps at most (P10)
+``SHIFT_HOLD_SLACK_MARGIN``     8 ps    scan hops inside one leaf, which read at least 8.3 ps at FF
+                                        without their buffers on release 1.3 (P35)
 ==============================  ======  ===============================================================
 
 ``flow/hooks/post_place.tcl`` repairs setup to the placement margin with ideal
@@ -508,11 +519,13 @@ run P25, and 2 h 09 min with a peak of
 19.3 GB in run P22 (release 1.0). In P27 the flow to GDS, with the ECO and
 ``vt_eco`` stages, took 1 h 39 min, the views 9.5 min, ``signoff run``
 21 min and the own checks 5.5 min (record ``runs/p27_make_signoff.rst``).
-Run P33 (release 1.3), which builds the base and then the lock ECO, took
-3 h 7 min: the base flow to GDS 1 h 57 min, the ECO stages 34 min (22 min of
-them in ``eco-route``, peak 16.9 GB), the ECO block's views 9 min, ``signoff
-run`` 19 min and the own checks of both blocks 7.6 min (record
-``runs/p33_release.rst``). Run P10, whose tree still had the tree builder's
+Run P33 (release 1.3) took 3 h 7 min at commit e3aa86a, whose ``make
+signoff`` built the release 1.2 base and then wrote the lock change in as an
+ECO (Boehmite-AMO Release Notes, section 2.3). Its base flow to GDS took
+1 h 57 min, the ECO stages 34 min (22 min of them in ``eco-route``, peak
+16.9 GB), the ECO block's views 9 min, ``signoff run`` 19 min and the own
+checks of both blocks 7.6 min (record of run P33). The one-pass flow builds
+one block, as run P27 did. Run P10, whose tree still had the tree builder's
 non-default rule, took 3 h 00 min and 37.8 GB. The flow stages took the times
 below.
 
@@ -611,65 +624,25 @@ block of run P14 in runs P15, P17 and P18, with no router marker and clean DRC
 and LVS, in 20 to 26 minutes at 12 threads. The results of the ECO are given in
 its run record. Runs P20 and P22 ran it inside ``make signoff``.
 
-8.1 Lock ECO
-------------
+8.1 Lock change and block reports
+---------------------------------
 
-The lock change of release 1.3 is written into the base block's final
-database by ``eco/eco.mk``. The base is built from the release 1.2 sources
-(``make release-sources``), and the current RTL is synthesized in the flow's
-variant ``eco`` only as the reference that the equivalence check compares
-with. A whole synthesis cannot serve as the patch: ABC maps the flat design as
-one network, and a synthesis of the new RTL matched only 30,204 of the base's
-53,442 logic cells by structure (record of run P30).
+The lock change of release 1.3 was written into the routed block of release
+1.2 by ECO stages of its own, which the ``make signoff`` of commit e3aa86a
+still runs (Boehmite-AMO Release Notes, section 2.3). Those stages, the
+release 1.2 patch and the ECO's sign-off configuration are no longer part of
+the flow. The flow builds the current RTL in one pass, the lock change
+included, and the ``eco`` and ``vt_eco`` stages above are the only edits of
+the routed block.
 
-The change's new logic is written as a module of its own,
-``eco/lock_release.v``, whose inputs are registers of the base block and the
-lock macros' enable pins. ``eco/synth.tcl`` maps it with the flow's libraries
-and barred cells, ``eco/lock_release.py`` turns its cells into an edit list
-against the base netlist's names, and ``eco/edit.tcl`` writes them into the
-database: new cells, the taps, the two outputs that take over the macro enables
-and the non-parity loads of the entry valid bits, the new registers as scan
-flops behind their nearest register on a chain with room, on that register's
-clock leaf and scan enable. A base net that the change loads with more than
-eight inputs (the stage-1 set registers, 29 to 35 loads each, and the reset
-synchronizer, 22) gets a buffer that takes those loads.
-
-The new cells are seated by the global placer with every base cell locked, at
-the flow's placement density and in its routability mode, and then legalized.
-Between the two, ``repair_design`` mends slew and capacitance on the
-placement's parasitics, 20% under the limits, with every base cell and every
-base net that the change does not load marked do-not-touch; without it,
-sign-off found 51 of the change's load pins over the slew limit (run P32).
-Filler and decap cells are taken out for the placer and every one that no new
-cell covers is put back under its own name. Two earlier ways to seat them
-failed in routing (records of runs P31 and P32): the centres of each cell's
-connections crowded the lock's queue registers, and moving each cell to the
-nearest square of 5 um under 65% of cell area still left the router at 2,666
-markers after twelve passes (run P31), and with up to 772 markers a 10 um
-square over the new logic after three (run P32). Global
-routing follows the edits incrementally and the stage ``eco-edit`` ends there
-(``eco_1_edit.odb``).
-
-The stage ``eco-route`` (``eco/route.tcl``) takes filler out, destroys every
-signal wire, routes the block in detail from its guides, puts the base filler
-back in place and fills the gaps around the new cells. A route that kept every
-other wire stopped on ``DRT-1231`` at scan enable pins 60 to 130 um from the
-change, three times in 40 minutes, and its first pass covered the whole die
-anyway (run P32). Should the router still stop on ``DRT-1231``, the script
-destroys the wires around that pin and on the same pin of every cell of that
-master, and routes again, at most eight times.
-
-``eco/timing.tcl`` then swaps threshold voltages only on the paths under 10 ps
-of setup that pass a cell of the change.
-
-``signoff/amo_eco.toml`` signs the ECO block off with the locked limits, a
-``[frozen]`` table that keeps ports, pins, pin order, outline, placement and
-clock tree against the base's final database, and the equivalence check
-against the new RTL's synthesis.
-
-Run P33 ran these stages inside one ``make signoff`` from a clean checkout.
-Its base block came out with the DEF, netlist and SPEF of run P29, and its ECO
-block with those of run P32's last step, which ran on a copy of P31's build.
+``make lock-paths`` and ``make macro-advance`` in ``flow/flow.mk`` read one
+block each time. The first prints the worst setup slack at SS and hold slack
+at FF of each group of lock paths (``flow/report/lock_paths.tcl``), and the
+second each SRAM macro's clock advance at FF against the mean register
+arrival (``flow/report/macro_advance.tcl``). Both read the final database and
+SPEF of the flow's own results, or of the results folder that
+``REPORT_RESULTS=PATH`` names. In a build of commit e3aa86a the block of
+release 1.3 is in ``build/flow/results/asap7/amo/eco``.
 
 9 Own checks
 ============

@@ -22,12 +22,13 @@ formats and protocol rules are given in the Boehmite-AMO Interface, and the
 design in the Boehmite-AMO Specification.
 
 The figures and views in these notes are those of release 1.3 (run P33),
-unless a figure names another run. Release 1.3 writes the lock change of the
-specification (section 5.5) into the routed block of release 1.2 as an ECO
-that keeps ports, pins, pin order, outline, placement and clock tree. It
+unless a figure names another run. Release 1.3 carries the lock change of
+the Boehmite-AMO Specification, section 5.5. It was built as an ECO on the
+routed block of release 1.2 that kept its ports, pins, pin order, outline,
+placement and clock tree (Boehmite-AMO Release Notes, section 2). It
 changes no port or timing budget of the interface, only which requests on a
-contended line receive RETRY (interface section 11.3). Its views replace those
-of release 1.2 (run P27).
+contended line receive RETRY (Boehmite-AMO Interface, section 11.3). Its views
+replace those of release 1.2 (run P27).
 
 2 Clocks
 ========
@@ -185,9 +186,10 @@ flops; the other chains hold 377 or 378 (run P33).
 ================
 
 ``make views`` writes the views listed below into ``build/views`` from the
-final database, and ``make eco-views`` does the same from the ECO block's
-final database (release 1.3), each corner in an openroad session of its own with only that
-corner's Liberty loaded, and reads each one back.
+flow's final database, each corner in an openroad session of its own with
+only that corner's Liberty loaded, and reads each one back. ``make signoff``
+runs it after the flow. The views of release 1.3 were written the same way
+from its ECO block, by the ``make signoff`` of commit e3aa86a (run P33).
 
 ===================  ========================  =========================================================
 View                 File                      How it is made

@@ -1036,13 +1036,16 @@ after it.
 Path                                   Left (ps)    Estimate
 =====================================  ===========  ============================================
 register to macro input                838          transport of up to 200 um, 460 to 560 with repeaters
+register to macro clock-gate enable    733          port enable and reset term, beside the macro pin
 macro output to lane register          943          64-bit ALU and compare, with the macro's 240 ps clock-to-output
 lock data to decision register         1078         check-and-set, 600 to 740
 register to register, one transport    1078         up to 200 um, 460 to 560 with repeaters
 =====================================  ===========  ============================================
 
 The register-to-macro figure is 1,111 ps less a 135 ps advance at SS, 55 ps
-of macro setup, 33 ps of uncertainty and about 50 ps of clock-to-output. The
+of macro setup, 33 ps of uncertainty and about 50 ps of clock-to-output. A
+gated port's clock gate sees the clock about 74 ps before its macro pin, and
+its enable needs about 86 ps of setup at SS, which leaves 733 ps. The
 macro-to-register figure is 1,111 ps plus the advance, less 240 ps (218 ps
 with the derate), 33 ps of uncertainty and about 30 ps of setup.
 
@@ -1307,3 +1310,75 @@ one or two entries a queue, because the cancel takes only the entries held
 before the end of the first cycle of the set-write. The timing of section 5.5
 therefore holds with one cycle to spare.
 
+
+13 Power
+========
+
+13.1 Budget
+-----------
+
+The workload power is the figure of sign-off's power check: the final netlist with its extracted
+parasitics, at TT, with the activity of the bench's workload run, plus the 36 mW that the
+requirements assume for the macros (2 mW for each line-buffer or old-data bank and 0.5 mW for
+each lock bank). Release 1.3 drew 163.1 mW so. The budget of release 1.4 is 155.0 mW, 5% under
+it, and the table below gives release 1.3's split by class from run P35, which is the base of
+every saving predicted in this section. All figures rest on the typical-only SRAM views and are
+estimates.
+
+========================================  ==========  ==============================================
+Class                                     mW (P35)    Drawn by
+========================================  ==========  ==============================================
+macro clock pins                          96.9        40 pins, 1.345 pJ on every edge, enabled or not
+assumed macro power                       36.0        the requirements' figure, added by sign-off
+clock tree cells and nets                 10.0        2,126 buffers and 103 gates; the last level of
+                                                      the free tree draws half of it
+register clock pins                       6.9         16,367 flops, 5,774 of them clocked every edge
+combinational logic                       5.0
+macro leakage                             3.1
+register data                             2.5
+hold buffers                              0.7         15,395 cells
+port buffers                              0.7
+========================================  ==========  ==============================================
+
+13.2 Measures
+-------------
+
+The macro clock pins are the one class large enough to pay for the budget, so every port of the
+16 register-file macros is clocked through its own gate (``amo_clock_gate``, with ``scan_en`` on
+the test enable), opened by the port's enable or the core reset. Run P35 predicts 57.7 mW of
+saving from the enables' duty on the workload, 29.4% for the line buffers and 21.7% for the
+old-data banks. The old-data write enable waits on the lookup of the outstanding reads, which left
+32 ps of setup at SS in release 1.3, so the write gate opens on every read return instead, which
+the enable is a part of. The gates stand at the macro pins, ahead of the registers' clock like
+the macros themselves (section 10.6).
+
+The hold buffers cost little power but one cell in six of the block. Scan shift hops inside one
+clock leaf are repaired to their own 8 ps margin (section 11), which run P35 predicts will remove
+most of the 8,516 buffers on such hops, and the chains visit the leaves toward earlier clocks,
+which reduces the 3,401 buffers on hops across leaves.
+
+13.3 Measures left out
+----------------------
+
+The measures below were weighed with run P35's figures and left out for the reason given.
+
+======================================  ==========  ====================================================
+Measure                                 Saving      Reason
+======================================  ==========  ====================================================
+gates on the lock banks' clock pins     17.3 mW     ``ce_in`` left 28.7 ps of setup at SS in release 1.3,
+                                                    and a gate ahead of the macro clock takes more;
+                                                    the lock macro's bit-flip injection of the bench
+                                                    model acts on the next edge, which a gate would move
+gates on the read-request queue, the    \-          already gated in release 1.3, where they save
+write staging and the egress old-data               5.9 mW on the workload
+lines (section 7.3)
+gates on the four 512-bit port and      at most     their bits change on 11 to 25% of cycles, and the
+bank-interface data registers           0.47 mW     enables would lie on the fabric and memory port
+                                        each        paths, inside the port budgets of section 11
+gates on the lock queue and set-write   0.1 mW      too small for a gate and its enable logic
+entries, ``waiting_q``,                 each
+``outstanding_q``
+operand isolation of the ALU            \-          combinational logic draws 5.0 mW in all, and the
+                                                    lanes' logic is already behind the command and
+                                                    result gates
+======================================  ==========  ====================================================

@@ -159,8 +159,10 @@ close $pins
 # ------------------------------------------------------------------------------
 
 # Every pin of a register or macro except its clock is held with no toggles,
-# so what internal power remains is drawn by the clock edge. Pins are set in
-# batches by duty rounded to 0.05, as one call per pin takes hours.
+# so what internal power remains is drawn by the clock edge. All duties are
+# read before any pin is set, because a query after a change propagates the
+# activity of the whole block again. Pins are set in batches by duty rounded
+# to 0.05.
 set clock_pins {CLK rclk wclk clk}
 set held [dict create]
 foreach inst [concat $registers $macros] {

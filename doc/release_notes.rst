@@ -1,0 +1,187 @@
+..
+   ------------------------------------------------------------------------------
+   release_notes.rst
+   Releases of the amo block
+   ------------------------------------------------------------------------------
+
+==========================
+Boehmite-AMO Release Notes
+==========================
+
+1 Release 1.4
+=============
+
+Release 1.4 is in progress.
+
+2 Release 1.3
+=============
+
+Release 1.3 is the ECO block of run P33 (record of run P33), built by one
+``make signoff`` from a clean checkout. That build made the base block of
+release 1.2 from its own sources, then wrote the lock change of the
+Boehmite-AMO Specification, section 5.5, into the base's routed database as an
+ECO. The change lets a lookup take
+a slot whose release the lock has already accepted (Boehmite-AMO Design
+Review, row R4-1). Release 1.3 is the signed-off block until release 1.4 is
+signed off. ``signoff/pending`` was empty at the release, so nothing of the
+released block was unmet.
+
+RTL freeze was declared at commit 96028b9. The one RTL change of release 1.3
+after it is the lock change, whose commit gives its reason (Boehmite-AMO
+Specification, section 5.5, and Boehmite-AMO Design Review, row R3-2).
+
+2.1 Build and verdict
+---------------------
+
+The release is described by the items below.
+
+===========  ==================================================================================
+Item         Value
+===========  ==================================================================================
+Version      1.3
+Commit       e3aa86a (flow, RTL, constraints, sign-off configuration and ``runs/signoff.csv``),
+             to which later commits add the macro-advance report and documentation only
+Run          P33: ``make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8`` from a clean
+             checkout of e3aa86a, 3 h 7 min, exit 0, then
+             ``signoff run signoff/amo_eco.toml --record`` and
+             ``signoff run signoff/amo_eco.toml --release`` on its build
+Verdict      SIGNOFF PASS, 31 checks passing with ``--release``, ``lock``, ``frozen`` (7 of 7),
+             ``equiv`` (6 of 6), ``rtl`` (7 of 7), ``faults`` (3 of 3) and ``record`` included,
+             and 30 inside ``make signoff``, where ``lock`` is not applicable
+Base         SIGNOFF PASS with ``signoff/amo.toml`` on the same build, 28 checks, with the final
+             DEF, netlist and SPEF of run P29
+Own checks   every one passes, the base's (floorplan, pin sides, scan shift, four-state reset,
+             SLVT share, RC correlation, stage margins) and the ECO block's (scan shift,
+             four-state reset, SLVT share)
+Views        GDS, LEF, netlist, SPEF and Liberty at SS and FF, SDC per mode, insertion delays,
+             from the ECO block, all read back by ``make eco-views``, each Liberty view written
+             with one corner loaded
+===========  ==================================================================================
+
+2.2 Changes by the ECO
+----------------------
+
+The table below gives what the ECO changed, from the sign-off run inside
+``make signoff`` and from ``make lock-paths`` on the same build (setup at SS,
+hold at FF). The base figures are those of the base block in the same build,
+which equals the block of run P29.
+
+==========================================================  ======================  ==========================================
+Figure                                                      Base (release 1.2       Release 1.3
+                                                            rebuilt in P33)
+==========================================================  ======================  ==========================================
+cells_added, cells_removed, cells_resized, cells_moved                              1,294, 0, 0, 0 (1,275 of new logic, 13 tap
+                                                                                    buffers, 6 slew-repair buffers)
+nets_rerouted                                                                       40,477, the block routed again from its
+                                                                                    guides
+ports, pins, pin order, outline, placement, clock tree                              unchanged (``[frozen]``, 7 of 7, with the
+                                                                                    42 new registers, which join the tree as
+                                                                                    sinks, listed under ``except``)
+setup, hold (whole block)                                   +23.8 ps, +7.8 ps       +18.0 ps, +5.8 ps
+check-and-set, setup and hold                               +56.1 ps, +32.7 ps      +45.5 ps, +32.3 ps
+read-cycle compare (new), setup and hold                                            +276.0 ps, +72.8 ps
+cancel flags (new), setup and hold                                                  +550.9 ps, +32.0 ps
+lock macro enables, setup and hold                          +49.9 ps, +68.2 ps      +27.8 ps, +77.9 ps
+cell area, wire, power (estimate)                           13,438 um2, 788.4 mm,   13,600 um2, 798.7 mm, 163.1 mW
+                                                            162.9 mW
+==========================================================  ======================  ==========================================
+
+The check-and-set loses 10.6 ps, within the 56.1 ps that it has in the base.
+The worst paths of the block are base paths in both corners. The route from
+the guides lays the base nets again, which costs them 5.8 ps of setup and
+2.0 ps of hold. The bench, the gate simulations and the mutants are those of
+the release 1.3 RTL. A second run of ``eco-edit`` and ``eco-route`` on P33's
+base database gave byte-identical databases (record of run P33, section 6),
+and the ECO block's DEF, netlist and SPEF equal those of development run P32's
+last step, which ran on a copy of an earlier build.
+
+2.3 Build of the lock change
+----------------------------
+
+The ECO stages were removed from the tree after the release, and the flow now
+builds the current RTL in one pass (Boehmite-AMO Flow, section 8.1). At commit
+e3aa86a they ran as described below, and that commit's ``make signoff``
+rebuilds the release.
+
+The checkout held the RTL and bench of release 1.3. ``make release-sources``
+wrote the release 1.2 sources into ``build/release_1_2`` by applying
+``eco/release_1_2.patch``, which ``eco/release_patch.sh`` generated from the
+history, and checked every file against ``eco/release_1_2.sha256``. The base
+flow built release 1.2 from those copies. The current RTL was synthesized in
+the flow's variant ``eco`` only as the reference of the equivalence check,
+because a synthesis of the new RTL matched only 30,204 of the base's 53,442
+logic cells by structure (record of run P30).
+
+The new logic was written as a module of its own, ``eco/lock_release.v``, and
+mapped by ``eco/synth.tcl``. ``eco/lock_release.py`` turned its cells into an
+edit list against the base netlist's names, and ``eco/edit.tcl`` wrote them
+into the base block's final database, the new registers as scan flops on the
+chain and clock leaf of a nearby register. The new cells were seated by the
+global placer with every base cell locked, repaired for slew and capacitance
+20% under the limits with the base marked do-not-touch, legalized and routed
+globally (``eco-edit``). Without that repair, sign-off found 51 of the
+change's load pins over the slew limit (run P32). Two earlier ways to seat the
+cells left the router at 2,666 markers after twelve passes (run P31), and at
+up to 772 markers in a 10 um square over the new logic after three (run P32). ``eco-route`` then routed the whole block in detail from its
+guides, because a route that kept every other wire stopped on ``DRT-1231`` at
+scan enable pins 60 to 130 um from the change (run P32). ``eco-timing``
+swapped threshold voltages on the paths of the change under 10 ps of setup,
+and ``eco-finish`` wrote fill and GDS.
+
+``make eco-views`` wrote the ECO block's views into ``build/views``, and
+``make eco-own-checks`` ran the scan shift, four-state reset and SLVT checks
+on its netlist. ``signoff/amo_eco.toml`` signed the ECO block off with the
+locked limits, a ``[frozen]`` table that kept ports, pins, pin order, outline,
+placement and clock tree against the base's final database, and the
+equivalence check against the new RTL's synthesis.
+
+3 Release 1.2
+=============
+
+Release 1.2 is the routed block of run P27 (record of run P27), built by one
+``make signoff`` from a clean checkout. It is superseded by release 1.3, whose
+ECO it was the base of. The release is described by the items below.
+
+===========  ==================================================================================
+Item         Value
+===========  ==================================================================================
+Version      1.2
+Commit       d355a9a (the flow, RTL and constraints of 8cea345, with ``runs/signoff.csv``
+             recorded from P27)
+Run          P27: ``make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8`` from a clean
+             checkout of 8cea345, then ``signoff run signoff/amo.toml --record`` and
+             ``signoff run signoff/amo.toml --release`` on its build
+Verdict      SIGNOFF PASS, 28 checks passing (``--release`` at d355a9a), the record check
+             included
+Own checks   every one passes on the same build (scan shift, four-state reset, floorplan and pin
+             sides, SLVT share, RC correlation, stage margins)
+Views        GDS, LEF, netlist, SPEF and Liberty at SS and FF, SDC per mode, insertion delays,
+             all read back by ``make views``
+===========  ==================================================================================
+
+The release carries no listed miss. At commit e3aa86a, ``make base-signoff``
+builds release 1.2 alone from the patched sources, as run P29 did, and signs it
+off with ``signoff/amo.toml`` of that commit, with its views in
+``build/views_base``.
+
+4 Releases 1.1 and 1.0
+======================
+
+Release 1.1 (commit 5a98b2e, run P26, record of release 1.1) was built from a
+copy of run P25's build rather than from a clean checkout. Release 1.0 (commit
+f1dd25f, run P22) was SIGNOFF FAIL. Both are superseded.
+
+5 Zones after placement
+=======================
+
+The zone widths and densities after placement in run P4 (commit 96028b9),
+from the floorplan check, are given below from west to east.
+
+=================  ========  ==================
+Zone               Width     Density
+=================  ========  ==================
+west ports         29.3 um   49.2%
+control            44.5 um   49.8%
+word lanes         120.0 um  49.2%
+east ports         31.2 um   37.7% (limit 60%)
+=================  ========  ==================
