@@ -8,8 +8,9 @@
 # read up to 204.8 ps of input slew at TT while the driver's output read 12 ps,
 # because the wire's resistance sits ahead of the whole load (run P35). Each
 # such net keeps its driver, and its leaves are shared among new buffers, each
-# set at the centre of a group of nearby leaves. The split runs before the
-# balance step, which then brings the lines' leaves back to the mean.
+# set at the centre of a group of nearby leaves. A dummy load of the tree
+# builder stays on the driver's net. The split runs before the balance step,
+# which then brings the lines' leaves back to the mean.
 set split_min_loads   8
 set split_min_span_um 40
 set split_group_size  5
@@ -93,6 +94,9 @@ foreach net [$block getNets] {
       continue
     }
     set name [[$iterm getInst] getName]
+    if {[string match clkload* $name]} {
+      continue
+    }
     if {![string match clkbuf_leaf_* $name]} {
       set leaves_only 0
       break
