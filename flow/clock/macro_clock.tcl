@@ -91,9 +91,22 @@ puts "macro_clock: [llength $taps] tap points"
 # A two-port macro loads its clock with 50 fF, so a strong buffer sits at its
 # clock pins, fed by a smaller one beside the tap
 #
-# A net takes one feed at most, so that no feed slows the taps of another.
+# A net takes two feeds at most, so that few feeds slow the taps of another.
+# The gated ports aim so early that only the first levels of the tree qualify,
+# so a macro that finds no net with room takes the nearest net regardless.
 set ::feed_taps [dict create]
+set ::feeds_per_net 2
 proc nearest_tap {taps target window_start x0 y0 {own ""}} {
+  foreach limit [list $::feeds_per_net 1000] {
+    set tap [nearest_tap_within $taps $target $window_start $x0 $y0 $own $limit]
+    if {$tap ne ""} {
+      return $tap
+    }
+  }
+  return ""
+}
+
+proc nearest_tap_within {taps target window_start x0 y0 own limit} {
   for {set window $window_start} {$window <= 400} {incr window 20} {
     set best ""
     set best_distance 1e12
@@ -102,7 +115,8 @@ proc nearest_tap {taps target window_start x0 y0 {own ""}} {
       if {$arrival > $target || $arrival < $target - $window} {
         continue
       }
-      if {[dict exists $::feed_taps $net] && [dict get $::feed_taps $net] ne $own} {
+      set others [llength [lsearch -all -inline -not -exact [expr {[dict exists $::feed_taps $net] ? [dict get $::feed_taps $net] : {}}] $own]]
+      if {$others >= $limit} {
         continue
       }
       set distance [expr {abs($x - $x0) + abs($y - $y0)}]
@@ -230,7 +244,7 @@ foreach macro $macros {
   [$feed findITerm Y] connect $feed_net
   [$drive findITerm A] connect $feed_net
   [$feed findITerm A] connect $tap_net
-  dict set ::feed_taps $tap_net [$feed getName]
+  dict lappend ::feed_taps $tap_net [$feed getName]
   place_feed $feed $drive $x $y $px $py
   lappend feeds [list $macro $feed $drive $px $py $macro_pins]
   incr index
@@ -267,8 +281,9 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
       set tap [nearest_tap $taps [expr {$feed_arrival - $error_ps + 5}] 10 $px $py [$feed getName]]
       if {$tap ne ""} {
         lassign $tap tap_net x y arrival
-        dict unset ::feed_taps [$input getNet]
-        dict set ::feed_taps $tap_net [$feed getName]
+        set old_net [$input getNet]
+        dict set ::feed_taps $old_net [lsearch -all -inline -not -exact [dict get $::feed_taps $old_net] [$feed getName]]
+        dict lappend ::feed_taps $tap_net [$feed getName]
         $input disconnect
         $input connect $tap_net
         place_feed $feed $drive $x $y $px $py
