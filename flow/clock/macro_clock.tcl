@@ -141,7 +141,7 @@ proc place_feed {feed drive x y px py} {
   set dbu   [$block getDbUnitsPerMicron]
   $feed setLocation $x $y
   set feed_net    [[$feed findITerm Y] getNet]
-  set drive_input [$drive findITerm A]
+  set drive_input [chain_input $feed $drive]
   set name        [string map {clkbuf_macro_feed_ clkbuf_macro_mid_} [$feed getName]]
   set repeater    [$block findInst $name]
   set long        [expr {abs($x - $px) + abs($y - $py) > $::repeater_um * $dbu}]
@@ -164,6 +164,63 @@ proc place_feed {feed drive x y px py} {
   if {$long} {
     $repeater setLocation [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]
   }
+}
+
+# Trim buffers stand at the drive, ahead of it, and add a delay that does not
+# depend on any wire. The feeds aim early, and each pass adds a trim where the
+# macro is early or takes one away where it is late; a late macro without a
+# trim moves its feed to an earlier tap. Moving feeds alone did not converge,
+# because each move loads the taps of other feeds (run P36's first trees left
+# macros 54 ps off after three passes).
+set ::feed_trims [dict create]
+set trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set trim_early_ps 20
+proc chain_input {feed drive} {
+  set trims [expr {[dict exists $::feed_trims [$feed getName]] ? [dict get $::feed_trims [$feed getName]] : {}}]
+  if {[llength $trims] > 0} {
+    return [[lindex $trims 0] findITerm A]
+  }
+  return [$drive findITerm A]
+}
+
+proc add_trim {feed drive master} {
+  set block [ord::get_db_block]
+  set name  [$feed getName]
+  set trims [expr {[dict exists $::feed_trims $name] ? [dict get $::feed_trims $name] : {}}]
+  set index [llength $trims]
+  set trim_name [string map {clkbuf_macro_feed_ clkbuf_macro_trim_} $name]_$index
+  while {[$block findInst $trim_name] ne "NULL"} {
+    incr index
+    set trim_name [string map {clkbuf_macro_feed_ clkbuf_macro_trim_} $name]_$index
+  }
+  set trim  [odb::dbInst_create $block $master $trim_name]
+  lassign [$drive getLocation] x y
+  $trim setLocation $x $y
+  $trim setPlacementStatus PLACED
+  set trim_net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $trim_name]]
+  $trim_net setSigType CLOCK
+  set input [chain_input $feed $drive]
+  set net   [$input getNet]
+  $input disconnect
+  [$trim findITerm A] connect $net
+  [$trim findITerm Y] connect $trim_net
+  $input connect $trim_net
+  dict set ::feed_trims $name [linsert $trims 0 $trim]
+}
+
+proc remove_trim {feed drive} {
+  set name  [$feed getName]
+  set trims [dict get $::feed_trims $name]
+  set trim  [lindex $trims 0]
+  set input [$trim findITerm A]
+  set net   [$input getNet]
+  set trim_net [[$trim findITerm Y] getNet]
+  set load  [expr {[llength $trims] > 1 ? [[lindex $trims 1] findITerm A] : [$drive findITerm A]}]
+  $load disconnect
+  odb::dbInst_destroy $trim
+  odb::dbNet_destroy $trim_net
+  $load connect $net
+  dict set ::feed_trims $name [lrange $trims 1 end]
 }
 
 set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -218,7 +275,7 @@ foreach macro $macros {
     $gate setLocation [$pin_box xMin] [$pin_box yMin]
     incr gate_index
   }
-  set macro_target [expr {$gated ? $target - $macro_gate_ps : $target}]
+  set macro_target [expr {($gated ? $target - $macro_gate_ps : $target) - $trim_early_ps}]
 
   set tap [nearest_tap $taps $macro_target $tap_window_ps $px $py]
   if {$tap eq ""} {
@@ -254,9 +311,8 @@ foreach macro $macros {
 # Correction
 # ------------------------------------------------------------------------------
 
-# The feed is moved to another tap by the error measured at the macro pins.
-# A move changes the load of both taps, so the moves are made twice and the
-# third pass only measures.
+# Each pass corrects every macro by the error measured at its pins, and the
+# last pass only measures.
 set wanted [expr {$mean_arrival - $macro_advance_ps}]
 set all_macro_pins {}
 foreach feed_entry $feeds {
@@ -264,12 +320,14 @@ foreach feed_entry $feeds {
     lappend all_macro_pins [get_pins $pin]
   }
 }
-set last_pass 3
+set last_pass 6
+set window_ps 12
 for {set pass 1} {$pass <= $last_pass} {incr pass} {
   estimate_parasitics -placement
   timer_check "macro_clock pass $pass" $all_macro_pins
   set taps [collect_taps]
   set worst_error 0.0
+  set edits 0
   foreach feed_entry $feeds {
     lassign $feed_entry macro feed drive px py macro_pins
     set macro_arrival [tcl::mathfunc::max {*}[lmap pin $macro_pins {get_property [get_pins $pin] arrival_max_rise}]]
@@ -277,8 +335,15 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
     set feed_arrival [get_property [get_pins -of_objects [get_cells [$feed getName]] -filter "name == A"] arrival_max_rise]
     set error_ps [expr {$macro_arrival - $wanted}]
     set worst_error [expr {max($worst_error, abs($error_ps))}]
-    if {$pass < $last_pass && abs($error_ps) > 12} {
-      set tap [nearest_tap $taps [expr {$feed_arrival - $error_ps + 5}] 10 $px $py [$feed getName]]
+    set trims [expr {[dict exists $::feed_trims [$feed getName]] ? [llength [dict get $::feed_trims [$feed getName]]] : 0}]
+    if {$pass < $last_pass && $error_ps < -$window_ps} {
+      add_trim $feed $drive $trim_master
+      incr edits
+    } elseif {$pass < $last_pass && $error_ps > $window_ps && $trims > 0} {
+      remove_trim $feed $drive
+      incr edits
+    } elseif {$pass < $last_pass && $error_ps > $window_ps} {
+      set tap [nearest_tap $taps [expr {$feed_arrival - $error_ps - $trim_early_ps}] 10 $px $py [$feed getName]]
       if {$tap ne ""} {
         lassign $tap tap_net x y arrival
         set old_net [$input getNet]
@@ -287,12 +352,13 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
         $input disconnect
         $input connect $tap_net
         place_feed $feed $drive $x $y $px $py
+        incr edits
       }
     }
-    puts [format "macro_clock: pass %d %-40s at %6.1f ps, %+6.1f ps from the wanted %6.1f ps" \
-      $pass $macro $macro_arrival $error_ps $wanted]
+    puts [format "macro_clock: pass %d %-40s at %6.1f ps, %+6.1f ps from the wanted %6.1f ps, %d trims" \
+      $pass $macro $macro_arrival $error_ps $wanted $trims]
   }
-  puts [format "macro_clock: pass %d, largest error %.1f ps" $pass $worst_error]
+  puts [format "macro_clock: pass %d, largest error %.1f ps, %d edits" $pass $worst_error $edits]
 }
 
 estimate_parasitics -placement
