@@ -930,16 +930,21 @@ The tree is built in nine steps, each a script of the flow.
    about twice as much setup at SS. Groups of up to four such leaves within
    30 um are therefore fed by a ``BUFx24`` of their own from an earlier tap
    within 60 um, aimed 5 ps ahead of the mean.
-8. Each macro gets a ``BUFx24`` at its clock pins, fed by a ``BUFx12f``
-   beside a tap of the free tree that is ahead of every clock gate. A feed
-   longer than 50 um gets a ``BUFx12f`` halfway, because its wire sets the
-   slew at its end (122.5 ps at SS in release 1.3). A gated port's clock gate
-   stands at the macro pin with a ``BUFx12f`` after it, since the gate cell of
-   the production list drove the 25 fF pin with over 400 ps of slew at SS in
-   the first trial tree of release 1.4. The taps are chosen 135 ps ahead of the
-   mean arrival at SS, less a further 74 ps for a gated port, and corrected
-   twice by the arrival measured at the macro pins. The long wire to the macro
-   loads the feed alone and slows no other branch.
+8. Each macro is fed by a ``BUFx12f`` beside a tap of the free tree that is
+   ahead of every clock gate, and a lock bank gets a ``BUFx24`` at its clock
+   pin. A feed longer than 50 um gets a ``BUFx12f`` halfway, because its wire
+   sets the slew at its end (122.5 ps at SS in release 1.3). A gated port's
+   clock gate stands at the macro pin with a ``BUFx12f`` after it, since the
+   gate cell of the production list drove the 25 fF pin with over 400 ps of
+   slew at SS in the first trial tree of release 1.4, and the feed drives the
+   two gates of a macro directly. The taps are chosen 155 ps ahead of the mean
+   arrival at SS, 40 ps more for a gated macro, so that every macro starts
+   early. Each of five passes then adds a ``BUFx4`` trim at the macro where it
+   is over 12 ps early against the aim of 135 ps, takes one away where it is
+   late, and moves a late feed without a trim to an earlier tap. Moving the
+   feeds alone did not converge, because every move loads the taps of other
+   feeds. The long wire to the macro loads the feed alone and slows no other
+   branch.
 9. Each scan chain keeps its flops and its ends and visits the flops of one
    leaf in a row. The next leaf is the nearest, with 1 um added for each
    picosecond by which it is clocked later than the leaf in hand, so that most

@@ -14,7 +14,7 @@
 # net, whose other branches would otherwise be slowed by it.
 set macro_advance_ps  135
 set macro_buffer_ps   70
-set macro_gate_ps     74
+set macro_gate_ps     40
 set tap_window_ps     40
 
 set block  [ord::get_db_block]
@@ -136,15 +136,15 @@ proc nearest_tap_within {taps target window_start x0 y0 own limit} {
 # gets a buffer halfway, because the wire's own delay sets the slew at its end
 # (122.5 ps at SS on release 1.3, run P35).
 set ::repeater_um 50
-proc place_feed {feed drive x y px py} {
+proc place_feed {feed x y px py} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   $feed setLocation $x $y
-  set feed_net    [[$feed findITerm Y] getNet]
-  set drive_input [chain_input $feed $drive]
-  set name        [string map {clkbuf_macro_feed_ clkbuf_macro_mid_} [$feed getName]]
-  set repeater    [$block findInst $name]
-  set long        [expr {abs($x - $px) + abs($y - $py) > $::repeater_um * $dbu}]
+  set feed_net [[$feed findITerm Y] getNet]
+  set loads    [chain_loads $feed]
+  set name     [string map {clkbuf_macro_feed_ clkbuf_macro_mid_} [$feed getName]]
+  set repeater [$block findInst $name]
+  set long     [expr {abs($x - $px) + abs($y - $py) > $::repeater_um * $dbu}]
   if {$long && $repeater eq "NULL"} {
     set repeater [odb::dbInst_create $block [$feed getMaster] $name]
     $repeater setPlacementStatus PLACED
@@ -152,38 +152,50 @@ proc place_feed {feed drive x y px py} {
     $repeater_net setSigType CLOCK
     [$repeater findITerm Y] connect $repeater_net
     [$repeater findITerm A] connect $feed_net
-    $drive_input disconnect
-    $drive_input connect $repeater_net
+    move_loads $loads $repeater_net
   } elseif {!$long && $repeater ne "NULL"} {
     set repeater_net [[$repeater findITerm Y] getNet]
-    $drive_input disconnect
+    foreach load $loads {
+      $load disconnect
+    }
     odb::dbInst_destroy $repeater
     odb::dbNet_destroy $repeater_net
-    $drive_input connect $feed_net
+    move_loads $loads $feed_net
   }
   if {$long} {
     $repeater setLocation [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]
   }
 }
 
-# Trim buffers stand at the drive, ahead of it, and add a delay that does not
-# depend on any wire. The feeds aim early, and each pass adds a trim where the
-# macro is early or takes one away where it is late; a late macro without a
-# trim moves its feed to an earlier tap. Moving feeds alone did not converge,
-# because each move loads the taps of other feeds (run P36's first trees left
-# macros 54 ps off after three passes).
-set ::feed_trims [dict create]
-set trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set trim_early_ps 20
-proc chain_input {feed drive} {
-  set trims [expr {[dict exists $::feed_trims [$feed getName]] ? [dict get $::feed_trims [$feed getName]] : {}}]
-  if {[llength $trims] > 0} {
-    return [[lindex $trims 0] findITerm A]
+proc move_loads {loads net} {
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
   }
-  return [$drive findITerm A]
 }
 
-proc add_trim {feed drive master} {
+# Trim buffers stand at the macro, at the end of its chain, and add a delay
+# that does not depend on any wire. The feeds aim early, and each pass adds a
+# trim where the macro is early or takes one away where it is late; a late
+# macro without a trim moves its feed to an earlier tap. Moving feeds alone
+# did not converge, because each move loads the taps of other feeds (run
+# P36's first trees left macros 54 ps off after three passes).
+set ::feed_trims [dict create]
+set ::feed_sinks [dict create]
+set trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set trim_early_ps 20
+
+# The pins at the end of a macro's chain: the first trim, else the sinks (the
+# drive buffer, or the gates of a gated macro, which need no drive)
+proc chain_loads {feed} {
+  set name [$feed getName]
+  if {[dict exists $::feed_trims $name] && [llength [dict get $::feed_trims $name]] > 0} {
+    return [list [[lindex [dict get $::feed_trims $name] 0] findITerm A]]
+  }
+  return [dict get $::feed_sinks $name]
+}
+
+proc add_trim {feed x y master} {
   set block [ord::get_db_block]
   set name  [$feed getName]
   set trims [expr {[dict exists $::feed_trims $name] ? [dict get $::feed_trims $name] : {}}]
@@ -193,34 +205,33 @@ proc add_trim {feed drive master} {
     incr index
     set trim_name [string map {clkbuf_macro_feed_ clkbuf_macro_trim_} $name]_$index
   }
-  set trim  [odb::dbInst_create $block $master $trim_name]
-  lassign [$drive getLocation] x y
+  set trim [odb::dbInst_create $block $master $trim_name]
   $trim setLocation $x $y
   $trim setPlacementStatus PLACED
   set trim_net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $trim_name]]
   $trim_net setSigType CLOCK
-  set input [chain_input $feed $drive]
-  set net   [$input getNet]
-  $input disconnect
+  set loads [chain_loads $feed]
+  set net   [[lindex $loads 0] getNet]
+  move_loads $loads $trim_net
   [$trim findITerm A] connect $net
   [$trim findITerm Y] connect $trim_net
-  $input connect $trim_net
   dict set ::feed_trims $name [linsert $trims 0 $trim]
 }
 
-proc remove_trim {feed drive} {
+proc remove_trim {feed} {
   set name  [$feed getName]
   set trims [dict get $::feed_trims $name]
   set trim  [lindex $trims 0]
-  set input [$trim findITerm A]
-  set net   [$input getNet]
+  set net   [[$trim findITerm A] getNet]
   set trim_net [[$trim findITerm Y] getNet]
-  set load  [expr {[llength $trims] > 1 ? [[lindex $trims 1] findITerm A] : [$drive findITerm A]}]
-  $load disconnect
+  dict set ::feed_trims $name [lrange $trims 1 end]
+  set loads [chain_loads $feed]
+  foreach load $loads {
+    $load disconnect
+  }
   odb::dbInst_destroy $trim
   odb::dbNet_destroy $trim_net
-  $load connect $net
-  dict set ::feed_trims $name [lrange $trims 1 end]
+  move_loads $loads $net
 }
 
 set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -283,27 +294,37 @@ foreach macro $macros {
   }
   lassign $tap tap_net x y arrival
 
-  set drive [odb::dbInst_create $block $drive_master clkbuf_macro_$index]
-  $drive setLocation $px $py
-  $drive setPlacementStatus PLACED
-  set drive_net [odb::dbNet_create $block clknet_macro_$index]
-  $drive_net setSigType CLOCK
-  [$drive findITerm Y] connect $drive_net
-  foreach pin $pins {
-    $pin connect $drive_net
-  }
-
+  # A gated macro's gates load its chain with two small clock inputs beside
+  # the macro, so they need no drive buffer, whose delay the far macros of the
+  # south row cannot spare
   set feed [odb::dbInst_create $block $feed_master clkbuf_macro_feed_$index]
   $feed setLocation $x $y
   $feed setPlacementStatus PLACED
   set feed_net [odb::dbNet_create $block clknet_macro_feed_$index]
   $feed_net setSigType CLOCK
   [$feed findITerm Y] connect $feed_net
-  [$drive findITerm A] connect $feed_net
   [$feed findITerm A] connect $tap_net
+  if {$gated} {
+    set sinks $pins
+  } else {
+    set drive [odb::dbInst_create $block $drive_master clkbuf_macro_$index]
+    $drive setLocation $px $py
+    $drive setPlacementStatus PLACED
+    set drive_net [odb::dbNet_create $block clknet_macro_$index]
+    $drive_net setSigType CLOCK
+    [$drive findITerm Y] connect $drive_net
+    foreach pin $pins {
+      $pin connect $drive_net
+    }
+    set sinks [list [$drive findITerm A]]
+  }
+  foreach sink $sinks {
+    $sink connect $feed_net
+  }
+  dict set ::feed_sinks [$feed getName] $sinks
   dict lappend ::feed_taps $tap_net [$feed getName]
-  place_feed $feed $drive $x $y $px $py
-  lappend feeds [list $macro $feed $drive $px $py $macro_pins]
+  place_feed $feed $x $y $px $py
+  lappend feeds [list $macro $feed $px $py $macro_pins]
   incr index
 }
 
@@ -316,7 +337,7 @@ foreach macro $macros {
 set wanted [expr {$mean_arrival - $macro_advance_ps}]
 set all_macro_pins {}
 foreach feed_entry $feeds {
-  foreach pin [lindex $feed_entry 5] {
+  foreach pin [lindex $feed_entry 4] {
     lappend all_macro_pins [get_pins $pin]
   }
 }
@@ -329,7 +350,7 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
   set worst_error 0.0
   set edits 0
   foreach feed_entry $feeds {
-    lassign $feed_entry macro feed drive px py macro_pins
+    lassign $feed_entry macro feed px py macro_pins
     set macro_arrival [tcl::mathfunc::max {*}[lmap pin $macro_pins {get_property [get_pins $pin] arrival_max_rise}]]
     set input [$feed findITerm A]
     set feed_arrival [get_property [get_pins -of_objects [get_cells [$feed getName]] -filter "name == A"] arrival_max_rise]
@@ -337,10 +358,10 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
     set worst_error [expr {max($worst_error, abs($error_ps))}]
     set trims [expr {[dict exists $::feed_trims [$feed getName]] ? [llength [dict get $::feed_trims [$feed getName]]] : 0}]
     if {$pass < $last_pass && $error_ps < -$window_ps} {
-      add_trim $feed $drive $trim_master
+      add_trim $feed $px $py $trim_master
       incr edits
     } elseif {$pass < $last_pass && $error_ps > $window_ps && $trims > 0} {
-      remove_trim $feed $drive
+      remove_trim $feed
       incr edits
     } elseif {$pass < $last_pass && $error_ps > $window_ps} {
       set tap [nearest_tap $taps [expr {$feed_arrival - $error_ps - $trim_early_ps}] 10 $px $py [$feed getName]]
@@ -351,7 +372,7 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
         dict lappend ::feed_taps $tap_net [$feed getName]
         $input disconnect
         $input connect $tap_net
-        place_feed $feed $drive $x $y $px $py
+        place_feed $feed $x $y $px $py
         incr edits
       }
     }
