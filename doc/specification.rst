@@ -941,7 +941,8 @@ The tree is built in nine steps, each a script of the flow.
    arrival at SS, 40 ps more for a gated macro, so that every macro starts
    early. Each of five passes then adds a ``BUFx4`` trim at the macro where it
    is over 12 ps early against the aim of 135 ps, takes one away where it is
-   late, and moves a late feed without a trim to an earlier tap. Moving the
+   late, and in the first three passes moves a late feed without a trim to an
+   earlier tap. Moving the
    feeds alone did not converge, because every move loads the taps of other
    feeds. The long wire to the macro loads the feed alone and slows no other
    branch.

@@ -333,7 +333,8 @@ foreach macro $macros {
 # ------------------------------------------------------------------------------
 
 # Each pass corrects every macro by the error measured at its pins, and the
-# last pass only measures.
+# last pass only measures. Feeds move in the first three passes only, since a
+# move in the fifth swung macros by up to 53 ps in the trial tree.
 set wanted [expr {$mean_arrival - $macro_advance_ps}]
 set all_macro_pins {}
 foreach feed_entry $feeds {
@@ -342,6 +343,7 @@ foreach feed_entry $feeds {
   }
 }
 set last_pass 6
+set last_move_pass 3
 set window_ps 12
 for {set pass 1} {$pass <= $last_pass} {incr pass} {
   estimate_parasitics -placement
@@ -363,7 +365,7 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
     } elseif {$pass < $last_pass && $error_ps > $window_ps && $trims > 0} {
       remove_trim $feed
       incr edits
-    } elseif {$pass < $last_pass && $error_ps > $window_ps} {
+    } elseif {$pass <= $last_move_pass && $error_ps > $window_ps} {
       set tap [nearest_tap $taps [expr {$feed_arrival - $error_ps - $trim_early_ps}] 10 $px $py [$feed getName]]
       if {$tap ne ""} {
         lassign $tap tap_net x y arrival
