@@ -9,19 +9,11 @@ source $::env(PROJECT_DIR)/flow/hooks/supply.tcl
 # Scan shift paths
 # ------------------------------------------------------------------------------
 
-# The stage's repair has left the scan inputs out (pre_grt.tcl), and they are
-# repaired here to their own margin before the timing edits, in the order of
-# the stage's own repair: the resizer needs parasitics estimated after the last
-# edit (EST-0104), and the placement is legalized inside an incremental route.
-global_connect
-estimate_parasitics -global_routing
-unset_dont_use $::env(HOLD_BUFFER_CELLS)
-scan_hold_repair
-set_dont_use $::env(HOLD_BUFFER_CELLS)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_scan_hold.rpt
-global_connect
+# The stage's repair has left the scan inputs of hops inside one leaf out
+# (pre_grt.tcl). Their exception is removed here, and the timing edits below
+# buffer any of them that misses hold. The resizer cannot repair them here: it
+# stops with EST-0104 once the stage has annotated its parasitics (run P36).
+scan_hold_restore
 
 # ------------------------------------------------------------------------------
 # Delay cells and hold buffers
