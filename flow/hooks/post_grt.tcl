@@ -13,7 +13,7 @@ source $::env(PROJECT_DIR)/flow/hooks/supply.tcl
 # (pre_grt.tcl). Their exception is removed here, and the timing edits below
 # buffer any of them that misses hold. The resizer cannot repair them here: it
 # stops with EST-0104 once the stage has annotated its parasitics (run P36).
-scan_hold_restore
+unset_path_exceptions -hold -to $::scan_hold_pins
 
 # ------------------------------------------------------------------------------
 # Delay cells and hold buffers

@@ -11,8 +11,7 @@
 # see. The scan inputs of such hops therefore leave the hold repair of the
 # functional paths under a temporary exception, and are repaired afterwards
 # to SHIFT_HOLD_SLACK_MARGIN. Hops across leaves keep the functional margin.
-# The exception is removed before the stage writes its constraints. After
-# global routing the timing edits buffer the hops that miss hold instead.
+# The exception is removed before the stage writes its constraints.
 proc scan_hold_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -52,12 +51,8 @@ proc scan_hold_exclude {} {
   set_false_path -hold -to $::scan_hold_pins
 }
 
-proc scan_hold_restore {} {
-  unset_path_exceptions -hold -to $::scan_hold_pins
-}
-
 proc scan_hold_repair {} {
-  scan_hold_restore
+  unset_path_exceptions -hold -to $::scan_hold_pins
   set margin $::env(HOLD_SLACK_MARGIN)
   set ::env(HOLD_SLACK_MARGIN) $::env(SHIFT_HOLD_SLACK_MARGIN)
   repair_timing_helper -hold
