@@ -801,9 +801,12 @@ pin side faces that channel. The middle band between the macro rows is 140.4 -
 array of 29.3 x 24 um in the control zone's middle band, next to the context
 table. Macros block M1 to M4 over their area. The channel between the two lock
 columns carries the banks' pin wires only, and its row segments are removed
-after the tap cells are placed. In run P25 a lock register placed in the
-2.2 um of row left there got a clock branch routed round the banks, with
-67.2 ps of clock slew at TT.
+after the tap cells are placed, with those of the halo bands above and below
+the array. In run P25 a lock register placed in the 2.2 um of row left there
+got a clock branch routed round the banks, with 67.2 ps of clock slew at TT.
+No M5 strap crosses that width, so the segments' rails reach the grid along
+M1 only, and in run P36 a clock buffer in the band below the array saw 37 mV
+of VSS drop.
 
 The east-west buses (operands east, read data west, write data east, old data
 west) carry about 1,000 wires at any cut. They run on M4 and M6 in the middle

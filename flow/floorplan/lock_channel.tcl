@@ -32,8 +32,13 @@ if {[llength $left_edge] != 4 || [llength $right_edge] != 4} {
 }
 set channel_left   [tcl::mathfunc::max {*}$left_edge]
 set channel_right  [tcl::mathfunc::min {*}$right_edge]
-set channel_bottom [tcl::mathfunc::min {*}$bottom_edge]
-set channel_top    [tcl::mathfunc::max {*}$top_edge]
+# The rows in the halo band above and below the array are cut to the same
+# width between the halos. No M5 strap crosses that width, so their rails
+# reach the grid only along M1, and in run P36 a clock buffer placed there saw
+# 37 mV of VSS drop (5.3%). Those segments go too.
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set channel_bottom [expr {[tcl::mathfunc::min {*}$bottom_edge] - $halo_y}]
+set channel_top    [expr {[tcl::mathfunc::max {*}$top_edge] + $halo_y}]
 
 set rows 0
 set taps 0
