@@ -11,7 +11,32 @@ Boehmite-AMO Release Notes
 1 Release 1.4
 =============
 
-Release 1.4 is in progress.
+Release 1.4 is in progress. It implements the RTL of release 1.3 in one pass, with a clock gate on
+every port of the 16 register-file macros, whose clock pins drew 96.9 mW of release 1.3's 163.1 mW
+on the workload (run P35). The tree is built to a clock-path transition limit of 100 ps in both
+modes, scan hops inside one clock leaf are repaired to their own hold margin, and the lock ECO
+stages and the release 1.2 patch have left the flow. The design changes are rows R5-1 to R5-5 of
+the Boehmite-AMO Design Review, and the power budget is the Boehmite-AMO Specification, section 13.
+
+Development run P36 (record of run P36) gave SIGNOFF FAIL with 27 checks passing: ``ir`` failed on
+VSS (5.30%, at a rail segment below the lock array that commit a6772ad removes, not yet built),
+and ``record`` on the figures that the change moved, which ``runs/signoff.csv`` now holds. The
+table below sets its main figures beside release 1.3.
+
+=============================================  ====================  ====================
+Figure                                         Release 1.3 (P33)     P36
+=============================================  ====================  ====================
+power on the workload (estimate)               163.1 mW              106.7 mW
+standard cells, cell area                      89,016, 13,600 um2    81,733, 12,887 um2
+hold buffers                                   15,395                8,083
+worst clock-tree pin at SS                     200.7 ps              94.6 ps
+macro clock advance at FF                      46.0 to 114.6 ps      79.1 to 140.6 ps
+setup at SS, hold at FF                        +18.0, +5.8 ps        +21.3, +2.7 ps
+lock ECO written into the routed block         1,294 cells           none
+=============================================  ====================  ====================
+
+The release needs one clean ``make signoff`` that passes every check, the own checks with it, and
+``signoff run --release`` on its build.
 
 2 Release 1.3
 =============

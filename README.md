@@ -8,9 +8,10 @@ valid/ready 512-bit memory-controller port, and an APB slave holds configuration
 block is one flat level, `amo`, with 24 SRAM macros, built on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid, scan and repair scripts.
 
-![Placed amo, cells coloured by unit, SRAM macros in dark grey](runs/amo_placed.png)
+![Placed amo, cells coloured by unit, SRAM macros in dark grey](runs/amo_eco_placed.png)
 
-Run P27 (release 1.2): fabric ports west, lanes between the line-buffer and old-data macros, memory port east.
+Release 1.3 (run P33): fabric ports west, lanes between the line-buffer and old-data macros, memory
+port east, and the lock change's cells in amber below the lock banks.
 
 ## Status
 
@@ -21,7 +22,15 @@ line-buffer and old-data macro port in one pass, aimed at 5% less power (at most
 a 100 ps clock-path transition limit with an own clock-slew check, and at least 60 ps of clock advance
 at FF at every macro.
 
-<!-- release 1.4 status -->
+Run P36, the first one-pass build of release 1.4 (a development run, record `runs/p36_one_pass.rst`),
+gave SIGNOFF FAIL with 27 checks passing and two failing. Its workload power is 106.7 mW, 35% under
+release 1.3 and within the 155.0 mW goal. It has 81,733 standard cells (89,016 in release 1.3), 12,887
+um2 of cell area (13,600) and 8,083 hold buffers (15,395). Setup is +21.3 ps and hold +2.7 ps. All
+21,245 clock-tree pins are within 100 ps at every corner in both modes (worst 94.6 ps at SS). The `ir`
+check failed on VSS, with 5.30% at a clock buffer in a rail segment below the lock array, which commit
+a6772ad removes, not yet built. The `record` check failed because the figures moved, and
+`runs/signoff.csv` now holds P36's. The stage-margin check lost the tree stage's metrics at a manual
+restart of P36. Release 1.4 still needs one clean `make signoff` and `--release` (Open items).
 
 ## Targets and measured results
 
@@ -97,29 +106,32 @@ with a C compiler for `make model`.
 
 ## Open items
 
-`signoff/pending` is empty. The weaknesses and remaining work are listed below.
+`signoff/pending` lists what run P36 left unmet. The weaknesses and remaining work are listed below.
 
-- The ECO of release 1.3 routed the whole block again (40,477 nets in run P33), which cost base paths
-  5.8 ps of setup and 2.0 ps of hold. Its 42 registers took seven chains to 379 to 397 of 400 flops.
-- The RC correlation of release 1.3 ran on the base block's route only, not on the ECO block's.
-- The egress upper clock nets drive 14 leaf buffers each across 55 x 40 um, up to 202 ps at TT (P25),
-  because sign-off limits only register clock pins. A split at the tree stage cost timing (P28).
-- The timer reads old slews after an odb reconnection until `sta::network_changed_non_sdc` (P28), so
-  `balance.tcl` and `macro_clock.tcl` most likely read some stale figures. This was not measured.
-- Two macros (old-data lane 5, line buffer lane 2) have 46.0 to 49.2 ps of clock advance at FF (P33),
-  against the 60 ps of the Boehmite-AMO Architecture Plan, section 10. Hold at their inputs is met.
-- One lock register sits in the 2.2 um lock channel, with a clock buffer of its own from the timing ECO.
+- Release 1.4 needs one `make signoff` from a clean checkout with the IR fix (a6772ad), SIGNOFF PASS
+  with every own check, then `signoff run --release`. Run P36 is a development build (three restarts).
+- Mutants: 28 of 30 and 19 of 20 caught on the release 1.4 RTL, against 29 of 30 before. The new
+  survivor inverts the reset term of an old-data read gate's enable, which changes only that macro's
+  clock while its read enable is low. The locked bench cannot take a better test.
+- The worst clock-tree pin reads 94.6 ps at SS against the 100 ps limit, on the root net, where the
+  gated macros' feeds hang (P36).
+- Macro clock feeds end up to 32 ps late against their aim after the trim passes (P36's tree).
+- Release 1.3's ECO routed the whole block again (40,477 nets in P33); a one-pass release ends it. Its
+  RC correlation ran on the base only; P36 correlates its own route (worst -3.78%, bias -0.02%).
+- Release 1.3 has the egress upper nets at 202 ps (no transition limit), the stale timer after odb
+  reconnections (up to 37.7 ps at the fabric leaf buffers, measured in P36's trials), two macros under
+  60 ps of advance and one register in the lock channel; the release 1.4 flow addresses each.
 - The timing ECO judges its new buffers' wires by driver capacitance, which reads long wires low.
 - The M5 to M7 double-spacing trunk rule was not tried again (Boehmite-AMO Specification, section 10.6).
 - Global-route `.odb` files differ by 48 bytes between runs (P29), and detailed route was not run twice.
 - Counters 3 and 4 of Boehmite-AMO Design Review row R4-5 are not compared by the bench, now locked.
-- Hold at FF is +5.8 ps, and flat timing at the parent can read it a few picoseconds worse
-  (Boehmite-AMO Integration Notes, section 9).
+- Hold at FF is +5.8 ps in release 1.3 and +2.7 ps in P36 (shift mode), and flat timing at the
+  parent can read it a few picoseconds worse (Boehmite-AMO Integration Notes, section 9).
 - The IR figure rests on assumed bumps 50 um apart per rail and typical-only SRAM views.
 - The bench case `handoff` builds its queue depths from port edges, so a lock timing change breaks it.
-- Size: 16,367 flops against the 12,600 of the architecture plan, and 70,870 cells after synthesis
-  against the estimate of about 50,000 (Boehmite-AMO Specification, section 7.3).
-- Mutants: 29 of 30 and 19 of 20 caught (P27, P33). The survivors `u_lock.release_way[0]` and
-  `u_regs.shadow` cannot be reached from the ports in a run.
+- Size: 16,367 flops against the 12,600 of the architecture plan, and 71,101 cells after synthesis
+  (release 1.4 RTL) against the estimate of about 50,000 (Boehmite-AMO Specification, section 7.3).
+- The survivors `u_lock.release_way[0]` and `u_regs.shadow` (P27, P33, P36) cannot be reached from
+  the ports in a run.
 - An RTL simulation from all ones stops on `cancel_not_granted` before reset acts. Gate simulation is
   not affected.
