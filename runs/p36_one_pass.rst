@@ -106,8 +106,9 @@ grid along M1 only. A register-tree buffer stood there. Release 1.3 had the same
 such cell in it. Commit a6772ad removes the rows of those bands with the channel's, and has not
 been built. The record check failed on the figures that the change moved: power 106.65 against
 162.91 mW, cell area 12,887 against 13,438 um2 and wire 808,775 against 788,290 um.
-``signoff run signoff/amo.toml --record`` on this build then wrote P36's figures into
-``runs/signoff.csv``.
+``signoff run signoff/amo.toml --record`` on this build, from the project checkout with the lock
+compared, then wrote P36's 15 figures into ``runs/signoff.csv`` and gave SIGNOFF FAIL with 28
+checks passing, ``lock`` among them, and ``ir`` failing as before.
 
 The own checks passed but one: floorplan and pin sides, scan shift through all 44 chains (longest
 379), four-state reset, SLVT share (0.23%), RC correlation on this block's own route (worst

@@ -26,7 +26,8 @@ Run P36, the first one-pass build of release 1.4 (a development run, record `run
 gave SIGNOFF FAIL with 27 checks passing and two failing. Its workload power is 106.7 mW, 35% under
 release 1.3 and within the 155.0 mW goal. It has 81,733 standard cells (89,016 in release 1.3), 12,887
 um2 of cell area (13,600) and 8,083 hold buffers (15,395). Setup is +21.3 ps and hold +2.7 ps. All
-21,245 clock-tree pins are within 100 ps at every corner in both modes (worst 94.6 ps at SS). The `ir`
+21,245 clock-tree pins are within 100 ps at every corner in both modes (worst 94.6 ps at SS), and every
+macro's clock advance at FF is 79.1 to 140.6 ps (`make macro-advance`). The `ir`
 check failed on VSS, with 5.30% at a clock buffer in a rail segment below the lock array, which commit
 a6772ad removes, not yet built. The `record` check failed because the figures moved, and
 `runs/signoff.csv` now holds P36's. The stage-margin check lost the tree stage's metrics at a manual
