@@ -1090,9 +1090,12 @@ which repaired every path to 20 ps, 8,516 of the block's 15,395 hold buffers sat
 on such hops, and every one of those hops read at least 8.3 ps of hold at FF
 on the final block with its buffers taken away (run P35). The scan inputs of
 hops inside one leaf are therefore repaired to a margin of their own, 8 ps,
-after the functional paths. Hops across leaves see the arrivals move and keep
-20 ps, since on release 1.3 they lost at least 9.1 ps from the margin by the
-final block.
+after the functional paths at the tree stage. After global routing the
+resizer refuses edits in the flow's hook (EST-0104), so those hops are left
+to the timing edits, which buffer any endpoint under 0 ps. Hops across leaves
+see the arrivals move and keep 20 ps, since on release 1.3 they lost at least
+9.1 ps from the margin by the final block. Run P36 ended with +2.7 ps of hold
+at FF in shift mode.
 The per-layer RC is fitted to the block's own extraction.
 
 12 Protocol models
