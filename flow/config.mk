@@ -78,9 +78,12 @@ export POST_SYNTH_TCL         = $(PROJECT_DIR)/flow/hooks/synth_report.tcl
 export DIE_MK ?= $(WORK_HOME)/die.mk
 -include $(DIE_MK)
 
+# The rows end one row outside the macro grid's 1.08 um halo. A rail on the
+# halo's edge gets no vias from pdngen, so in run P36 the VSS rail below the
+# lock array was fed only at its ends, 48.6 um apart, and read 3.6% of drop.
 export MACRO_PLACE_HALO    = 1 1
 export MACRO_ROWS_HALO_X   = 2.16
-export MACRO_ROWS_HALO_Y   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.35
 
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan/macros.tcl
