@@ -73,7 +73,7 @@ FLOW_DIE_SIZE    = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIE_SCRIPT) RUN_LOG_NAME_S
 
 FLOW_ROUTE = $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-route
 
-.PHONY: platform synth floorplan place cts route eco vt_eco finish flow-ci
+.PHONY: platform synth floorplan place cts route eco vt_eco hold_eco finish flow-ci
 
 platform:
 	$(call flow_stage,platform,,$(FLOW_PLATFORM_INPUTS),$(FLOW_KIT_OUT)/config.mk,tclsh $(FLOW_DIR)/platform/generate.tcl $(FLOW_KIT) $(FLOW_KIT_OUT))
@@ -118,8 +118,17 @@ FLOW_VT_ECO = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco/vt_extract.tcl RUN_LOG
 vt_eco: eco
 	$(call flow_stage,vt_eco,eco,$(addprefix $(FLOW_DIR)/eco/,vt_extract.tcl vt_eco.tcl),$(FLOW_RESULTS)/5_5_vt_eco.odb,$(FLOW_VT_ECO))
 
-finish: vt_eco
-	$(call flow_stage,finish,vt_eco,,$(FLOW_RESULTS)/6_final.gds,$(FLOW_ORFS) do-finish do-gds)
+# Hold buffers on the same extracted block, with only the nets that they change
+# routed again. The result stands as 5_route.odb for the finish stage.
+FLOW_HOLD_ECO = $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold_eco \
+                && cp $(FLOW_RESULTS)/5_6_hold_eco.odb $(FLOW_RESULTS)/5_route.odb \
+                && cp $(FLOW_RESULTS)/5_6_hold_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+
+hold_eco: vt_eco
+	$(call flow_stage,hold_eco,vt_eco,$(FLOW_DIR)/eco/hold_eco.tcl,$(FLOW_RESULTS)/5_6_hold_eco.odb,$(FLOW_HOLD_ECO))
+
+finish: hold_eco
+	$(call flow_stage,finish,hold_eco,,$(FLOW_RESULTS)/6_final.gds,$(FLOW_ORFS) do-finish do-gds)
 
 # ------------------------------------------------------------------------------
 # CI gate on the placed block
