@@ -35,10 +35,12 @@ proc report_slacks {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Sign-off read hold up to 4 ps under this view (runs P18 and P23). A new
-# buffer costs about 25 ps of setup at SS with its short wires.
-set hold_floor_ps 10
-set setup_room_ps 45
+# Sign-off read hold up to 4 ps under this view in runs P18 and P23, and
+# within 1.6 ps on run P38's block. A new buffer behind a delay cell's slow
+# edge took 65 ps at SS in the trial on that block, and the session times its
+# nets without wires, so a buffer goes in only where 90 ps of setup is left.
+set hold_floor_ps 3
+set setup_room_ps 90
 set buffers_most  4
 
 report_slacks before
@@ -63,6 +65,7 @@ set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set inserted    0
 set index       0
 set hold_edits  [dict create]
+set setup_left  [dict create]
 foreach pin $hold_targets {
   set iterm [sta::sta_to_db_pin $pin]
   for {set count 0} {$count < $buffers_most} {incr count} {
@@ -90,6 +93,9 @@ foreach pin $hold_targets {
     [$buffer findITerm Y] connect $load_net
     incr inserted
   }
+  if {[dict exists $hold_edits $iterm]} {
+    dict set setup_left $iterm [get_property $pin slack_max]
+  }
 }
 puts "hold eco: $inserted hold buffers on [llength $hold_targets] endpoints under $hold_floor_ps ps"
 report_slacks buffered
@@ -98,15 +104,16 @@ report_slacks buffered
 # Placement
 # ------------------------------------------------------------------------------
 
-# Only the new buffers move. One seated more than 5 um from its endpoint is
-# taken out again with the rest of its chain, because a long wire there cost
-# up to 110 ps of setup at SS in run P13.
+# Every other cell stays where it is. In the trial on run P38's block,
+# letting the logic cells make room moved 472 of them, and global routing of
+# their nets had not ended after 18 minutes.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_late_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[$inst getPlacementStatus] ne "PLACED" || [string match hold_late_* [$inst getName]]} {
+    continue
   }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
 detailed_placement
 foreach inst $locked {
@@ -114,22 +121,35 @@ foreach inst $locked {
 }
 check_placement
 
+# A chain seated far from its endpoint is taken out again, because seats 20
+# to 40 um away cost up to 110 ps of setup at SS in run P13. In the trial on
+# run P38's block 62 of 140 endpoints found no seat within 5 um in the dense
+# west zone, and one in the core's corner none within 10 um. A chain may
+# therefore reach 10 um, or 20 um where its endpoint keeps 40 ps of setup
+# slack without the new wires.
+set seat_um     10
+set far_seat_um 20
+set far_setup_ps 40
 set reverted 0
 set nets     [dict create]
 dict for {iterm edit} $hold_edits {
   lassign $edit source_net chain
   lassign [[$iterm getInst] getLocation] x y
-  set far 0
+  set seat 0
   foreach {buffer load_net} $chain {
     lassign [$buffer getLocation] bx by
-    if {abs($bx - $x) + abs($by - $y) > 5 * $dbu} {
-      set far 1
-    }
+    set seat [expr {max($seat, abs($bx - $x) + abs($by - $y))}]
   }
+  set seat_now_um [expr {double($seat) / $dbu}]
+  set far [expr {$seat_now_um > $far_seat_um ||
+                 ($seat_now_um > $seat_um && [dict get $setup_left $iterm] < $far_setup_ps)}]
   if {$far} {
+    puts [format "hold eco: %s/%s keeps no buffer, seated %.1f um away" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $seat_now_um]
     $iterm disconnect
     $iterm connect $source_net
     foreach {buffer load_net} $chain {
+      dict unset nets $load_net
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $load_net
     }
@@ -141,16 +161,67 @@ dict for {iterm edit} $hold_edits {
   }
   dict set nets $source_net 1
 }
-puts "hold eco: buffers taken out again on $reverted endpoints, seated over 5 um away"
+puts "hold eco: buffers taken out again on $reverted endpoints"
 report_slacks placed
 
 # ------------------------------------------------------------------------------
 # Routing of the changed nets
 # ------------------------------------------------------------------------------
 
-# Every other net keeps its wires and its guides, so the router has a guide
+# The nets of every cell within 3 um of a new buffer are routed again too.
+# Kept, their wires left a neighbouring register's scan input with no access
+# point (DRT-1231) in the trial on run P38's block. Every other net keeps its wires and its guides, so the router has a guide
 # for any net that it rips up (runs P11 and P12 stopped on DRT-1231 at a net
 # without one).
+set reach [expr {3 * $dbu}]
+set bin   [expr {10 * $dbu}]
+set boxes [dict create]
+foreach inst [$block getInsts] {
+  if {![string match hold_late_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                 [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  for {set bx [expr {[lindex $area 0] / $bin}]} {$bx <= [lindex $area 2] / $bin} {incr bx} {
+    for {set by [expr {[lindex $area 1] / $bin}]} {$by <= [lindex $area 3] / $bin} {incr by} {
+      dict lappend boxes $bx,$by $area
+    }
+  }
+}
+proc near_edit {box boxes bin} {
+  foreach x [list [$box xMin] [$box xMax]] {
+    foreach y [list [$box yMin] [$box yMax]] {
+      set key [expr {$x / $bin}],[expr {$y / $bin}]
+      if {![dict exists $boxes $key]} {
+        continue
+      }
+      foreach area [dict get $boxes $key] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {![near_edit [$inst getBBox] $boxes $bin]} {
+    continue
+  }
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $net 1
+    }
+  }
+}
+puts "hold eco: $neighbours cells near the edits"
+
 foreach net [dict keys $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
