@@ -49,6 +49,7 @@ Target          ORFS step                   Project scripts, in order
                                             whose result becomes ``5_route.odb``
 ``vt_eco``      ``run`` sessions            ``eco/vt_extract.tcl``, then ``eco/vt_eco.tcl``, whose result
                                             becomes ``5_route.odb``
+``hold_eco``    ``run`` session             ``eco/hold_eco.tcl``, whose result becomes ``5_route.odb``
 ``finish``      finish, GDS                 none
 ``views``       ``run`` sessions            ``views/abstract.tcl``, ``views/corner.tcl`` per corner,
                                             ``views/sdc.tcl`` per mode, ``views/timing.tcl`` per mode and
@@ -105,6 +106,7 @@ Script                                Function
 ``flow/eco/eco.tcl``                  timing ECO on the routed block (section 8)
 ``flow/eco/vt_extract.tcl``           extraction of the ECO's routed block in a session of its own
 ``flow/eco/vt_eco.tcl``               threshold-voltage swaps for slew and setup on the extracted ECO block (section 8)
+``flow/eco/hold_eco.tcl``             hold buffers on the extracted ECO block, changed nets routed again (section 8)
 ``flow/views/abstract.tcl``           abstract LEF and netlist
 ``flow/views/corner.tcl``             SPEF and Liberty timing model of one corner (``views.sdc``)
 ``flow/views/sdc.tcl``                plain SDC and insertion delays of one mode
@@ -479,6 +481,7 @@ cts            ``hooks/cts.tcl``, ``clock/*.tcl``
 route          ``hooks/pre_grt.tcl``, ``post_grt.tcl``, ``supply.tcl``, ``grt_record.tcl``, ``eco/timing_edits.tcl``
 eco            ``eco/extract.tcl``, ``eco/eco.tcl``, ``eco/timing_edits.tcl``
 vt_eco         ``eco/vt_extract.tcl``, ``eco/vt_eco.tcl``
+hold_eco       ``eco/hold_eco.tcl``
 finish         none
 =============  ======================================================================================================
 
@@ -616,6 +619,25 @@ stage swapped one ``BUFx5`` to LVT, which took that path to +24.3 ps and the
 block's setup WNS to +13.0 ps in the flow's view, checked again on a fresh
 load of the written database.
 
+The ``hold_eco`` stage follows (``flow/eco/hold_eco.tcl``). The ECO judges
+hold on the first route's extraction and then routes the whole block again,
+and that route moved the hold of paths that it never edited. In run P38 a
+fabric input's first route carried 13.7 fF of detour that the ECO's route
+did not, and its hold at FF fell from +11.2 to -31.8 ps. The stage reads the
+``vt_eco`` stage's database with the ECO's extraction, which the swaps leave
+valid, and gives each endpoint under 3 ps of hold up to four ``BUFx2``
+buffers beside it, one at a time while 90 ps of setup is left, because the
+session times the new nets without wires and one such buffer behind a delay
+cell took 65.5 ps at SS. Every other cell is locked for the legalizer. A
+chain seated more than 10 um from its endpoint, or more than 20 um, or 10 um
+with under 40 ps of setup left, is taken out again. Only the changed nets and
+those of the cells within 3 um of a new buffer lose their wires and are
+routed again, with the guides of every net kept. Without the second group the
+router stopped on ``DRT-1231`` at a neighbouring register's scan input. On a
+copy of run P38's build the stage added 8 buffers on 10 endpoints, routed
+1,369 nets again in 13 minutes without a marker, and sign-off's slack check
+then read setup +17.0 ps and hold +0.09 ps (record of runs P37 and P38).
+
 Runs P11 and P12 routed only the nets that the edits touched, after clearing
 the guides of every other net, and their router stopped on ``DRT-1231`` at a
 pin of a net that the ECO had not touched, most likely after ripping that net
@@ -632,8 +654,8 @@ The lock change of release 1.3 was written into the routed block of release
 still runs (Boehmite-AMO Release Notes, section 2.3). Those stages, the
 release 1.2 patch and the ECO's sign-off configuration are no longer part of
 the flow. The flow builds the current RTL in one pass, the lock change
-included, and the ``eco`` and ``vt_eco`` stages above are the only edits of
-the routed block.
+included, and the ``eco``, ``vt_eco`` and ``hold_eco`` stages above are the
+only edits of the routed block.
 
 ``make lock-paths`` and ``make macro-advance`` in ``flow/flow.mk`` read one
 block each time. The first prints the worst setup slack at SS and hold slack

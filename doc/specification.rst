@@ -860,6 +860,13 @@ A stack from M5 to M8 under a full 1.5 um strap would leave M6 landing pads
 1.46 um tall, over the 640 nm maximum width of M6, so each stack keeps seven
 rows of cuts (pads of 500 and 522 nm).
 
+The core grid stops at a halo of 1.08 um around each macro, and a rail that
+lies on that edge gets no vias. The standard-cell rows therefore end one row
+further out, 1.35 um from the macro. With the rows at 1.08 um, the VSS rail
+below the lock array was fed only at its ends, 48.6 um apart, and run P37
+read 4.08% of VSS drop there and 3.59% of VDD drop on the rail above the
+array. Run P38, with the rows at 1.35 um, read 1.62% and 1.95%.
+
 10.6 Clock tree
 ---------------
 
