@@ -18,25 +18,32 @@ modes, scan hops inside one clock leaf are repaired to their own hold margin, an
 stages and the release 1.2 patch have left the flow. The design changes are rows R5-1 to R5-5 of
 the Boehmite-AMO Design Review, and the power budget is the Boehmite-AMO Specification, section 13.
 
-Development run P36 (record of run P36) gave SIGNOFF FAIL with 27 checks passing: ``ir`` failed on
-VSS (5.30%, at a rail segment below the lock array that commit a6772ad removes, not yet built),
-and ``record`` on the figures that the change moved, which ``runs/signoff.csv`` now holds. The
-table below sets its main figures beside release 1.3.
+Development run P36 (record of run P36) and the clean runs P37 and P38 (record of runs P37 and P38)
+gave SIGNOFF FAIL. P36 failed on VSS drop in a row segment below the lock array, and P37, with that
+segment removed, on the rails just below and above the array (4.08% and 3.59%). Those rails lie on
+the edge of the macro grid's halo, where the core grid has no vias, and P38's rows end one row
+further out, which took the drop to 1.95%. P37 and P38 failed hold at FF after the timing ECO's
+whole-block route, and the hold ECO stage that followed passed sign-off's slack check on a copy of
+P38's block. P38 also failed three own checks: clock slew on the root net and four fabric leaf
+feeds, the stage margins and the RC correlation. The table below sets the main figures beside
+release 1.3.
 
-=============================================  ====================  ====================
-Figure                                         Release 1.3 (P33)     P36
-=============================================  ====================  ====================
-power on the workload (estimate)               163.1 mW              106.7 mW
-standard cells, cell area                      89,016, 13,600 um2    81,733, 12,887 um2
-hold buffers                                   15,395                8,083
-worst clock-tree pin at SS                     200.7 ps              94.6 ps
-macro clock advance at FF                      46.0 to 114.6 ps      79.1 to 140.6 ps
-setup at SS, hold at FF                        +18.0, +5.8 ps        +21.3, +2.7 ps
-lock ECO written into the routed block         1,294 cells           none
-=============================================  ====================  ====================
+=============================================  ====================  ====================  ====================
+Figure                                         Release 1.3 (P33)     P36                   P38
+=============================================  ====================  ====================  ====================
+power on the workload (estimate)               163.1 mW              106.7 mW              106.5 mW
+standard cells, cell area                      89,016, 13,600 um2    81,733, 12,887 um2    80,451, 12,773 um2
+hold buffers                                   15,395                8,083                 6,927
+worst clock-tree pin at SS                     200.7 ps              94.6 ps               116.3 ps
+macro clock advance at FF                      46.0 to 114.6 ps      79.1 to 140.6 ps      79.9 to 140.1 ps
+setup at SS, hold at FF                        +18.0, +5.8 ps        +21.3, +2.7 ps        +20.7, -31.8 ps
+IR drop, VDD and VSS                           2.26%, 2.11%          1.62%, 5.30%          1.62%, 1.95%
+lock ECO written into the routed block         1,294 cells           none                  none
+=============================================  ====================  ====================  ====================
 
-The release needs one clean ``make signoff`` that passes every check, the own checks with it, and
-``signoff run --release`` on its build.
+The release needs the clock-slew, stage-margin and RC-correlation misses fixed, one clean ``make
+signoff`` that passes every check, the own checks with it, and ``signoff run --release`` on its
+build.
 
 2 Release 1.3
 =============

@@ -121,11 +121,13 @@ The own check read the slack that each stage's hook prints last:
    route      -28.36      10.00       0.00  ok
    final       16.65          -          -  -
 
-P37 read the same pattern (tree +9.87, global route -47.59 ps). In both, the global-route hook's
-timing edits reached +28.3 ps in each of their three rounds, and the fourth round, which only
-checks, turned back 11 edits of the third because their endpoints fell under the hold floor on the
-fresh estimate, which left -52.15 ps. Run P36 ended the same stage at +7.3 ps. The ECO then took
-setup back to +16.7 ps. The turned-back edits were not followed one by one.
+P37 read the same pattern (tree +9.87, global route -47.59 ps). In P38 each of the global-route
+hook's three edit rounds swapped delay cells and took hold buffers off fabric inputs until its
+own view read +28.3 ps of setup, with the swapped cells' nets timed without wires. Each next round
+started from a fresh estimate, which read -92.1 and then -73.8 ps, and turned back 68 and then 6
+edits whose endpoints had fallen under the hold floor. The fourth round, which only checks,
+turned back 11 and left -52.15 ps. The worst endpoints at that point were not listed. Run P36 ended the same stage at
++7.3 ps. The ECO took P38 back to +16.7 ps. The turned-back edits were not followed one by one.
 
 5 Clock slew
 ============
@@ -143,7 +145,23 @@ did not change how either net is built. Their placements and routes moved it by 
 P38's own check read one of the 500 worst endpoints at -5.13% (limit 5%), with a mean bias of
 -0.23%. P37 read -3.34% and -0.41%, and P36 -3.78% and -0.02%. The per-layer fit was not renewed.
 
-7 Hold ECO trials on P38's block
+7 Lock paths and macro advance
+==============================
+
+``make lock-paths`` and ``make macro-advance`` on P38's final block (the flow's own extraction,
+setup at SS and hold at FF) gave the figures below beside P36's.
+
+===================================  ==========================  ==========================
+Figure                               P36                         P38
+===================================  ==========================  ==========================
+check-and-set, setup and hold        +68.4 ps, +24.7 ps          +102.1 ps, +19.5 ps
+read-cycle compare, setup and hold   +387.4 ps, +67.2 ps         +330.7 ps, +75.8 ps
+cancel flags, setup and hold         +299.3 ps, +24.7 ps         +198.9 ps, +33.8 ps
+lock macro enables, setup and hold   +48.7 ps, +82.5 ps          +50.8 ps, +73.2 ps
+macro clock advance at FF            79.1 to 140.6 ps            79.9 to 140.1 ps
+===================================  ==========================  ==========================
+
+8 Hold ECO trials on P38's block
 ================================
 
 A stage after the threshold-voltage swaps, ``flow/eco/hold_eco.tcl``, was written for the hold
@@ -155,7 +173,7 @@ whose stamps showed every stage before it up to date.
 =====  ==========================================  ==============================================
 Trial  Settings                                    Outcome
 =====  ==========================================  ==============================================
-1      floor 10 ps, 60 ps of setup room, seats     146 buffers on 140 endpoints, 62 taken out
+1      floor 10 ps, 45 ps of setup room, seats     146 buffers on 140 endpoints, 62 taken out
        within 5 um, changed nets only              (no seat within 5 um), router stopped on
                                                    ``DRT-1231`` at ``u_apb.paddr_q[11]/SI``
 2      floor 5 ps, logic cells free to move        472 cells moved, global routing of their nets
@@ -175,7 +193,7 @@ before each buffer was too small. Trial 4 is the stage as committed (a749d25 and
 follows it). Two fabric inputs with under 90 ps of setup room kept no buffer and read -0.7 ps in
 the stage's own view and +0.09 ps at sign-off, which leaves no hold margin on them.
 
-8 Not checked
+9 Not checked
 =============
 
 Power by class, gating and the clock trees were not measured on these blocks. Hold buffers were

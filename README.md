@@ -22,16 +22,18 @@ line-buffer and old-data macro port in one pass, aimed at 5% less power (at most
 a 100 ps clock-path transition limit with an own clock-slew check, and at least 60 ps of clock advance
 at FF at every macro.
 
-Run P36, the first one-pass build of release 1.4 (a development run, record `runs/p36_one_pass.rst`),
-gave SIGNOFF FAIL with 27 checks passing and two failing. Its workload power is 106.7 mW, 35% under
-release 1.3 and within the 155.0 mW goal. It has 81,733 standard cells (89,016 in release 1.3), 12,887
-um2 of cell area (13,600) and 8,083 hold buffers (15,395). Setup is +21.3 ps and hold +2.7 ps. All
-21,245 clock-tree pins are within 100 ps at every corner in both modes (worst 94.6 ps at SS), and every
-macro's clock advance at FF is 79.1 to 140.6 ps (`make macro-advance`). The `ir`
-check failed on VSS, with 5.30% at a clock buffer in a rail segment below the lock array, which commit
-a6772ad removes, not yet built. The `record` check failed because the figures moved, and
-`runs/signoff.csv` now holds P36's. The stage-margin check lost the tree stage's metrics at a manual
-restart of P36. Release 1.4 still needs one clean `make signoff` and `--release` (Open items).
+Runs P37 and P38 (record `runs/p37_p38_one_pass.rst`) were clean one-pass builds of release 1.4, run
+side by side, and both gave SIGNOFF FAIL. Their workload power is 106.7 and 106.5 mW (goal 155.0), with
+80,451 standard cells (89,016 in release 1.3), 12,773 um2 of cell area (13,600) and 6,927 hold buffers
+(15,395) in P38. P38's rows end one row outside the macro grid's halo, which took the IR drop to 1.62%
+(VDD) and 1.95% (VSS) from P37's 3.59% and 4.08%. Hold failed at FF in both (-6.5 ps in P37, -31.8 ps in
+P38), because the timing ECO's whole-block route removed wire detours that the paths' hold rested on. A
+hold ECO stage (`flow/eco/hold_eco.tcl`) now buffers those endpoints and routes only the nets it
+changes, and on a copy of P38's block sign-off's slack check then passed (setup +17.0 ps, hold +0.09
+ps). Three own checks failed in P38: the clock-slew check (11 tree pins up to 116.3 ps at SS, on the
+clock root net and four fabric leaf feeds), the stage-margin check (the global-route edits ended at
+-52.2 ps) and the RC correlation (one endpoint at -5.13%). Release 1.4 needs these fixed, then one clean
+`make signoff` and `--release` (Open items).
 
 ## Targets and measured results
 
@@ -79,7 +81,7 @@ own-checks`. The other entry points are listed below.
 |---|---|
 | `make bench`, `make mutants` | `signoff run` of the lock, design and bench checks, then also mutants and coverage |
 | `make model` | the two Murphi models (rumur), outside CI |
-| `make synth` to `make finish` | the flow stage by stage (`eco` and `vt_eco` are the timing ECO), each redone only when its inputs change |
+| `make synth` to `make finish` | the flow stage by stage (`eco`, `vt_eco` and `hold_eco` are the timing ECO), each redone only when its inputs change |
 | `make flow-ci`, `make views`, `make own-checks` | the flow through placement with its CI gate, the hand-off views, the own checks |
 | `make lock-paths`, `make macro-advance` | lock path slack and each macro's clock advance at FF, on the final block or the results folder `REPORT_RESULTS=PATH` |
 
@@ -107,15 +109,20 @@ with a C compiler for `make model`.
 
 ## Open items
 
-`signoff/pending` lists what run P36 left unmet. The weaknesses and remaining work are listed below.
+`signoff/pending` lists what runs P37 and P38 left unmet. The weaknesses and remaining work are listed
+below.
 
-- Release 1.4 needs one `make signoff` from a clean checkout with the IR fix (a6772ad), SIGNOFF PASS
-  with every own check, then `signoff run --release`. Run P36 is a development build (three restarts).
+- Release 1.4 needs the clock-slew, stage-margin and RC-correlation misses of P38 fixed, then one
+  `make signoff` from a clean checkout with SIGNOFF PASS and every own check, and `signoff run
+  --release`. The hold ECO stage has run on copies of P38's block only.
+- The clock root net (macro feeds) and the fabric leaf feeds read 106 to 116 ps at SS in P37 and P38,
+  over the 100 ps clock-path limit; P36 read 94.6 ps on the same nets.
+- The global-route timing edits on the fabric inputs do not converge: each fresh estimate turned back
+  edits for hold and P38 ended that stage at -52.2 ps of setup. Two fabric inputs keep +0.09 ps of
+  hold after the hold ECO, for want of setup room.
 - Mutants: 28 of 30 and 19 of 20 caught on the release 1.4 RTL, against 29 of 30 before. The new
   survivor inverts the reset term of an old-data read gate's enable, which changes only that macro's
   clock while its read enable is low. The locked bench cannot take a better test.
-- The worst clock-tree pin reads 94.6 ps at SS against the 100 ps limit, on the root net, where the
-  gated macros' feeds hang (P36).
 - Macro clock feeds end up to 32 ps late against their aim after the trim passes (P36's tree).
 - Release 1.3's ECO routed the whole block again (40,477 nets in P33); a one-pass release ends it. Its
   RC correlation ran on the base only; P36 correlates its own route (worst -3.78%, bias -0.02%).
