@@ -190,7 +190,8 @@ Trial  Settings                                    Outcome
 In trial 3 a buffer behind a delay cell's slow edge took 65.5 ps at SS on
 ``fab_rx_par[60]``, and the session timed its nets without wires, so the setup room that it read
 before each buffer was too small. Trial 4 is the stage as committed at a8682a3. Two fabric inputs
-with under 90 ps of setup room kept no buffer and read -0.7 ps in the stage's own view and +0.09 ps at sign-off, which leaves no hold margin on them.
+with under 90 ps of setup room kept no buffer and read -0.7 ps in the stage's own view and
++0.09 ps at sign-off, which leaves no hold margin on them.
 
 9 Not checked
 =============
