@@ -23,27 +23,28 @@ gave SIGNOFF FAIL. P36 failed on VSS drop in a row segment below the lock array,
 segment removed, on the rails just below and above the array (4.08% and 3.59%). Those rails lie on
 the edge of the macro grid's halo, where the core grid has no vias, and P38's rows end one row
 further out, which took the drop to 1.95%. P37 and P38 failed hold at FF after the timing ECO's
-whole-block route, and the hold ECO stage that followed passed sign-off's slack check on a copy of
-P38's block. P38 also failed three own checks: clock slew on the root net and four fabric leaf
-feeds, the stage margins and the RC correlation. The table below sets the main figures beside
-release 1.3.
+whole-block route. Clean run P39 (record of run P39) added the hold ECO stage and gave SIGNOFF PASS
+from ``signoff run`` with 29 checks, but its ``make signoff`` failed on three own checks: clock slew
+on the root net and four fabric leaf feeds (116.1 ps against 100), the stage margins (the
+global-route edits ended at -52.2 ps) and the RC correlation (one endpoint at -5.13%). Release 1.4
+is therefore not signed off. The table below sets the main figures beside release 1.3.
 
 =============================================  ====================  ====================  ====================
-Figure                                         Release 1.3 (P33)     P36                   P38
+Figure                                         Release 1.3 (P33)     P36                   P39
 =============================================  ====================  ====================  ====================
 power on the workload (estimate)               163.1 mW              106.7 mW              106.5 mW
-standard cells, cell area                      89,016, 13,600 um2    81,733, 12,887 um2    80,451, 12,773 um2
-hold buffers                                   15,395                8,083                 6,927
-worst clock-tree pin at SS                     200.7 ps              94.6 ps               116.3 ps
+standard cells, cell area                      89,016, 13,600 um2    81,733, 12,887 um2    80,459, 12,773 um2
+hold buffers                                   15,395                8,083                 6,935
+worst clock-tree pin at SS                     200.7 ps              94.6 ps               116.1 ps
 macro clock advance at FF                      46.0 to 114.6 ps      79.1 to 140.6 ps      79.9 to 140.1 ps
-setup at SS, hold at FF                        +18.0, +5.8 ps        +21.3, +2.7 ps        +20.7, -31.8 ps
+setup at SS, hold at FF                        +18.0, +5.8 ps        +21.3, +2.7 ps        +17.0, +0.09 ps
 IR drop, VDD and VSS                           2.26%, 2.11%          1.62%, 5.30%          1.62%, 1.95%
 lock ECO written into the routed block         1,294 cells           none                  none
 =============================================  ====================  ====================  ====================
 
-The release needs the clock-slew, stage-margin and RC-correlation misses fixed, one clean ``make
-signoff`` that passes every check, the own checks with it, and ``signoff run --release`` on its
-build.
+The macro advance of P39 was read on P38's block, whose tree P39 shares. The release needs the three
+own checks to pass, one clean ``make signoff`` that passes every check, and ``signoff run
+--release`` on its build.
 
 2 Release 1.3
 =============

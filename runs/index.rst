@@ -55,11 +55,12 @@ P35  release 1.3 (P33 build)        measurement   \-      \-      \-      \-    
 P36  flow c4909f7, release 1.4 RTL  sign-off      +21.3   0.0     +2.7    0         0     12,887 um2 (cells), 57%
 P37  flow cc2d1f5, release 1.4 RTL  sign-off      +17.7   0.0     -6.5    0         0     12,902 um2 (cells), 57%
 P38  flow 701c68d, release 1.4 RTL  sign-off      +20.7   0.0     -31.8   0         0     12,773 um2 (cells), 56%
+P39  flow e043f31, release 1.4 RTL  sign-off      +17.0   0.0     +0.09   0         0     12,773 um2 (cells), 56%
 ===  =============================  ============  ======  ======  ======  ========  ====  ========================
 
 Records: ``p1_scan_enable.rst``, ``p2_first_placement.rst``, ``p3_clock_tree.rst``, ``p4_placement.rst``, ``p5_global_route.rst``, ``p6_scan_input_bound.rst`` (a clock-tree experiment on the database of P4, not in the table), ``p7_trial_route.rst``, ``p8_own_clock_tree.rst``, ``p9_route_signoff.rst``, ``p10_make_signoff.rst``, ``p11_eco.rst``, ``p12_eco_neighbours.rst``, ``p13_make_signoff_stop.rst``, ``p14_make_signoff.rst``, ``p15_eco_whole_route.rst`` (runs P15 to P18), ``p20_make_signoff.rst`` (runs P19 to P21), ``p22_release.rst`` (release 1.0), ``p23_make_signoff.rst`` (runs P23 and P24), ``p25_make_signoff.rst`` (runs P25 and P26), ``p26_release.rst`` (release 1.1), ``p27_make_signoff.rst`` (release 1.2), ``p28_upper_split.rst``, ``p29_base_rebuild.rst``,
 ``p30_eco_development.rst``, ``p31_lock_eco.rst``, ``p32_lock_eco.rst``, ``p33_release.rst`` (release 1.3),
-``p35_release_1_3_power.rst``, ``p36_one_pass.rst``, ``p37_p38_one_pass.rst`` (runs P37 and P38, and the hold ECO trials on P38's block). Runs P8 and P9 used 10 and 12 threads for detailed routing, and runs P10 to P14 and P19 to P28 used 8 threads for every stage and 12 for routing. Their slacks at global route are from global-route parasitics, and those of P9, P10 and P14 from ``signoff run`` on the extracted layout (setup at SS, hold at FF). The DRC column of P10 and P14 counts the markers that the sign-off deck judges. The figures of P11 and P12 are the ECO's own, on the SPEF of P10, and their DRC column is the router's count when it stopped. The figures of P13 are the global-route estimate at the end of its global-route hook, and those of P16 the ECO's own before it was stopped in routing. P15, P17 and P18 are from ``signoff run`` on the ECO's result, and those of P20, P22, P23, P24, P25 and P26 from ``signoff run`` after the ECO stage of their own ``make signoff``. Run P26 ran the ECO and every later stage again in a copy of P25's build. The figures of P27 are from ``signoff run`` inside its own ``make signoff`` from a clean checkout, and those of P28 the global-route estimate at the end of its global-route hook, where it was stopped. The figures of P21 are the global-route estimate at the end of its global-route hook. The figures
+``p35_release_1_3_power.rst``, ``p36_one_pass.rst``, ``p37_p38_one_pass.rst`` (runs P37 and P38, and the hold ECO trials on P38's block), ``p39_hold_eco.rst``. Runs P8 and P9 used 10 and 12 threads for detailed routing, and runs P10 to P14 and P19 to P28 used 8 threads for every stage and 12 for routing. Their slacks at global route are from global-route parasitics, and those of P9, P10 and P14 from ``signoff run`` on the extracted layout (setup at SS, hold at FF). The DRC column of P10 and P14 counts the markers that the sign-off deck judges. The figures of P11 and P12 are the ECO's own, on the SPEF of P10, and their DRC column is the router's count when it stopped. The figures of P13 are the global-route estimate at the end of its global-route hook, and those of P16 the ECO's own before it was stopped in routing. P15, P17 and P18 are from ``signoff run`` on the ECO's result, and those of P20, P22, P23, P24, P25 and P26 from ``signoff run`` after the ECO stage of their own ``make signoff``. Run P26 ran the ECO and every later stage again in a copy of P25's build. The figures of P27 are from ``signoff run`` inside its own ``make signoff`` from a clean checkout, and those of P28 the global-route estimate at the end of its global-route hook, where it was stopped. The figures of P21 are the global-route estimate at the end of its global-route hook. The figures
 of P29 are from ``signoff run`` inside its own ``make signoff`` from a clean checkout. P30 placed the
 lock ECO on a copy of P27's final database and was judged by the equivalence and frozen checks
 only. The row of P31 is its second attempt, whose router was stopped after twelve iterations with
@@ -75,4 +76,6 @@ signoff/amo.toml`` inside its own ``make signoff`` (SIGNOFF FAIL on ``ir`` and `
 development run of the one-pass flow on 8 threads and 12 for routing, restarted three times as its
 record gives. The figures of P37 and P38 are from ``signoff run signoff/amo.toml`` inside their own
 ``make signoff`` from clean checkouts, run side by side on 8 threads and 12 for routing (SIGNOFF
-FAIL on hold at FF in both, and on IR drop in P37).
+FAIL on hold at FF in both, and on IR drop in P37). The figures of P39 are from ``signoff run
+signoff/amo.toml`` inside its own ``make signoff`` from a clean checkout (SIGNOFF PASS), whose clone
+was moved to the commit of its hold ECO stage before that stage began, as its record gives.

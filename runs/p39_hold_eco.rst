@@ -1,0 +1,80 @@
+..
+   ------------------------------------------------------------------------------
+   p39_hold_eco.rst
+   Run P39: clean one-pass build with the hold ECO stage
+   ------------------------------------------------------------------------------
+
+=====================================================
+Run P39: clean one-pass build with the hold ECO stage
+=====================================================
+
+Run P39 was ``make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8`` in a clean clone of commit
+a749d25 with an empty ``build/``, started at 02:32 UTC. Before its ``hold_eco`` stage began, the
+clone was moved on to commit e043f31, which changes ``flow/eco/hold_eco.tcl``, ``signoff/pending``
+and documents only. No earlier stage reads those files, so each stage's key equals that of a clean
+checkout of e043f31, and the stamps of every stage up to ``vt_eco`` equal run P38's. The stages up
+to ``vt_eco`` gave P38's results again, and the ``hold_eco`` stage gave those of trial 4 on P38's
+copy (record of runs P37 and P38): 8 buffers on 10 endpoints, 1,369 nets routed again, hold at FF
+from -31.8 ps to -0.7 ps in the stage's own view.
+
+1 Verdicts
+==========
+
+``signoff run signoff/amo.toml`` inside ``make signoff`` gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 195 s
+   PASS  ir           2 of 2 items passed, 659 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS amo: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The own checks passed on the floorplan and pin sides, the scan shift through all 44 chains (longest
+379), the four-state reset and the SLVT share (0.44%), and failed on the three items of run P38, so
+``make signoff`` exited with status 2 (``signoff: failed in: own-checks``):
+
+.. code-block:: text
+
+   MISS  1 arrivals differ by more than 5% (worst -5.13%)
+   MISS  1 stages fail: each margin must cover the next stage's setup loss
+   MISS  11 clock pins over the 100 ps limit in func at SS
+   MISS  12 clock pins over the 100 ps limit in func at FF
+
+The stage table is P38's up to detailed routing (tree +10.00 ps, global route -52.15 ps, route
+-28.36 ps), and the final stage reads +17.59 ps. The worst clock-tree pin is
+``clkbuf_macro_feed_11/A`` at 116.1 ps at SS.
+
+RELEASE_RESULT
+
+2 Figures
+=========
+
+The table gives the main figures of P39 beside release 1.3 (run P33) and run P38. Power figures
+are estimates (typical-only SRAM views).
+
+==========================================  ==========================  ==========================
+Figure                                      Release 1.3 (P33)           P39
+==========================================  ==========================  ==========================
+power (sign-off, workload)                  163.1 mW                    106.55 mW
+macro power, clock power                    136.6 mW, 10.0 mW           80.0 mW, 10.2 mW
+standard cells, cell area                   89,016, 13,600 um2          80,459, 12,773 um2
+hold buffers                                15,395                      6,935 (6,927 of P38 and 8)
+setup at SS, hold at FF                     +18.0 ps, +5.8 ps           +17.0 ps, +0.09 ps
+register clock-pin slew at TT               44.2 ps                     59.5 ps (limit 60)
+port registers against the mean arrival     37.3 ps                     41.7 ps at SS (limit 55.5)
+IR drop, VDD and VSS                        2.26%, 2.11%                1.62%, 1.95%
+wire                                        798.7 mm                    807.0 mm
+==========================================  ==========================  ==========================
+
+The worst setup endpoint is the fabric input ``lb_write_data[455]``, and the worst hold at FF,
++0.09 ps, is on a fabric input that the hold ECO left unbuffered for want of setup room. The worst
+register clock pin, ``u_context.g_entry[5].line_q[4]``, reads 59.5 ps at TT against sign-off's
+60 ps.
+
+3 Not checked
+=============
+
+Power by class, gating, clock-tree insertion and skew, the lock paths and the macro advance were
+not measured on this block; the stages before ``hold_eco`` equal P38's, whose figures are in its
+record. The hold buffers were counted, not classed. ``hold_eco`` ran once in a clean build, on this
+one block.

@@ -22,18 +22,16 @@ line-buffer and old-data macro port in one pass, aimed at 5% less power (at most
 a 100 ps clock-path transition limit with an own clock-slew check, and at least 60 ps of clock advance
 at FF at every macro.
 
-Runs P37 and P38 (record `runs/p37_p38_one_pass.rst`) were clean one-pass builds of release 1.4, run
-side by side, and both gave SIGNOFF FAIL. Their workload power is 106.7 and 106.5 mW (goal 155.0), with
-80,451 standard cells (89,016 in release 1.3), 12,773 um2 of cell area (13,600) and 6,927 hold buffers
-(15,395) in P38. P38's rows end one row outside the macro grid's halo, which took the IR drop to 1.62%
-(VDD) and 1.95% (VSS) from P37's 3.59% and 4.08%. Hold failed at FF in both (-6.5 ps in P37, -31.8 ps in
-P38), because the timing ECO's whole-block route removed wire detours that the paths' hold rested on. A
-hold ECO stage (`flow/eco/hold_eco.tcl`) now buffers those endpoints and routes only the nets it
-changes, and on a copy of P38's block sign-off's slack check then passed (setup +17.0 ps, hold +0.09
-ps). Three own checks failed in P38: the clock-slew check (11 tree pins up to 116.3 ps at SS, on the
-clock root net and four fabric leaf feeds), the stage-margin check (the global-route edits ended at
--52.2 ps) and the RC correlation (one endpoint at -5.13%). Release 1.4 needs these fixed, then one clean
-`make signoff` and `--release` (Open items).
+Run P39 (record `runs/p39_hold_eco.rst`), a clean one-pass build of the current flow, gave SIGNOFF PASS
+from `signoff run` with 29 checks, but its `make signoff` failed on three own checks, so release 1.4 is
+not signed off. Its workload power is 106.5 mW (goal 155.0, release 1.3 163.1), with 80,459 standard
+cells (89,016), 12,773 um2 of cell area (13,600) and 6,935 hold buffers (15,395). Setup is +17.0 ps
+and hold +0.09 ps, IR drop 1.62% (VDD) and 1.95% (VSS), and every macro's clock advance at FF 79.9 to
+140.1 ps (read on P38's block, whose tree P39 shares). The own checks that failed are the clock-slew check (11 tree pins over 100 ps, up to 116.1 ps
+at SS, on the clock root net and four fabric leaf feeds), the stage-margin check (the global-route edits
+ended at -52.2 ps) and the RC correlation (one endpoint at -5.13%). Runs P37 and P38 (record
+`runs/p37_p38_one_pass.rst`) found the IR fix (rows one row outside the macro grid's halo) and the hold
+lost at the timing ECO's whole-block route, which the hold ECO stage now buffers.
 
 ## Targets and measured results
 
@@ -109,17 +107,17 @@ with a C compiler for `make model`.
 
 ## Open items
 
-`signoff/pending` lists what runs P37 and P38 left unmet. The weaknesses and remaining work are listed
-below.
+`signoff/pending` lists what run P39 left unmet. The weaknesses and remaining work are listed below.
 
-- Release 1.4 needs the clock-slew, stage-margin and RC-correlation misses of P38 fixed, then one
+- Release 1.4 needs the clock-slew, stage-margin and RC-correlation misses of P39 fixed, then one
   `make signoff` from a clean checkout with SIGNOFF PASS and every own check, and `signoff run
-  --release`. The hold ECO stage has run on copies of P38's block only.
-- The clock root net (macro feeds) and the fabric leaf feeds read 106 to 116 ps at SS in P37 and P38,
+  --release`.
+- The clock root net (macro feeds) and the fabric leaf feeds read 106 to 116 ps at SS in P37 to P39,
   over the 100 ps clock-path limit; P36 read 94.6 ps on the same nets.
+- Register clock pins read up to 59.5 ps at TT in P39 against sign-off's 60 ps.
 - The global-route timing edits on the fabric inputs do not converge: each fresh estimate turned back
-  edits for hold and P38 ended that stage at -52.2 ps of setup. Two fabric inputs keep +0.09 ps of
-  hold after the hold ECO, for want of setup room.
+  edits for hold and P38 and P39 ended that stage at -52.2 ps of setup. Two fabric inputs keep
+  +0.09 ps of hold after the hold ECO, for want of setup room.
 - Mutants: 28 of 30 and 19 of 20 caught on the release 1.4 RTL, against 29 of 30 before. The new
   survivor inverts the reset term of an old-data read gate's enable, which changes only that macro's
   clock while its read enable is low. The locked bench cannot take a better test.
