@@ -24,7 +24,8 @@ segment removed, on the rails just below and above the array (4.08% and 3.59%). 
 the edge of the macro grid's halo, where the core grid has no vias, and P38's rows end one row
 further out, which took the drop to 1.95%. P37 and P38 failed hold at FF after the timing ECO's
 whole-block route. Clean run P39 (record of run P39) added the hold ECO stage and gave SIGNOFF PASS
-from ``signoff run`` with 29 checks, but its ``make signoff`` failed on three own checks: clock slew
+from ``signoff run`` with 29 checks, and with 30 under ``--release`` with the lock compared, but its
+``make signoff`` failed on three own checks: clock slew
 on the root net and four fabric leaf feeds (116.1 ps against 100), the stage margins (the
 global-route edits ended at -52.2 ps) and the RC correlation (one endpoint at -5.13%). Release 1.4
 is therefore not signed off. The table below sets the main figures beside release 1.3.

@@ -44,7 +44,17 @@ The stage table is P38's up to detailed routing (tree +10.00 ps, global route -5
 -28.36 ps), and the final stage reads +17.59 ps. The worst clock-tree pin is
 ``clkbuf_macro_feed_11/A`` at 116.1 ps at SS.
 
-RELEASE_RESULT
+``signoff run signoff/amo.toml --release`` then ran on P39's build from the project checkout at
+commit e1f4a07, whose flow and RTL equal e043f31's, with the lock compared, and gave:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS amo: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The sign-off command's release bars therefore hold on this block. It is not a release, because
+three own checks fail and the hold ECO stage ran with its clone moved on mid-run.
 
 2 Figures
 =========

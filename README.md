@@ -23,8 +23,8 @@ a 100 ps clock-path transition limit with an own clock-slew check, and at least 
 at FF at every macro.
 
 Run P39 (record `runs/p39_hold_eco.rst`), a clean one-pass build of the current flow, gave SIGNOFF PASS
-from `signoff run` with 29 checks, but its `make signoff` failed on three own checks, so release 1.4 is
-not signed off. Its workload power is 106.5 mW (goal 155.0, release 1.3 163.1), with 80,459 standard
+from `signoff run` with 29 checks, and 30 with `--release` and the lock, but its `make signoff` failed
+on three own checks, so release 1.4 is not signed off. Its workload power is 106.5 mW (goal 155.0, release 1.3 163.1), with 80,459 standard
 cells (89,016), 12,773 um2 of cell area (13,600) and 6,935 hold buffers (15,395). Setup is +17.0 ps
 and hold +0.09 ps, IR drop 1.62% (VDD) and 1.95% (VSS), and every macro's clock advance at FF 79.9 to
 140.1 ps (read on P38's block, whose tree P39 shares). The own checks that failed are the clock-slew check (11 tree pins over 100 ps, up to 116.1 ps
