@@ -637,6 +637,7 @@ router stopped on ``DRT-1231`` at a neighbouring register's scan input. On a
 copy of run P38's build the stage added 8 buffers on 10 endpoints, routed
 1,369 nets again in 13 minutes without a marker, and sign-off's slack check
 then read setup +17.0 ps and hold +0.09 ps (record of runs P37 and P38).
+Clean run P39 gave the same figures at sign-off (record of run P39).
 
 Runs P11 and P12 routed only the nets that the edits touched, after clearing
 the guides of every other net, and their router stopped on ``DRT-1231`` at a
