@@ -81,10 +81,47 @@ The worst setup endpoint is the fabric input ``lb_write_data[455]``, and the wor
 register clock pin, ``u_context.g_entry[5].line_q[4]``, reads 59.5 ps at TT against sign-off's
 60 ps.
 
-3 Not checked
+3 Power by class
+================
+
+Power by class was measured on P39's final block with the commands of the record of run P35,
+section 1 (``flow/report/power_classes.py activity``, ``power_classes.tcl`` with the TT Liberty,
+P39's final database and sign-off's TT SPEF, then ``power_classes.py tables``). The table sets it
+beside release 1.3's (run P35). Figures at TT use the typical-only SRAM views and are estimates.
+
+============================================  ===================  ===================  ==========
+Class                                         Release 1.3 (mW)     P39 (mW)             Change
+============================================  ===================  ===================  ==========
+macro clock pins                              96.850               40.145               -56.705
+clock tree buffers and inverters              5.959                6.253                +0.294
+clock gates (ICG)                             0.042                0.066                +0.024
+clock nets, switching                         3.993                3.885                -0.108
+register clock pins                           6.937                6.934                -0.003
+register data                                 2.529                2.535                +0.006
+combinational logic                           4.975                4.971                -0.004
+hold buffers                                  0.722                0.549                -0.173
+port buffers                                  0.687                0.674                -0.013
+macros, other internal and leakage            3.259                3.259                0.000
+total (``report_power``)                      125.952              69.270               -56.682
+with the assumed 36 mW of macro power         161.952              105.270              -56.682
+sign-off's ``power_mw``                       163.148              106.550              -56.598
+============================================  ===================  ===================  ==========
+
+The saving is the clock gates of the 16 register-file macros: their clock pins draw 40.1 mW, the
+lock banks' eight ungated pins included, against 96.9 mW, which run P35 predicted as 57.7 mW of
+saving. The 32 new clock gates and the buffers after them add 0.3 mW to the tree, and the hold
+buffers' share falls by 0.17 mW with their count. As in run P35, ``read_saif`` left the macros'
+output switching without activity, and this run reads 1.28 mW under sign-off.
+
+The hold buffers were classed with ``flow/report/hold_buffers.tcl`` and ``.py`` at FF. The 6,927
+``hold<N>`` buffers fall into the classes of P38 (record of runs P37 and P38, section 3). Of the 8
+buffers of the hold ECO, six serve the fabric inputs 314 (three), 511 (two) and 301 (one), and two
+serve the scan inputs of ``u_context.g_entry[5].line_q[14]`` and ``line_q[29]``, which the ECO had
+given a clock buffer of their own.
+
+4 Not checked
 =============
 
-Power by class, gating, clock-tree insertion and skew, the lock paths and the macro advance were
-not measured on this block; the stages before ``hold_eco`` equal P38's, whose figures are in its
-record. The hold buffers were counted, not classed. ``hold_eco`` ran once in a clean build, on this
-one block.
+Gating, clock-tree insertion and skew, the lock paths and the macro advance were not measured on
+this block; the stages before ``hold_eco`` equal P38's, whose figures are in its record. Power was
+judged at TT on the workload only. ``hold_eco`` ran once in a clean build, on this one block.
