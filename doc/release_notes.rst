@@ -34,6 +34,7 @@ is therefore not signed off. The table below sets the main figures beside releas
 Figure                                         Release 1.3 (P33)     P36                   P39
 =============================================  ====================  ====================  ====================
 power on the workload (estimate)               163.1 mW              106.7 mW              106.5 mW
+macro clock pins (``report_power``, TT)        96.9 mW               40.1 mW               40.1 mW
 standard cells, cell area                      89,016, 13,600 um2    81,733, 12,887 um2    80,459, 12,773 um2
 hold buffers                                   15,395                8,083                 6,935
 worst clock-tree pin at SS                     200.7 ps              94.6 ps               116.1 ps
@@ -43,7 +44,9 @@ IR drop, VDD and VSS                           2.26%, 2.11%          1.62%, 5.30
 lock ECO written into the routed block         1,294 cells           none                  none
 =============================================  ====================  ====================  ====================
 
-The macro advance of P39 was read on P38's block, whose tree P39 shares. The release needs the three
+The macro clock-pin power comes from ``flow/report/power_classes.tcl`` on each final block (record
+of run P35 for release 1.3, record of run P39 for P36 and P39). The macro advance of P39 was read
+on P38's block, whose tree P39 shares. The release needs the three
 own checks to pass, one clean ``make signoff`` that passes every check, and ``signoff run
 --release`` on its build.
 

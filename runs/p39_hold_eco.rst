@@ -107,7 +107,8 @@ with the assumed 36 mW of macro power         161.952              105.270      
 sign-off's ``power_mw``                       163.148              106.550              -56.598
 ============================================  ===================  ===================  ==========
 
-The saving is the clock gates of the 16 register-file macros: their clock pins draw 40.1 mW, the
+The same commands on run P36's final block read 40.145 mW on the macro clock pins and 69.371 mW
+in all. The saving is the clock gates of the 16 register-file macros: their clock pins draw 40.1 mW, the
 lock banks' eight ungated pins included, against 96.9 mW, which run P35 predicted as 57.7 mW of
 saving. The 32 new clock gates and the buffers after them add 0.3 mW to the tree, and the hold
 buffers' share falls by 0.17 mW with their count. As in run P35, ``read_saif`` left the macros'
