@@ -98,6 +98,7 @@ module amo
   logic [CTX_W-1:0]                    lookup_ctx;
   logic                                lookup_two_lines;
   logic [LINE_W-1:0]                   lookup_line;
+  logic                                lookup_last;
   logic                                lookup_cancel;
   logic                                stage_valid;
   logic [CTX_W-1:0]                    stage_ctx;
@@ -233,6 +234,7 @@ module amo
     .lookup_ctx           (lookup_ctx),
     .lookup_two_lines     (lookup_two_lines),
     .lookup_line          (lookup_line),
+    .lookup_last          (lookup_last),
     .lookup_cancel        (lookup_cancel),
     .stage_valid          (stage_valid),
     .stage_ctx            (stage_ctx),
@@ -342,6 +344,7 @@ module amo
     .lookup_ctx         (lookup_ctx),
     .lookup_two_lines   (lookup_two_lines),
     .lookup_line        (lookup_line),
+    .lookup_last        (lookup_last),
     .lookup_cancel      (lookup_cancel),
     .decide_valid       (decide_valid),
     .decide_ctx         (decide_ctx),

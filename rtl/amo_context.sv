@@ -108,6 +108,15 @@ module amo_context
     return hot_index(MAX_CONTEXTS'(hot));
   endfunction
 
+  function automatic context_vector_t above_hot(input context_vector_t hot);
+    context_vector_t above;
+    above = hot << 1;
+    for (int span = 1; span < NUM_CONTEXTS; span = span * 2) begin
+      above = above | (above << span);
+    end
+    return above;
+  endfunction
+
   // ----------------------------------------------------------------------------
   // Free list
   // ----------------------------------------------------------------------------
@@ -563,7 +572,9 @@ module amo_context
 
   // A context whose last read returns this cycle is picked straight from the
   // return, so its first pass reads the old data one edge after it is
-  // written. Contexts that are ready from their registered state go first.
+  // written. Contexts that are ready from their registered state go first,
+  // in turn from the one above the last pick, so no ready context waits
+  // more than NUM_CONTEXTS - 1 picks.
   // Both vectors are registered ahead from the next state, the waiting one
   // per {ctx, line}, and each side selects its own fields, so the return
   // only meets the other side in the last 2:1 select.
@@ -571,6 +582,8 @@ module amo_context
   context_vector_t  ready_next;
   context_vector_t  failed;
   context_vector_t  ready_hot;
+  context_vector_t  ready_after;
+  context_vector_t  pick_after_q;
   line_vector_t     waiting_q;
   line_vector_t     waiting_next;
   logic             sequence_busy_q;
@@ -614,12 +627,21 @@ module amo_context
   end
 
   assign any_ready   = |ready_q;
-  assign ready_hot   = first_hot(ready_q);
+  assign ready_after = ready_q & pick_after_q;
+  assign ready_hot   = (|ready_after) ? first_hot(ready_after) : first_hot(ready_q);
   assign pick_room   = ~sequence_busy_q & (line_credit_q != '0) & (write_credit_q != '0) & (response_credit_q != '0);
   assign pick_ready  = pick_room & any_ready;
   assign pick_return = pick_room & ~any_ready & return_valid & ~return_error & waiting_q[{return_ctx, return_line}];
   assign pick        = pick_ready | pick_return;
   assign pick_hot    = pick_ready ? ready_hot : (pick_return ? return_hot : '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_after_q <= '0;
+    end else if (pick) begin
+      pick_after_q <= above_hot(pick_hot);
+    end
+  end
 
   // Fields of the picked context, selected by the one-hot vectors
   logic [3:0]  ready_opcode;

@@ -36,6 +36,7 @@ module amo_ingress
   output logic [CTX_W-1:0]  lookup_ctx,
   output logic              lookup_two_lines,
   output logic [LINE_W-1:0] lookup_line,
+  output logic              lookup_last,
   output logic              lookup_cancel,
 
   output logic              stage_valid,
@@ -139,6 +140,7 @@ module amo_ingress
   assign lookup_ctx       = next_free_ctx;
   assign lookup_two_lines = two_lines;
   assign lookup_line      = rx_data_q[85:40];
+  assign lookup_last      = rx_last_q;
 
   // ----------------------------------------------------------------------------
   // Decision stage delay line

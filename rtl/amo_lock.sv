@@ -14,6 +14,7 @@ module amo_lock
   input  logic [CTX_W-1:0] lookup_ctx,
   input  logic             lookup_two_lines,
   input  logic [45:0]      lookup_line,
+  input  logic             lookup_last,
   input  logic             lookup_cancel,
   output logic             decide_valid,
   output logic [CTX_W-1:0] decide_ctx,
@@ -74,8 +75,14 @@ module amo_lock
   logic [LOCK_TAG_W-1:0] lookup_tag       [2];
   logic [LOCK_BANKS-1:0] lookup_hit;
   logic [SET_W-1:0]      lookup_bank_set  [LOCK_BANKS];
+  logic                  lookup_read;
 
   assign lookup_next_line = line_increment(lookup_line);
+
+  // A header that is also its request's last beat takes no lock, so it reads
+  // no bank. Every other header has a beat after it, so banks are read at
+  // most every other cycle and a set-write waits at most one cycle.
+  assign lookup_read = lookup_valid & ~lookup_last & ~clear_active;
 
   assign lookup_bank[0] = lock_bank(lookup_line);
   assign lookup_set[0]  = lock_set(lookup_line);
@@ -87,10 +94,10 @@ module amo_lock
   always_comb begin
     for (int bank = 0; bank < LOCK_BANKS; bank++) begin
       if (bank[0] == lookup_line[0]) begin
-        lookup_hit[bank]      = lookup_valid & ~clear_active & (lookup_bank[0] == BANK_W'(bank));
+        lookup_hit[bank]      = lookup_read & (lookup_bank[0] == BANK_W'(bank));
         lookup_bank_set[bank] = lookup_set[0];
       end else begin
-        lookup_hit[bank]      = lookup_valid & ~clear_active & lookup_two_lines & (lookup_bank[1] == BANK_W'(bank));
+        lookup_hit[bank]      = lookup_read & lookup_two_lines & (lookup_bank[1] == BANK_W'(bank));
         lookup_bank_set[bank] = lookup_set[1];
       end
     end
@@ -294,8 +301,9 @@ module amo_lock
 
   // A lookup read at edge R cannot see a set-write made at edge R+1, or one
   // still in its register at R+1. The first is caught by the written record,
-  // the second refuses any lookup on that bank. An entry whose release is
-  // queued still reads valid, and the registered compare frees it.
+  // the second by a compare with the set-write register. Both refuse only a
+  // lookup of the same set. An entry whose release is queued still reads
+  // valid, and the registered compare frees it.
   logic [1:0]      way_active;
   logic [1:0]      way_parity;
   logic [1:0]      way_held;
@@ -319,7 +327,7 @@ module amo_lock
       way_held[way]      = stage2_entry[way][VALID_BIT] & ~stage2_released[way];
       way_same[way]      = way_held[way] & (stage2_entry[way][LOCK_TAG_W-1:0] == stage2_tag[way]);
       way_in_flight[way] = written_valid[stage2_bank[way]] & (written_set[stage2_bank[way]] == stage2_set[way]);
-      way_busy[way]      = setwrite_valid[stage2_bank[way]];
+      way_busy[way]      = setwrite_valid[stage2_bank[way]] & (setwrite_set[stage2_bank[way]] == stage2_set[way]);
     end
   end
 

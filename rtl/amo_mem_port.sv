@@ -249,7 +249,8 @@ module amo_mem_port
   // ----------------------------------------------------------------------------
 
   // Data whose {ctx, line} has no read outstanding is dropped here, before it
-  // can reach an old-data bank that a pass may be reading.
+  // can reach an old-data bank that a pass may be reading or the context
+  // table, whose vectors end at NUM_CONTEXTS.
   logic [2*MAX_CONTEXTS-1:0] outstanding_q;
   logic [2*MAX_CONTEXTS-1:0] push_hot;
   logic [2*MAX_CONTEXTS-1:0] return_hot;
@@ -272,7 +273,7 @@ module amo_mem_port
   assign od_write_address      = rd_tag_q;
   assign od_write_data         = rd_data_q;
 
-  assign return_valid = take;
+  assign return_valid = take & expected;
   assign return_ctx   = rd_tag_q[5:1];
   assign return_line  = rd_tag_q[0];
   assign return_error = rd_err_q;
