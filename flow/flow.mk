@@ -96,9 +96,10 @@ route: cts
 	$(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(FLOW_ROUTE))
 
 # The timing ECO starts from the route stage's own result, 5_3_fillcell.odb,
-# repairs slew and timing on the extracted block and routes the whole block
-# again from its guides. Its result then stands as 5_route.odb, the input of the
-# finish stage, while 5_3_fillcell.odb keeps the route stage's own.
+# repairs slew and timing on the extracted block and routes again only the nets
+# that it changed and those of the cells next to its edits. Its result then
+# stands as 5_route.odb, the input of the finish stage, while 5_3_fillcell.odb
+# keeps the route stage's own.
 FLOW_ECO = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
            && $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
            && cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb \

@@ -195,9 +195,9 @@ foreach inst $locked {
 # Setup and hold
 # ------------------------------------------------------------------------------
 
-# Routing the whole block again moved the slack of untouched paths by up to
-# 12 ps, and sign-off read hold 4 ps under this view (runs P14 and P18), so the
-# edits leave room on both sides
+# A route of the whole block after the edits moved the slack of untouched
+# paths by up to 12 ps, and sign-off read hold 4 ps under this view (runs P14
+# and P18), so the edits leave room on both sides
 set ::hold_floor_ps  10
 set ::setup_floor_ps 15
 
@@ -209,49 +209,97 @@ set ::vt_floor_ps    30
 source $::env(PROJECT_DIR)/flow/eco/timing_edits.tcl
 
 # The nets of the slew repair join those of the timing edits
+set edited {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $unedited $name] &&
       [dict get $unedited $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     continue
   }
+  lappend edited $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets $net]} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets $net 1
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
     }
   }
 }
-puts "eco: [dict size $nets] nets to route again"
+puts "eco: [llength $edited] cells edited, [dict size $nets] nets changed"
 
 # An ECO touches a few thousand nets at most. More means that the comparison
-# above went wrong, and the router would route the whole block again.
+# above went wrong.
 if {[dict size $nets] > 0.05 * [llength [$block getNets]]} {
   utl::error FLW 960 "The ECO would route [dict size $nets] nets again, over 5% of the block."
 }
 
-global_route -end_incremental
+# Only the changed nets and the nets of every cell within 3 um of an edited
+# cell are routed again, so the route stage's wires stay on every other net
+# and the RC correlation and route slack of that stage hold for the delivered
+# block. Kept, the wires of the neighbours left a pin with no access point
+# (DRT-1231) in the hold ECO's trial on run P38's block. Every net keeps its
+# guides, so the router has a guide for any net that it rips up (runs P11 and
+# P12 stopped on DRT-1231 at a net without one).
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {3 * $dbu}]
+set bin   [expr {10 * $dbu}]
+set boxes [dict create]
+foreach inst $edited {
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                 [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  for {set bx [expr {[lindex $area 0] / $bin}]} {$bx <= [lindex $area 2] / $bin} {incr bx} {
+    for {set by [expr {[lindex $area 1] / $bin}]} {$by <= [lindex $area 3] / $bin} {incr by} {
+      dict lappend boxes $bx,$by $area
+    }
+  }
+}
+proc near_edit {box boxes bin} {
+  foreach x [list [$box xMin] [$box xMax]] {
+    foreach y [list [$box yMin] [$box yMax]] {
+      set key [expr {$x / $bin}],[expr {$y / $bin}]
+      if {![dict exists $boxes $key]} {
+        continue
+      }
+      foreach area [dict get $boxes $key] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
 
-# Every net keeps its guides and every signal wire is destroyed, so the router
-# routes the whole block again from the guides. With guides on the edited nets
-# only (runs P11 and P12), the router later ripped up a net that had no guides
-# and stopped on DRT-1231 at one of its pins.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![near_edit [$inst getBBox] $boxes $bin]} {
     continue
   }
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $net 1
+    }
+  }
+}
+foreach net [dict keys $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr destroyed
   }
 }
-puts "eco: wires of $destroyed nets destroyed, guides kept on every net"
+set signal_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    incr signal_nets
+  }
+}
+puts [format "eco: %d cells near the edits, %d of %d signal nets to route again (%.1f%%)" \
+  $neighbours [dict size $nets] $signal_nets [expr {100.0 * [dict size $nets] / $signal_nets}]]
+
+global_route -end_incremental
 
 # ------------------------------------------------------------------------------
 # Detailed routing
@@ -267,7 +315,26 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER         -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN              -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER         -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+
+# Where the route of the changed nets stops on an error, every signal wire is
+# destroyed and the whole block is routed again from its guides, and the log
+# says so.
+if {[catch {detailed_route {*}$route_args} route_error]} {
+  puts "eco: route of the changed nets stopped: $route_error"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: whole block routed again, wires of $destroyed nets destroyed"
+  detailed_route {*}$route_args
+}
 
 if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
   set antenna_rounds 1
