@@ -172,14 +172,17 @@ parity error in an operand beat                 no memory write, ERR_PARITY resp
 ==============================================  ===========================================================================
 
 A request with a beat-count error found after the header, or with an operand
-parity error, still takes its lock and may read memory, because the fault can
-arrive after the lookup. It writes nothing. If the lock refuses such a request,
+parity error, still takes its lock and reads each of its lines once, because
+the fault can arrive after the lookup. It writes nothing. If the lock refuses such a request,
 its response is RETRY (section 4.2). When a granted request carries more than
 one kind of fault, its status is taken in the order below.
 
 1. ERR_REQUEST, for an illegal opcode or a beat-count error.
 2. ERR_PARITY, for an operand parity error.
 3. ERR_MEMORY, for ``mem_rd_err`` on a read of the request.
+
+A response other than RETRY leaves after the last beat of its request has
+been received.
 
 A request sent while ``fab_link_up`` is low, or without a credit, is a protocol
 error of the neighbour. The unit takes no lock for it and starts no memory
@@ -413,7 +416,7 @@ k    Counter                   Event
 5    header drops              header dropped for a parity error
 6    operand parity            request with an operand parity error
 7    illegal requests          request with an illegal opcode or beat count
-8    memory errors             read data with ``mem_rd_err``
+8    memory errors             read data with ``mem_rd_err`` for an outstanding read
 9    lock parity               lookup refused for a parity error in a lock entry (status RETRY)
 10   stale data                read data accepted with no outstanding read, and dropped
 11   lock scrubs               invalid entry written over a lock entry with a parity error
@@ -455,8 +458,8 @@ Output                 Value     Note
 ``apb_pslverr``        1         on each core access, with ``apb_prdata`` 0
 =====================  ========  =============================================================
 
-The reset clears all contexts, lock entries, counters and credit counts, CONTROL
-and the HI shadows. The APB side keeps running. When the reset ends,
+The reset clears all contexts, lock entries, counters, credit counts and the
+HI shadows, and sets CONTROL to its reset value. The APB side keeps running. When the reset ends,
 ``mem_rd_ready`` rises within four edges of the rise of ``rst_n``, and read
 data for reads accepted before the reset returns and is dropped as stale
 (counter 10). The lock table is cleared in 64 cycles. ``fab_link_up`` rises
@@ -465,10 +468,11 @@ when the clear is done and DRAIN_CYCLES cycles have passed with
 The request credits then follow as in section 5.
 
 An APB access whose setup phase starts at least 5 ``pclk`` cycles after
-``rst_n`` falls, and before ``rst_n`` rises, completes with ``apb_pslverr``
-high. One that starts at least 5 ``pclk`` cycles after ``rst_n`` rises
-completes normally. An access in either 5-cycle window completes in one of the
-two ways, and a write that completes with an error has no effect that outlasts
+``rst_n`` falls, and at least one ``pclk`` cycle before ``rst_n`` rises,
+completes with ``apb_pslverr`` high. One that starts at least 5 ``pclk``
+cycles after ``rst_n`` rises completes normally. An access that starts in the
+5 cycles after the fall, or from one cycle before the rise to 5 cycles after
+it, completes in one of the two ways, and a write that completes with an error has no effect that outlasts
 the reset. The core performs no access whose request was raised before the
 reset, however short the reset, and such an access completes with
 ``apb_pslverr`` high.
@@ -485,7 +489,7 @@ a completion. Its write, if any, is performed once with its address and data or
 not at all, and no other register is accessed. Because ``presetn`` passes a
 two-flop synchronizer, an access already in its access phase when ``presetn``
 falls may still be started and is then performed once. The first access whose
-setup phase starts after the reset ends completes normally.
+setup phase starts after ``presetn`` rises completes normally.
 
 9.3 Both resets
 ---------------
@@ -499,7 +503,9 @@ described in section 9.1 for the end of the core reset.
 -------------------
 
 The minimum reset lengths are given in the table below. Both clocks must run
-during a reset of either domain.
+during a reset of either domain. Outside a reset, ``pclk`` may stop while no
+APB access is in progress, and ``clk`` while no request is in the unit. An
+access started meanwhile completes once both clocks run.
 
 ===========  ===============  ========================================================================
 Reset        Minimum low      Reason
@@ -520,7 +526,7 @@ the memory channels and no other work in the unit.
 Figure                                                   Value
 =======================================================  ==============================================================
 RETRY response in the egress register, uncontended       edge 5 (taken by the neighbour at edge 6)
-ERR_REQUEST of a request taking no lock, uncontended     edge 9 (illegal opcode or header-only request)
+ERR_REQUEST of a request taking no lock, uncontended     edge 9, or 7 edges after the last beat when that is later (illegal opcode or header-only request)
 first read request in its output register, uncontended   edge 4 (accepted at edge 5)
 second read request of a two-line request, uncontended   edge 6 (accepted at edge 7)
 round trip RT                                            from the read's acceptance edge to its data's transfer edge D
@@ -536,10 +542,13 @@ at edge 61. These edges were measured in simulation of commit 96028b9, and the
 bench workload run of that commit measured the two request rates (2.000 and
 5.000 cycles).
 
-The request rates hold for a round trip of up to 2*NUM_CONTEXTS - 16 cycles
-(48 at 32 contexts), because the credit at edge RT + 14 must be registered by
-edge 2*NUM_CONTEXTS - 2. The derivation is given in the Boehmite-AMO
-Specification, section 7.
+The single-line masked rate holds for a round trip of up to
+2 x NUM_CONTEXTS - 16 cycles (48 at 32 contexts, 32 at 24), because the
+credit at edge RT + 14 must be registered by edge 2 x NUM_CONTEXTS - 2. The
+two-line CAS rate holds for a round trip of up to 5 x NUM_CONTEXTS - 22
+cycles (138 at 32 contexts, 98 at 24), because its credit at edge RT + 20
+must be registered by edge 5 x NUM_CONTEXTS - 2. The derivation is given in
+the Boehmite-AMO Specification, section 7.
 
 11 Ordering
 ===========
@@ -593,8 +602,7 @@ R's header captured                                 Outcome for R
 ==================================================  ============================================
 before H's last write is accepted on ``mem_wr``     RETRY
 (for an H that writes nothing: before its last
-read data is accepted, or before H's own header
-if it reads nothing)
+read data is accepted)
 from then on, before H's response enters the        RETRY or granted
 egress register
 at or after the edge at which H's response          granted, unless another request has taken
@@ -606,9 +614,12 @@ the specification (section 5.5). A slot freed by H's release and then taken
 by another request G is held by G, and the table applies again with G as the
 holder.
 
-A header-only request takes no lock (section 3.4), and every lock-taking
-request has at least two beats. A lookup is therefore never refused because
-the set-write of the previous grant is still waiting for its bank.
+A header-only request takes no lock (section 3.4) and reads no lock bank,
+and every other request has at least two beats, so a grant's set-write waits
+at most one cycle for its bank. A lookup that meets a waiting set-write is
+refused only when both are on the same slot, which the earlier grant holds.
+A lookup is therefore never refused because the set-write of the previous
+grant is still waiting for its bank, whatever the mix of headers.
 
 11.4 Read after write
 ---------------------

@@ -216,15 +216,18 @@ SS (section 11).
 
 A grant is followed by a set-write of each line (valid with its tag) and is
 recorded in the context's held table (bank and set of each line). The
-set-write stays in its bank's register until it is performed, and a lookup
-whose bank still has a set-write in that register is refused.
+set-write stays in its bank's register until it is performed, and a lookup of
+the same bank and set whose read came before the write is refused.
 
-A header with a parity error, an illegal opcode or ``fab_rx_last`` cancels its
-lookup one cycle after it starts, and a request that arrives while the link is
-down takes no lock. A lock-taking request has at least two beats, so every
-lock-taking lookup comes at least two cycles after the previous one. The
-set-write of the earlier grant has then left its register, and a lookup is
-never refused because its bank still holds the previous grant's set-write.
+A header with a parity error or an illegal opcode cancels its lookup one
+cycle after it starts, and a request that arrives while the link is down
+takes no lock. A header that is also its request's last beat
+(``fab_rx_last``) is cancelled in the same way and reads no bank at all.
+Every other header is followed by at least one more beat, so banks are read
+for lookups at most every other cycle and a set-write waits at most one
+cycle. A lookup is therefore refused for a set-write only when both are on
+the same slot, which the earlier grant holds anyway, and never because its
+bank still holds the previous grant's set-write.
 
 5.4 Bank arbitration
 --------------------
@@ -235,8 +238,8 @@ Each bank serves one access per cycle, in the priority order below.
 Priority  Access       Note
 ========  ===========  ===============================================================
 1         clear        only after a core reset, all banks together
-2         lookup       fixed timing, never waits
-3         set-write    waits while a lookup uses the bank, one cycle in normal traffic
+2         lookup       fixed timing, never waits, none for a header that is its last beat
+3         set-write    waits while a lookup uses the bank, one cycle at most
 4         release      per-bank queue, drains in cycles free of the above
 5         scrub        one pending per slot, cancelled by a grant of that slot
 ========  ===========  ===============================================================
@@ -470,7 +473,13 @@ accepted at edges 59 and 60, its release accepted at 62, its response beats at
 A context becomes ready when it is granted, all its beats have arrived, no
 read of it is outstanding, and it has not been scheduled. The scheduler
 registers one ALU pass per cycle, broadcast to all eight lanes, in the order
-given below. Because the passes wait for all reads and operand beats,
+given below. Ready contexts are picked in turn by context number, starting
+above the last pick, so a ready context waits for at most NUM_CONTEXTS - 1
+other picks. When no context is ready, a context whose last read returns in
+that cycle is picked straight from the return. A pick waits while the staging
+that its passes will fill has no room (section 7.3), and a lowest-number pick
+would then let low contexts, freed and reallocated first, hold back a ready
+higher one for as long as a stream lasts. Because the passes wait for all reads and operand beats,
 no line of a request is written before a read of the other line could still
 fail.
 
@@ -527,10 +536,17 @@ limit. Counted from the edge at which the read request appears in its output
 register (edge 4), the covered round trip is one cycle longer, 49 cycles at 32
 contexts. Each context removed shortens the covered round trip by 2 cycles.
 
-A two-line CAS every 5 cycles reuses a context every 160 cycles, so its credit
-must be registered by edge 158. It registers its credit at edge RT + 20 (edge
-67 with RT = 47), so the CAS rate holds for a round trip of up to 138 cycles,
-and the single-line rate is the binding one.
+A two-line CAS every 5 cycles reuses a context every 5 x NUM_CONTEXTS cycles,
+so its credit must be registered by edge 5 x NUM_CONTEXTS - 2. It registers
+its credit at edge RT + 20 (edge 67 with RT = 47), so the CAS rate holds for a
+round trip of up to
+
+::
+
+   RT + 20 <= 5 x NUM_CONTEXTS - 2        =>        RT <= 5 x NUM_CONTEXTS - 22
+
+which is 138 cycles at 32 contexts and 98 at 24. The single-line rate is the
+binding one.
 
 NUM_CONTEXTS stays at 32. The throughput goals at a 47-cycle round trip need
 it, because 24 contexts cover only 32 cycles at full rate. The block size does
@@ -588,14 +604,35 @@ Every queue between the units is sized so that full rate never waits on it.
 The scheduler reserves the write place, the old-data line and the response
 entry that a pass will fill when it picks the pass, and a pass waits until
 all of them have room. The sizes are listed in the table below. The peak use
-is from the bench workload run of commit 96028b9.
+of the write staging is from the bench workload run of commit 96028b9.
+
+An old-data line is reserved by the pass that fills it and returned when its
+response beat leaves the egress. Measured from the reserving pass to the
+first cycle in which the line can be reserved again, it is held 9 cycles for
+a single-line masked atomic, 10 for each line of a two-line masked atomic and
+12 for each line of a two-line CAS (simulation of commit 79b617e with RT = 47,
+no contention). The lines needed at full rate are the lines per request times
+the holding time divided by the request interval:
+
+=================================  ========  =========  ============
+Request at its fabric beat rate    Interval  Lines      Lines needed
+=================================  ========  =========  ============
+single-line masked atomic          2         1 x 9      4.5
+two-line masked atomic             3         2 x 10     6.7
+two-line CAS                       5         2 x 12     4.8
+=================================  ========  =========  ============
+
+Seven lines cover every request kind at the rate of its beats. With five, a
+stream of 700 two-line CAS ran at 5.38 to 5.50 cycles per request at round
+trips of 20 to 138 cycles, and with six a stream of two-line ADD requests at
+3.3 cycles against the 3 of its beats.
 
 ==============================  ====================  =================================================================
 Queue                           Entries               Reason
 ==============================  ====================  =================================================================
 read requests (memory port)     32                    one per context, so a grant never waits on ``mem_rd_req_ready``
 write staging (memory port)     3 + output register   all reserved at the peak of the masked rate, and 2 entries drop that rate to one request per 2.33 cycles
-old-data lines (egress)         5                     peak use 4 at the full two-line CAS rate
+old-data lines (egress)         7                     6.7 needed by two-line masked atomics at one per 3 cycles
 response descriptors (egress)   8                     completions waiting for a credit
 aborts (egress)                 32                    one per context
 releases (context unit)         8                     in response order, one per response descriptor
