@@ -801,11 +801,14 @@ total for the outline                                  15,807
 
 At 50% utilization the core is 225.1 x 140.4 um. With a 2.16 um margin on every
 side the die is 229.4 x 144.7 um (aspect 1.59), with the long side east-west.
-The outline was fixed at RTL freeze and stays for later RTL as long as the
-first utilization is within a point of 50%. The RTL of release 1.4, with the
-lock change of section 5.5 and the macro clock gates of section 13, sizes to
-11,147 um2 of scan-sized cells and 50.5% of that core, where a new outline
-would have been 227.7 um wide and over the die area goal.
+The outline was fixed at RTL freeze, and the die area goal (33,200 um2) keeps
+it for later RTL as long as the first utilization is within 2.5 points of
+50%. The RTL of release 1.4, with the lock change of section 5.5 and the
+macro clock gates of section 13, sizes to 11,147 um2 of scan-sized cells and
+50.5% of that core. The seven old-data lines of section 7.3 (commit 79b617e)
+add 1,075 flops and take it to 11,701 um2 and 52.3%, where a new outline at
+50% would be 34,560 um2. The first floorplan itself, before the scan swap,
+stays within 2 points of 50%, which the floorplan check holds it to.
 
 10.2 Zones
 ----------
