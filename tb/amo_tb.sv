@@ -209,6 +209,7 @@ module amo_tb;
   int  tx_return_min        = 2;
   int  tx_return_max        = 4;
   int  tx_credit_limit      = 255;
+  int  tx_credit_percent    = 0;
 
   // Memory controller
   int  read_latency_min     = 47;
@@ -711,6 +712,7 @@ module amo_tb;
   int     tx_pulses_given   = 0;
   int     tx_beats_taken    = 0;
   bit     tx_link_seen      = 1'b0;
+  bit     tx_random_credits = 1'b0;
   int     pulses_history [HISTORY];
   int     beats_history [HISTORY];
 
@@ -1088,7 +1090,22 @@ module amo_tb;
         tx_link_seen = 1'b1;
         repeat (tx_initial_credits) tx_pulse_due.push_back(cycle);
       end
-      if (tx_pulse_due.size() != 0 && tx_pulse_due[0] <= cycle && tx_pulses_given - tx_beats_taken < tx_credit_limit) begin
+
+      // Credits at random in a share of the cycles, whatever beats were taken.
+      // On leaving that mode the unit is topped up to the initial credits.
+      if (tx_credit_percent > 0) begin
+        tx_pulse_due.delete();
+        tx_random_credits = 1'b1;
+        if (chance(tx_credit_percent) && tx_pulses_given - tx_beats_taken < tx_credit_limit) begin
+          tx_pulses_given++;
+          pulse = 1'b1;
+        end
+      end else if (tx_random_credits) begin
+        tx_random_credits = 1'b0;
+        repeat (tx_initial_credits - (tx_pulses_given - tx_beats_taken)) tx_pulse_due.push_back(cycle);
+      end
+
+      if (tx_credit_percent == 0 && tx_pulse_due.size() != 0 && tx_pulse_due[0] <= cycle && tx_pulses_given - tx_beats_taken < tx_credit_limit) begin
         void'(tx_pulse_due.pop_front());
         tx_pulses_given++;
         pulse = 1'b1;
@@ -1666,58 +1683,145 @@ module amo_tb;
   // Test: workload
   // ----------------------------------------------------------------------------
 
-  task automatic measure_masked(input address_t base, input int stride, input int count, output real interval);
-    int skip = 48;
-    for (int index = 0; index < count; index++) begin
-      amo_request request;
-      request = make_request(4'(random_range(1, 9)), 1'b0, base + address_t'(index * stride));
-      if (request.enables[0] == 8'h00) request.enables[0] = 8'hFF;
-      submit(request);
-    end
-    header_log.delete();
-    record_headers = 1'b1;
+  // Streams of 700 requests are timed between requests 80 and 620, so neither
+  // the start nor the drain of the stream enters the figure
+  localparam int STREAM_REQUESTS = 700;
+  localparam int STREAM_FIRST    = 80;
+  localparam int STREAM_LAST     = 620;
+  localparam int STREAM_MASKED   = 0;
+  localparam int STREAM_CAS      = 1;
+  localparam int STREAM_ADD      = 2;
+
+  string workload_faults [$];
+
+  function automatic amo_request stream_request(input int kind, input address_t line);
+    amo_request request;
+    case (kind)
+      STREAM_CAS: begin
+        request = make_request(OPCODE_CAS, 1'b1, line);
+        compare_from_shadow(request, 8'h00, 8'h00);
+      end
+      STREAM_ADD: request = add_one(line, 1'b1);
+      default: begin
+        request = make_request(4'(random_range(1, 9)), 1'b0, line);
+        if (request.enables[0] == 8'h00) request.enables[0] = 8'hFF;
+      end
+    endcase
+    request.retry_on_abort = 1'b0;
+    expect_final(request, STATUS_DONE);
+    return request;
+  endfunction
+
+  // One request of the kind alone gives the uncontended latency at the round
+  // trip, then the stream runs back to back on lines of its own. Every request
+  // of the stream must be granted and answered within the allowance.
+  task automatic stream_case(input string what, input int kind, input address_t base, input int stride, input int round_trip,
+                             input longint allowance, output real interval, output longint slowest);
+    amo_request single;
+    amo_request requests [$];
+    longint     uncontended;
+    longint     bound;
+    int         slowest_index = 0;
+    int         retries = 0;
+    bit         two_lines;
+
+    two_lines = kind != STREAM_MASKED;
     wait_idle();
-    record_headers = 1'b0;
-    if (header_log.size() < count) fail($sformatf("only %0d headers logged for %0d requests", header_log.size(), count));
-    interval = real'(header_log[count - 1] - header_log[skip]) / real'(count - 1 - skip);
+    tick(20);
+    read_latency_min = round_trip;
+    read_latency_max = round_trip;
+    single = stream_request(kind, fresh_line(two_lines));
+    submit(single);
+    wait_final(single);
+    if (single.status != STATUS_DONE) fail($sformatf("%s: the lone request answered %s", what, status_name(single.status)));
+    uncontended = single.response_edge - single.header_edge;
+    bound       = uncontended + allowance;
+    wait_idle();
+    tick(4);
+
+    for (int index = 0; index < STREAM_REQUESTS; index++) begin
+      requests.push_back(stream_request(kind, base + address_t'(index * stride)));
+      submit(requests[index]);
+    end
+    wait_idle();
+
+    slowest = 0;
+    foreach (requests[index]) begin
+      if (requests[index].status == STATUS_RETRY) retries++;
+      else if (requests[index].response_edge - requests[index].header_edge > slowest) begin
+        slowest       = requests[index].response_edge - requests[index].header_edge;
+        slowest_index = index;
+      end
+    end
+    interval = real'(requests[STREAM_LAST].header_edge - requests[STREAM_FIRST].header_edge) / real'(STREAM_LAST - STREAM_FIRST);
+    note($sformatf("%s, RT %0d: %0.3f cycles per request, slowest response %0d cycles after its header (request %0d), uncontended %0d, bound %0d, %0d RETRY",
+                   what, round_trip, interval, slowest, slowest_index, uncontended, bound, retries));
+    if (retries != 0)
+      workload_faults.push_back($sformatf("%s at RT %0d: %0d of %0d requests answered RETRY", what, round_trip, retries, STREAM_REQUESTS));
+    if (slowest > bound)
+      workload_faults.push_back($sformatf("%s at RT %0d: request %0d answered %0d cycles after its header, bound %0d (uncontended %0d + %0d)",
+                                          what, round_trip, slowest_index, slowest, bound, uncontended, allowance));
   endtask
 
   task automatic test_workload();
-    real sequential;
-    real strided;
-    real masked;
-    real cas;
-    int  count = 200;
-    int  skip  = 40;
+    int     masked_trips [$];
+    int     cas_trips [$];
+    int     covered;
+    real    interval;
+    real    masked = 0.0;
+    real    cas    = 0.0;
+    longint   slowest;
+    address_t base = 46'h0000_0789_0000;
 
-    note("single-line masked atomics on sequential lines");
-    measure_masked(46'h0000_0012_3400, 1, 360, sequential);
-    note($sformatf("sequential lines: %0.3f cycles per request", sequential));
+    // The masked rate holds up to the covered round trip, so a longer one is
+    // taken down to it where NUM_CONTEXTS is below 32
+    covered = 2 * NUM_CONTEXTS - 16;
+    masked_trips.push_back(covered < 47 ? covered : 47);
+    if (covered != masked_trips[0]) masked_trips.push_back(covered);
+    cas_trips = '{47, 48, 5 * NUM_CONTEXTS - 22};
 
-    note("single-line masked atomics on a 4 KiB stride");
-    measure_masked(46'h0000_0456_0000, 64, 360, strided);
-    note($sformatf("4 KiB stride: %0.3f cycles per request", strided));
-
-    note("two-line CAS");
-    for (int index = 0; index < count; index++) begin
-      amo_request request;
-      request = make_request(OPCODE_CAS, 1'b1, 46'h0000_0789_0000 + address_t'(2 * index));
-      compare_from_shadow(request, chance(10) ? 8'h01 : 8'h00, 8'h00);
-      submit(request);
+    // At full rate no shared resource takes more than one access per cycle,
+    // and a request finds at most NUM_CONTEXTS - 1 others in the unit. Each of
+    // those needs no more than one request interval of the busiest resource,
+    // so a response may come up to NUM_CONTEXTS intervals after the
+    // uncontended one. With the 4 KiB stride a slot comes back 49 requests
+    // (98 cycles) later, well after its holder's response.
+    foreach (masked_trips[index]) begin
+      stream_case("masked atomics on sequential lines", STREAM_MASKED, base, 1, masked_trips[index], 2 * NUM_CONTEXTS, interval, slowest);
+      if (interval > masked) masked = interval;
+      if (interval > 2.0) workload_faults.push_back($sformatf("masked atomics on sequential lines at RT %0d every %0.3f cycles, slower than one per 2",
+                                                              masked_trips[index], interval));
+      base += 46'h1_0000;
+      stream_case("masked atomics on a 4 KiB stride", STREAM_MASKED, base, 64, masked_trips[index], 2 * NUM_CONTEXTS, interval, slowest);
+      if (interval > masked) masked = interval;
+      if (interval > 2.0) workload_faults.push_back($sformatf("masked atomics on a 4 KiB stride at RT %0d every %0.3f cycles, slower than one per 2",
+                                                              masked_trips[index], interval));
+      base += 46'h10_0000;
     end
-    header_log.delete();
-    record_headers = 1'b1;
-    wait_idle();
-    record_headers = 1'b0;
-    if (header_log.size() < count) fail("CAS headers missing from the log");
-    cas = real'(header_log[count - 1] - header_log[skip]) / real'(count - 1 - skip);
 
-    masked = sequential > strided ? sequential : strided;
+    foreach (cas_trips[index]) begin
+      stream_case("two-line CAS", STREAM_CAS, base, 2, cas_trips[index], 5 * NUM_CONTEXTS, interval, slowest);
+      if (interval > cas) cas = interval;
+      if (interval > 5.0) workload_faults.push_back($sformatf("two-line CAS at RT %0d every %0.3f cycles, slower than one per 5",
+                                                              cas_trips[index], interval));
+      base += 46'h1_0000;
+    end
+
+    // The neighbour grants a response credit in half the cycles and lets the
+    // unit hold eight, so responses leave at one per 4 cycles and every
+    // context fills. A request then waits for the two beats of each of the
+    // NUM_CONTEXTS - 1 responses ahead of it, 4 cycles each on average, and
+    // half as much again covers the random spacing of the credits.
+    tx_credit_percent = 50;
+    tx_credit_limit   = 8;
+    stream_case("two-line ADD with slow response credits", STREAM_ADD, base, 2, 20, 6 * NUM_CONTEXTS, interval, slowest);
+    tx_credit_percent = 0;
+    tx_credit_limit   = 255;
+
     $display("FIGURE masked_interval_cycles %0.3f", masked);
     $display("FIGURE cas2_interval_cycles %0.3f", cas);
-    if (masked > 2.0) fail($sformatf("masked atomics every %0.3f cycles, slower than one per 2", masked));
-    if (cas > 5.0) fail($sformatf("two-line CAS every %0.3f cycles, slower than one per 5", cas));
-    if (retries_seen != 0) note($sformatf("%0d retries during the workload", retries_seen));
+    foreach (workload_faults[index]) note(workload_faults[index]);
+    if (workload_faults.size() != 0) fail($sformatf("%0d workload checks failed, the first: %s", workload_faults.size(), workload_faults[0]));
     finish_run();
   endtask
 
