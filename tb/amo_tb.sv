@@ -1124,6 +1124,9 @@ module amo_tb;
   int     read_pulse_left = 0;
   int     write_pulse_left = 0;
   int     write_wait_cycles = 0;
+  int     stale_echo_percent = 0;
+  read_t  echo;
+  bit     echo_waiting = 1'b0;
 
   function automatic int covering_requests(address_t line);
     int count = 0;
@@ -1214,7 +1217,11 @@ module amo_tb;
     bit request_ready;
     bit write_ready;
 
-    if (!presenting && rst_n && chance(read_valid_percent)) begin
+    if (!presenting && rst_n && echo_waiting) begin
+      presented    = echo;
+      presenting   = 1'b1;
+      echo_waiting = 1'b0;
+    end else if (!presenting && rst_n && chance(read_valid_percent)) begin
       int chosen = -1;
       int due_count = 0;
       foreach (reads[index]) begin
@@ -1241,6 +1248,16 @@ module amo_tb;
         line_error[presented.line] = 1'b1;
       end
       if (!presented.stale) read_data_edge[presented.line] = cycle + 1;
+
+      // A copy of the beat in the next cycle, under a tag that is no longer outstanding
+      if (!presented.stale && stale_echo_percent > 0 && chance(stale_echo_percent)) begin
+        echo         = presented;
+        echo.stale   = 1'b1;
+        echo.error   = chance(50);
+        echo.data    = random_data();
+        echo_waiting = 1'b1;
+        if (echo.error) ambiguous[COUNT_MEMORY]++;
+      end
       presenting    = 1'b0;
       last_progress = cycle;
     end
@@ -2382,6 +2399,99 @@ module amo_tb;
     wait_final(follow);
   endtask
 
+  bit stale_on = 1'b0;
+
+  // A stale beat with mem_rd_err may or may not count as a memory error
+  function automatic void stale_beat(input int number, input bit line_bit, input bit error);
+    read_t entry;
+    entry.line  = '0;
+    entry.tag   = {5'(number), line_bit};
+    entry.data  = random_data();
+    entry.error = error;
+    entry.stale = 1'b1;
+    entry.due   = cycle;
+    reads.push_back(entry);
+    if (error) ambiguous[COUNT_MEMORY]++;
+  endfunction
+
+  // Tags of the context numbers that the unit does not have
+  task automatic stale_traffic();
+    while (stale_on) begin
+      if (NUM_CONTEXTS < 32) stale_beat(random_range(NUM_CONTEXTS, 31), 1'(random_range(0, 1)), chance(50));
+      tick(random_range(2, 9));
+    end
+  endtask
+
+  task automatic expect_stale_count(input string where);
+    longint seen;
+    wait_idle();
+    tick(20);
+    read_counter(COUNT_STALE, 1'b1, seen);
+    if (seen != expect_count[COUNT_STALE])
+      fail($sformatf("%s: stale data counter reads %0d, the bench sent %0d stale beats", where, seen, expect_count[COUNT_STALE]));
+  endtask
+
+  function automatic void stale_request();
+    amo_request request;
+    bit         two_lines;
+    two_lines = chance(50);
+    request   = make_request(chance(30) ? OPCODE_CAS : 4'(random_range(1, 9)), two_lines, fresh_line(two_lines));
+    if (request.is_cas()) compare_from_shadow(request, chance(50) ? 8'h00 : 8'h01, 8'h00);
+    else expect_final(request, STATUS_DONE);
+    request.retry_on_abort = 1'b0;
+    submit(request);
+  endfunction
+
+  // Stale beats for every context number and both lines, with and without
+  // mem_rd_err: on an idle unit, beside traffic, and while every context
+  // waits on the read request port. Beside traffic, a beat is also repeated
+  // in the next cycle, when its tag is no longer outstanding.
+  task automatic stale_case();
+    note("stale read data on an idle unit");
+    wait_idle();
+    tick(10);
+    for (int number = 0; number < 32; number++)
+      for (int line_bit = 0; line_bit < 2; line_bit++)
+        for (int error = 0; error < 2; error++) stale_beat(number, 1'(line_bit), 1'(error));
+    expect_stale_count("stale data on an idle unit");
+    for (int index = 0; index < 2 * NUM_CONTEXTS; index++) stale_request();
+    wait_idle();
+
+    note("stale read data beside traffic");
+    read_latency_min   = 10;
+    read_latency_max   = 120;
+    read_out_of_order  = 1'b1;
+    stale_echo_percent = 25;
+    stale_on           = 1'b1;
+    fork
+      stale_traffic();
+    join_none
+    for (int index = 0; index < 120; index++) stale_request();
+    wait_idle();
+
+    // A context whose read request waits at the port may take data under its
+    // tag, so only the context numbers above the last are sent here
+    if (NUM_CONTEXTS < 32) begin
+      note("stale read data while every context waits on the read request port");
+      read_request_mode = READY_HOLD;
+      for (int index = 0; index < NUM_CONTEXTS + 8; index++) stale_request();
+      for (int waited = 0; by_tid.size() < NUM_CONTEXTS; waited++) begin
+        tick();
+        if (waited > 1000) fail("the requests did not take every context");
+      end
+      tick(20);
+      for (int number = NUM_CONTEXTS; number < 32; number++)
+        for (int line_bit = 0; line_bit < 2; line_bit++)
+          for (int error = 0; error < 2; error++) stale_beat(number, 1'(line_bit), 1'(error));
+      tick(150);
+      read_request_mode = READY_ALWAYS;
+    end
+    wait_idle();
+    stale_on           = 1'b0;
+    stale_echo_percent = 0;
+    expect_stale_count("stale data beside traffic");
+  endtask
+
   task automatic test_memory();
     longint reads_start;
     longint writes_start;
@@ -2462,6 +2572,8 @@ module amo_tb;
     memory_error_case(1'b1, 1, 20,  250, 1'b1);
     memory_error_case(1'b1, 0, 250, 20,  1'b1);
     memory_error_case(1'b1, 0, 30,  30,  1'b1);
+
+    stale_case();
 
     wait_idle();
     tick(20);
