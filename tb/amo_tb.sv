@@ -2238,6 +2238,93 @@ module amo_tb;
     wait_idle();
   endtask
 
+  // The holder's set-write waits while header-only requests, one in every
+  // cycle on other sets of its bank, read the bank. A request on the holder's
+  // slot is captured offset edges after the holder's response entered the
+  // egress register, while the stream still runs, and must be granted.
+  // Variants: 0 a one-line ADD, 1 operand parity error, 2 a one-line CAS
+  // whose last beat comes too early, 3 mem_rd_err, 4 a two-line ADD.
+  task automatic setwrite_wait_case(input int variant);
+    amo_request holder;
+    amo_request follower;
+    address_t   line;
+    address_t   neighbours [$];
+    longint     start;
+    longint     first;
+    longint     last;
+    int         offset;
+    int         tail;
+    int         sent = 0;
+    bit         two_lines;
+
+    wait_idle();
+    tick(20);
+    two_lines = variant == 4;
+    line      = fresh_line(two_lines);
+    bank_neighbours(line, 16, neighbours);
+    holder = add_one(line, two_lines);
+    holder.retry_on_abort = 1'b0;
+    case (variant)
+      1: begin
+        holder.operand_parity_beat = 1;
+        expect_final(holder, STATUS_ERR_PARITY);
+      end
+      2: begin
+        holder = make_request(OPCODE_CAS, 1'b0, line);
+        compare_from_shadow(holder, 8'h00, 8'h00);
+        holder.retry_on_abort = 1'b0;
+        holder.beat_delta     = -1;
+        expect_final(holder, STATUS_ERR_REQUEST);
+      end
+      3: begin
+        error_plan[line] = 1;
+        expect_final(holder, STATUS_ERR_MEMORY);
+      end
+      default: expect_final(holder, STATUS_DONE);
+    endcase
+    latency_override[line] = random_range(1, 4);
+    if (two_lines) latency_override[line + 1] = random_range(1, 4);
+    start = cycle + 2;
+    schedule_at(holder, start);
+
+    follower = add_one(chance(50) ? line : slot_alias(line, random_range(0, 3)), 1'b0);
+    expect_final(follower, STATUS_DONE);
+    offset = random_range(1, 40);
+    tail   = random_range(1, 5);
+    follow(follower, holder, offset);
+
+    // Header-only requests from the cycle after the holder's last beat. The
+    // two cycles of the follower's beats are left free once its cycle is known.
+    first = start + holder.expected_beats() + holder.beat_delta;
+    last  = first + random_range(25, 65) - 1;
+    while (cycle + 1 <= last || !follower.sent || cycle + 1 <= follower.header_edge + tail) begin
+      longint next;
+      bit     free;
+      next = cycle + 1;
+      free = next >= first;
+      if (holder.egress_edge >= 0 && (next == holder.egress_edge + offset - 1 || next == holder.egress_edge + offset)) free = 1'b0;
+      if (free) begin
+        amo_request request;
+        request = make_request(4'(random_range(0, 9)), 1'b0, neighbours[sent % neighbours.size()]);
+        request.beat_delta     = 1 - request.expected_beats();
+        request.retry_on_abort = 1'b0;
+        request.handoff_strict = 1'b0;
+        expect_final(request, STATUS_ERR_REQUEST);
+        schedule_at(request, next);
+        sent++;
+      end
+      tick();
+      if (cycle > start + 400) fail("the follower of the set-write case was not sent");
+    end
+    wait_final(follower);
+    wait_final(holder);
+    note($sformatf("holder %s on %0d line(s), response %0d edges after its header, follower captured %0d edges after it, %0d header-only requests: %s",
+                   status_name(holder.status), holder.lines(), holder.egress_edge - holder.header_edge,
+                   follower.header_edge - holder.egress_edge, sent, status_name(follower.status)));
+    if (follower.status != STATUS_DONE) fail($sformatf("follower tid %h answered %s", follower.tid, status_name(follower.status)));
+    wait_idle();
+  endtask
+
   task automatic test_contention();
     address_t line;
     address_t other;
@@ -2343,6 +2430,10 @@ module amo_tb;
     note("two-line response with one egress credit in hand");
     one_credit_case();
     one_credit_case();
+
+    note("request on a released slot while header-only requests hold the holder's set-write back");
+    for (int variant = 0; variant < 5; variant++)
+      for (int round = 0; round < 3; round++) setwrite_wait_case(variant);
 
     // Contexts that held a slot come back as aborted requests while another holds it
     note("long holds with retries on few lines");
