@@ -8,7 +8,7 @@ SHELL        := /bin/bash
 CONFIG       := signoff/amo.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench mutants model early ci signoff own-checks test-checks lock clean
+.PHONY: all bench bench-contexts mutants model early ci signoff own-checks test-checks lock clean
 
 all: bench
 
@@ -21,6 +21,10 @@ lock:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+# Every bench run at the smallest legal NUM_CONTEXTS, on a copy of the sources
+bench-contexts:
+	python3 scripts/bench_contexts.py --contexts 24 --work build/bench_contexts_24 -j $(SIGNOFF_JOBS)
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/mutants
