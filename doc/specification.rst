@@ -611,8 +611,8 @@ response beat leaves the egress. Measured from the reserving pass to the
 first cycle in which the line can be reserved again, it is held 9 cycles for
 a single-line masked atomic, 10 for each line of a two-line masked atomic and
 12 for each line of a two-line CAS (simulation of commit 79b617e with RT = 47,
-no contention). The lines needed at full rate are the lines per request times
-the holding time divided by the request interval:
+no contention). The lines needed at a request rate are the lines per request
+times the holding time divided by the request interval:
 
 =================================  ========  =========  ============
 Request at its fabric beat rate    Interval  Lines      Lines needed
@@ -622,17 +622,20 @@ two-line masked atomic             3         2 x 10     6.7
 two-line CAS                       5         2 x 12     4.8
 =================================  ========  =========  ============
 
-Seven lines cover every request kind at the rate of its beats. With five, a
-stream of 700 two-line CAS ran at 5.38 to 5.50 cycles per request at round
-trips of 20 to 138 cycles, and with six a stream of two-line ADD requests at
-3.3 cycles against the 3 of its beats.
+Six lines cover both full rates, with 1.5 lines to spare at the masked rate
+and 1.2 at the CAS rate. With five, a stream of 700 two-line CAS ran at 5.38 to
+5.50 cycles per request at round trips of 20 to 138 cycles. A two-line masked
+atomic at the rate of its three beats would need 6.7 lines and runs at one
+per 3.3 cycles with six. The requirements give no rate for it, and a seventh
+line would take the first utilization of the frozen outline past 52%
+(section 10.1).
 
 ==============================  ====================  =================================================================
 Queue                           Entries               Reason
 ==============================  ====================  =================================================================
 read requests (memory port)     32                    one per context, so a grant never waits on ``mem_rd_req_ready``
 write staging (memory port)     3 + output register   all reserved at the peak of the masked rate, and 2 entries drop that rate to one request per 2.33 cycles
-old-data lines (egress)         7                     6.7 needed by two-line masked atomics at one per 3 cycles
+old-data lines (egress)         6                     4.8 needed at the full two-line CAS rate, 4.5 at the masked rate
 response descriptors (egress)   8                     completions waiting for a credit
 aborts (egress)                 32                    one per context
 releases (context unit)         8                     in response order, one per response descriptor
@@ -802,13 +805,13 @@ total for the outline                                  15,807
 At 50% utilization the core is 225.1 x 140.4 um. With a 2.16 um margin on every
 side the die is 229.4 x 144.7 um (aspect 1.59), with the long side east-west.
 The outline was fixed at RTL freeze, and the die area goal (33,200 um2) keeps
-it for later RTL as long as the first utilization is within 2.5 points of
-50%. The RTL of release 1.4, with the lock change of section 5.5 and the
-macro clock gates of section 13, sizes to 11,147 um2 of scan-sized cells and
-50.5% of that core. The seven old-data lines of section 7.3 (commit 79b617e)
-add 1,075 flops and take it to 11,701 um2 and 52.3%, where a new outline at
-50% would be 34,560 um2. The first floorplan itself, before the scan swap,
-stays within 2 points of 50%, which the floorplan check holds it to.
+it for later RTL as long as the first utilization is within 2 points of 50%,
+the window of the floorplan check. The RTL of release 1.4, with the lock
+change of section 5.5 and the macro clock gates of section 13, sizes to
+11,147 um2 of scan-sized cells and 50.5% of that core. The sixth old-data
+line of section 7.3 adds about 540 flops. Seven lines gave 11,701 um2 and
+52.3% (52.05% in the first floorplan), where a new outline at 50% would be
+34,560 um2, over the goal.
 
 10.2 Zones
 ----------

@@ -29,7 +29,7 @@ package amo_pkg;
 
   localparam int READ_QUEUE_DEPTH = 32;
   localparam int WRITE_FIFO_DEPTH = 3;
-  localparam int STAGE_LINES      = 7;
+  localparam int STAGE_LINES      = 6;
   localparam int STAGE_RESPONSES  = 8;
 
   // ----------------------------------------------------------------------------

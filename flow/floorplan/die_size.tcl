@@ -61,8 +61,8 @@ set sized_width $core_width
 
 # The outline was fixed at RTL freeze from the frozen netlist, and the die-area
 # goal keeps it. Later RTL keeps it as long as the first utilization stays
-# within 2.5 points of its target. The seven old-data lines of the egress took
-# it from 50.5% to 52.3%.
+# within 2 points of its target, the window of the floorplan check. The sixth
+# old-data line of the egress took it past one point.
 set frozen_width  225.072
 set frozen_height 140.400
 set core_width    $frozen_width
@@ -79,8 +79,8 @@ puts [format "Die                          %8.3f x %.3f um, aspect %.3f" $die_wi
   [expr {$die_width / $die_height}]]
 puts [format "Utilization                  %10.1f %%" $first_utilization]
 puts [format "Core width at 50%%            %8.3f um" $sized_width]
-if {abs($first_utilization - 100.0 * $utilization) > 2.5} {
-  utl::error FLW 902 [format "The frozen outline gives %.1f%% utilization, more than 2.5 points from %.0f%%." \
+if {abs($first_utilization - 100.0 * $utilization) > 2.0} {
+  utl::error FLW 902 [format "The frozen outline gives %.1f%% utilization, more than 2 points from %.0f%%." \
     $first_utilization [expr {100.0 * $utilization}]]
 }
 
