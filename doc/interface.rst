@@ -538,9 +538,11 @@ request rate at the fabric port                          one single-line masked 
 
 For a lone single-line ADD with RT = 47, the read is accepted at edge 5, D is
 52, W is 57, the response is in the egress register at edge 60 and the credit
-at edge 61. These edges were measured in simulation of commit 96028b9, and the
-bench workload run of that commit measured the two request rates (2.000 and
-5.000 cycles).
+at edge 61. These edges were measured in simulation of commit 96028b9. The
+bench workload run of commit 21956b0 measures the two request rates over
+streams of 700 requests, timed between requests 80 and 620, at 2.000 cycles
+(RT 47 and 48) and 5.000 cycles (RT 47, 48 and 138), with every response at
+its uncontended latency.
 
 The single-line masked rate holds for a round trip of up to
 2 x NUM_CONTEXTS - 16 cycles (48 at 32 contexts, 32 at 24), because the
@@ -677,7 +679,11 @@ clear (CONTROL[1]) leaves the shadows as they were.
 --------------------
 
 Read data counts as stale only when no read with its tag is outstanding. A
-context with a read outstanding is not freed, even after its error response
+read is outstanding from the grant that queues it until its data is taken, so
+data under the tag of a read that is queued but not yet accepted on
+``mem_rd_req`` is taken as that read's data. A controller that meets section
+6.5 returns data only for reads that it has accepted, so the case arises
+only from a fault of the controller. A context with a read outstanding is not freed, even after its error response
 has been sent, so data for a request that ended in error is consumed without
 being counted, and does not reach the next user of the context. Data that
 returns after a core reset is stale because the reset cleared all

@@ -562,11 +562,18 @@ above need. The planned size is therefore 69,872 standard cells at synthesis,
 and about 88,000 in the routed block once scan, the clock tree, hold repair,
 taps and port buffers are added (87,723 in runs P26 and P27), plus the 24 macros.
 
-The bench measures both intervals in the workload run and prints them as
-``FIGURE masked_interval_cycles`` and ``FIGURE cas2_interval_cycles``. At
-commit 96028b9 with RT = 47 it reports 2.000 cycles per single-line masked
-atomic, for sequential lines and for a 4 KiB stride, and 5.000 cycles per
-two-line CAS.
+The bench measures both intervals in the workload run over streams of 700
+requests, timed between requests 80 and 620 so that neither the start nor
+the drain enters the figure, at RT 47, at RT 48 and at the top of each
+covered round trip (48 for the masked rate and 138 for the CAS rate at 32
+contexts), and fails when a request is refused or answered later than its
+uncontended latency plus NUM_CONTEXTS request intervals. It prints the worst
+intervals as ``FIGURE masked_interval_cycles`` and ``FIGURE
+cas2_interval_cycles``. At commit 21956b0 it reports 2.000 cycles per
+single-line masked atomic, for sequential lines and for a 4 KiB stride, and
+5.000 cycles per two-line CAS, each response at its uncontended latency
+(61 and 62 cycles for the masked streams, 66, 67 and 157 for the CAS
+streams).
 
 7.2 Resources at full rate
 --------------------------
