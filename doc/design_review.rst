@@ -20,6 +20,8 @@ the lock change of release 1.3. R4-2 to R4-5 come from a review of that
 change in the same way as the first round, and R4-6 from the ECO's
 equivalence check and the bench. R5-1 is the power change of release 1.4,
 and R5-2 to R5-5 come from a review of that change and from its trial runs.
+R6-1 to R6-3 were found by tests at the ports against the requirements and
+the Boehmite-AMO Interface.
 The fixes are part of the design described
 in the Boehmite-AMO Specification, and the table below gives each failing
 case, its severity, the fix and the test or run that covers it.
@@ -200,6 +202,24 @@ Specification, section 12.
 |        | its clock 74 ps ahead of the macro pin leave about   |           | P36. A copy of the reset near the lanes is   |                                    |
 |        | 733 ps, against the 838 ps of the register-to-macro  |           | left for when that path binds.               |                                    |
 |        | row of section 11.                                   |           |                                              |                                    |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R6-1   | A stream of 700 two-line CAS at RT 47 ran at 5.11    | serious   | Six old-data lines, and ready contexts       | bench workload (700-request        |
+|        | cycles a request. Five old-data lines held 12 cycles |           | picked in turn from the one above the last   | streams at RT 47, 48 and 138, each |
+|        | each were too few, so passes waited on them, and the |           | pick (specification sections 6.3 and 7.3).   | response bounded, one stream on    |
+|        | lowest-number pick then left higher ready contexts   |           |                                              | slow credits)                      |
+|        | waiting up to 3,436 cycles with their locks held,    |           |                                              |                                    |
+|        | while later requests on their slots got RETRY.       |           |                                              |                                    |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R6-2   | At 24 contexts, read data tagged with a context from | serious   | Only data of an outstanding read reaches the | bench memory at 24 contexts (make  |
+|        | 24 to 31 was counted as stale but also reached the   |           | context table.                               | bench-contexts)                    |
+|        | context table, indexed its vectors out of range and  |           |                                              |                                    |
+|        | could start a pass and send a DONE with a            |           |                                              |                                    |
+|        | transaction id that no request carries.              |           |                                              |                                    |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R6-3   | Header-only requests in every cycle on one lock bank | serious   | A header that is its request's last beat     | bench contention (holder of each   |
+|        | kept a grant's set-write waiting until the holder    |           | reads no lock bank, and a waiting set-write  | kind, header-only requests for 25  |
+|        | had answered, and a request on the freed slot was    |           | refuses only a lookup of its own set         | to 65 cycles)                      |
+|        | then refused.                                        |           | (specification sections 5.3 and 5.4).        |                                    |
 +--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 
 2 Budgets that held
