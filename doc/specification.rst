@@ -298,12 +298,11 @@ does not drain while its set-write waits, so it cannot erase the new entry.
 The cancel must never hit the release of the set-write's own holder. That
 release is accepted two or more cycles after the decision, because the context
 unit offers it only once the decision is registered, so it is not yet in the
-queue in the first cycle of the set-write. A set-write held back for many
-cycles by lookups (a lookup that is cancelled one cycle after it starts still
-reads its banks, section 5.3) cancels nothing after its first cycle, so its
-holder's own release, which may be accepted in the meantime after an error,
-is performed after the set-write and clears the entry. Each slot therefore has
-at most one live queued release, that of its last holder.
+queue in the first cycle of the set-write. A set-write waits at most one cycle
+for its bank (section 5.3), so it is performed before its holder's release
+can reach the queue, and that release then clears the entry in its turn.
+Each slot therefore has at most one live queued release, that of its last
+holder.
 
 The table below gives the outcome of a lookup of a slot whose entry is valid
 when its bank is read, for each case in which it meets a release of that slot.
@@ -1166,13 +1165,13 @@ Two Murphi models check the protocol rules that the bench can only sample.
 with a limit of 300 s, and passes only on "No error found". The models are not
 part of CI. The table below gives the results of the message model as it
 stands at commit 96028b9 and of the lock pipeline model with the release rule
-of section 5.5.
+of section 5.5 and the lookup spacing of section 5.3.
 
 =============================  ==============  ==========  ============
 Model                          Checks          States      Time (s)
 =============================  ==============  ==========  ============
 ``model/amo_messages.m``       message order   829,582     38
-``model/amo_lock_pipeline.m``  lock cycles     315,208     53
+``model/amo_lock_pipeline.m``  lock cycles     50,644      10
 =============================  ==============  ==========  ============
 
 12.2 Message model
@@ -1254,10 +1253,12 @@ decision with its in-flight compare, the set-write registers with their slip
 behind lookups, the release queues with their cancel flags, the scrub and the
 clear. It has 3 contexts, 4 lines and 2 banks holding 3 slots. Lines 0 and 2
 share a slot, and a two-line request takes lines L and L+1 modulo 4. A release
-queue holds one entry, which three contexts can fill. The model starts from
+queue holds two entries. A lookup that reads the banks never follows another
+in the next cycle, as in the design (section 5.3). The model starts from
 every combination of empty, held and corrupt entries, which also stands for a
 core reset in mid-traffic, and a parity upset may hit any entry between two
-edges unless a live holder has written it.
+edges unless a live holder has written it. Its check explores 50,644 states
+in about 10 s.
 
 The release rules of section 5.5 are modelled as the design implements them.
 Each line of a lookup is compared in the read cycle with the live entries of
@@ -1274,18 +1275,19 @@ accepted. It checks that no entry reads held without a live holder or a live
 queued release, that a queued release is cancelled only by a later grant of
 its slot, and that no queued invalid write or scrub clears the entry of a live
 holder. A live queued release must have no live holder, except in the first
-cycle of a new grant's set-write, and with two entries a queue no slot may
-have two live queued releases. A lookup must be granted when each of its slots
-has good parity, no live holder in the read cycle or at the decision, and no
-set-write waiting in the bank or performed on the slot after the read.
-Finally, every lock must be released and every queued write performed.
+cycle of a new grant's set-write, and no slot may have two live queued
+releases. A lookup must be granted when each of its slots has good parity, no
+live holder in the read cycle or at the decision, and no set-write waiting in
+the bank or performed on the slot after the read. No decision may meet a
+waiting set-write of its own slot, and no release may reach the queue while
+its own set-write waits. Finally, every lock must be released and every
+queued write performed.
 
 The cover points of the lookup and the scrub are a set-write slipping behind a
-lookup, a refusal by the in-flight compare and one by a busy set-write
-register, a grant cancelling a pending scrub, a scrub written, a two-line
-grant and a release refused by a full queue. The cover points of the release
-are listed in the table below with the case of section 5.5 that each one
-reaches. Every cover point is reached.
+lookup, a refusal by the in-flight compare, a grant cancelling a pending
+scrub, a scrub written, a two-line grant and a release refused by a full
+queue. The cover points of the release are listed in the table below with the
+case of section 5.5 that each one reaches. Every cover point is reached.
 
 ===============================================  ====================================================
 Cover point                                      Case
@@ -1303,25 +1305,14 @@ parity refuses over a queued release             entry with bad parity
 set-write cancels a queued release               cancel in the first cycle of the set-write
 cancelled entry leaves the queue                 cancelled entry leaving without a bank access
 release held back by a cancelled entry           cancelled entry counted towards a full queue
-release queued behind its own set-write          set-write held back by lookups, the holder's own
-                                                 release accepted in the meantime
 ===============================================  ====================================================
 
-A variant with two entries a release queue was run by hand and passes with
-every cover point reached, as listed below. It is not run by ``make model``,
-because its check takes close to the time limit on a loaded machine.
-
-===========================  ==================  ============
-Variant                      States (millions)   Time (s)
-===========================  ==================  ============
-two-entry release queues     1.28                255
-===========================  ==================  ============
-
-The model lets lock-taking lookups come in consecutive cycles, which the
-design does not produce (section 5.3), so it covers a superset of the
-design's lookup patterns. It leaves out lookups during the table clear (the
-link is down then), cancelled lookups, an upset of an entry that a live holder
-has written, more than one corrupt entry at a time and the event counters.
+The model leaves out lookups during the table clear (the link is down then),
+cancelled lookups, an upset of an entry that a live holder has written, more
+than one corrupt entry at a time and the event counters. A header that is its
+request's last beat reads no bank, and a lookup cancelled for a parity error
+or an illegal opcode reads its banks like a refused lookup and changes
+nothing else.
 
 Each mechanism of the lock was removed from the model in turn. The removals
 that give a counterexample are listed in the table below with the bench run
@@ -1331,19 +1322,16 @@ through the responses and memory contents, not through the lock's internals.
 ================================  ======================================================  ================
 Mechanism removed                 Counterexample                                          Bench run
 ================================  ======================================================  ================
+lookup spacing                    a lookup read in the cycle after another is decided     contention
+                                  while the first's set-write of its slot still waits,
+                                  with the set-write refusal on the slot or on the bank
 in-flight compare                 two lookups of one line two cycles apart, where the     contention
                                   first's set-write lands just after the second's read,
                                   and both are granted
-busy set-write refusal            two lookups of one slot in consecutive cycles, the      errors
-                                  second decided while the first's set-write waits
-busy refusal on the set only      a set-write slips while another set of the bank is      contention
-                                  granted, which leaves two set-writes pending on one
-                                  bank
-set-write above release           a release accepted while its own set-write is held      random
-                                  back by lookups is written first, and the set-write
-                                  then leaves a lock that nobody owns
+set-write above release           a set-write waits behind a queued release, and its      random
+                                  holder's own release reaches the queue before it
 grant cancels scrub               a repair delayed behind lookups clears a later grant    lock_parity
-                                  of its slot (the X, Y, Z case)
+                                  of its slot
 holder check before a scrub       an entry upset between its owner's read and set-write   lock_parity
                                   is scrubbed and the owner's lock erased
 release compare                   a lookup sent after the holder's release was accepted   handoff
@@ -1353,31 +1341,28 @@ compare in the read cycle         a compare at the decision misses the invalid w
 compare of live entries only      a lookup read after a new grant's set-write matches     handoff
                                   the cancelled entry and is granted over the new
                                   holder
-cancel in the first cycle         a grant over a queued release writes its entry, and     handoff
-                                  the queued invalid write then erases it
+cancel in the first cycle         a grant over a queued release leaves that release       handoff
+                                  live beside the new holder
 silent exit of cancelled entries  the cancelled entry writes the slot invalid when it     handoff
                                   leaves and erases the new holder's entry
-late release of the holder        a release accepted at its own decision edge is          errors
-                                  cancelled in the first cycle of its set-write, and
-                                  the entry stays held with no owner
+late release of the holder        a release accepted at its own decision edge reaches     errors
+                                  the queue while its set-write waits
 ================================  ======================================================  ================
 
 The release compare and the compare in the read cycle break only the check
-that a lookup of free slots is granted. With that check and the cover points
-taken out, both pass every other check, so the compare makes the grant
+that a lookup of free slots is granted, so the compare makes the grant
 possible and takes no part in keeping one owner per line.
 
-The release queue above the scrub gives no counterexample when removed, with
-one or two entries a queue. A scrub that passes a queued release of its slot
-writes the same invalid entry, and a later grant of the slot cancels the
-release in the first cycle of its set-write. The design keeps the release
-queue first.
+The refusal of a lookup by a waiting set-write gives no counterexample when
+removed. With lookups spaced, a set-write waits at most one cycle, and no
+decision meets a waiting set-write of its own slot, which the model asserts.
+The refusal therefore never acts. The design keeps it on the decision path as
+a guard, at the cost of an 8:1 select and a 6-bit compare per line.
 
-The holder's release may also be accepted at the edge after its decision,
-one edge earlier than the context unit allows, without a counterexample with
-one or two entries a queue, because the cancel takes only the entries held
-before the end of the first cycle of the set-write. The timing of section 5.5
-therefore holds with one cycle to spare.
+The release queue above the scrub gives no counterexample when removed. A
+scrub that passes a queued release of its slot writes the same invalid entry,
+and a later grant of the slot cancels the release in the first cycle of its
+set-write. The design keeps the release queue first.
 
 
 13 Power

@@ -6,14 +6,15 @@
 -- Each edge rule is one clock edge of the lock unit. Two banks hold three
 -- slots: bank 0 has one set and bank 1 has two. Lines 0 and 2 share slot 0,
 -- line 1 has slot 1 and line 3 has slot 2, and a two-line request takes line L
--- and line L+1 mod 4. Tags are the line numbers. Lookups may come in
--- consecutive cycles, as one-beat requests allow. A reset clears every
+-- and line L+1 mod 4. Tags are the line numbers. A lookup that reads the banks
+-- never follows another in the next cycle, because only a header with a beat
+-- after it reads them. A reset clears every
 -- register, so a reset in mid-traffic is a start from arbitrary RAM contents.
 --
 -- Left out: lookups during the table clear (the link is down then), cancelled
 -- lookups (they read their banks like a refused lookup and change nothing
 -- else), a flip of an entry written for a live holder, more than one corrupt
--- entry at a time, and the event counters. A release queue holds one entry
+-- entry at a time, and the event counters. A release queue holds two entries
 -- instead of four, to keep the check within the time limit of make model.
 
 -- ------------------------------------------------------------------------------
@@ -26,15 +27,15 @@ const
   SLOTS       : 3;
   BANKS       : 2;
   SETS        : 2;
-  QUEUE_DEPTH : 1;
+  QUEUE_DEPTH : 2;
 
 -- ------------------------------------------------------------------------------
 -- Mechanisms (false removes one)
 -- ------------------------------------------------------------------------------
 
+  LOOKUP_SPACING        : true;
   IN_FLIGHT_COMPARE     : true;
   BUSY_REFUSAL          : true;
-  BUSY_ON_BANK          : true;
   SETWRITE_OVER_RELEASE : true;
   SCRUB_CANCEL          : true;
   SCRUB_HOLDER_CHECK    : true;
@@ -49,6 +50,10 @@ const
 -- holder's release is offered at the edge after its decision and accepted one
 -- edge later at the earliest. False lets it be accepted at the decision edge.
   LATE_OWN_RELEASE      : true;
+
+-- True refuses every lookup of a bank whose set-write waits, as the design did
+-- before lookups were spaced, instead of those of its slot only.
+  BUSY_ON_BANK          : false;
 
 type
   context_t : scalarset(CONTEXTS);
@@ -465,7 +470,9 @@ begin
         endif;
         if BUSY_REFUSAL & set_write[bank].valid
            & (BUSY_ON_BANK | set_write[bank].slot = slot) then
-          cover "set-write register busy refuses" stage2.data[way].kind = EMPTY;
+          -- Spaced lookups leave a set-write at most one cycle in its
+          -- register, so no decision can meet one of its own slot.
+          assert false "a decision meets a waiting set-write of its slot";
           refuse := true;
         endif;
 
@@ -684,8 +691,8 @@ begin
         bank := bank_of(slot);
         assert owner[slot].valid & owner[slot].context = release_context
           "release of a slot that its context does not own";
-        cover "release queued behind its own set-write"
-          set_write[bank].valid & set_write[bank].slot = slot;
+        assert !(set_write[bank].valid & set_write[bank].slot = slot)
+          "a release reaches the queue before its own set-write";
         release[bank].slot[release[bank].count]  := slot;
         release[bank].live[release[bank].count]  := true;
         release[bank].taken[release[bank].count] := false;
@@ -732,7 +739,7 @@ end;
 
 function lookup_allowed(context : context_t) : boolean;
 begin
-  return clear_done() & phase[context] = IDLE;
+  return clear_done() & phase[context] = IDLE & (!LOOKUP_SPACING | !stage1.valid);
 end;
 
 function release_allowed(context : context_t) : boolean;
