@@ -21,7 +21,8 @@ change in the same way as the first round, and R4-6 from the ECO's
 equivalence check and the bench. R5-1 is the power change of release 1.4,
 and R5-2 to R5-5 come from a review of that change and from its trial runs.
 R6-1 to R6-3 were found by tests at the ports against the requirements and
-the Boehmite-AMO Interface.
+the Boehmite-AMO Interface, and R6-4 to R6-6 by a review of their fixes and
+of the bench that tests them.
 The fixes are part of the design described
 in the Boehmite-AMO Specification, and the table below gives each failing
 case, its severity, the fix and the test or run that covers it.
@@ -220,6 +221,23 @@ Specification, section 12.
 |        | kept a grant's set-write waiting until the holder    |           | reads no lock bank, and a waiting set-write  | kind, header-only requests for 25  |
 |        | had answered, and a request on the freed slot was    |           | refuses only a lookup of its own set         | to 65 cycles)                      |
 |        | then refused.                                        |           | (specification sections 5.3 and 5.4).        |                                    |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R6-4   | The lock pipeline model still refused every lookup   | moderate  | The model spaces the lookups that read the   | make model, outside CI             |
+|        | of a bank with a waiting set-write and let lookups   |           | banks and refuses on the slot, and asserts   |                                    |
+|        | come in consecutive cycles. With the set-only        |           | that no decision meets a waiting set-write   |                                    |
+|        | refusal and no spacing it gives two set-writes       |           | of its slot (specification section 12.3).    |                                    |
+|        | pending on one bank, so make model passed on a lock  |           |                                              |                                    |
+|        | that the design no longer has.                       |           |                                              |                                    |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R6-5   | With lookups spaced, the refusal by a waiting set-   | minor     | None. It stays as a guard on the decision    | make model (removal gives no       |
+|        | write of the same slot can no longer act, yet it     |           | path, and the model asserts that it never    | counterexample), sign-off setup    |
+|        | adds an 8:1 select and a 6-bit compare to the one-   |           | acts. Its removal would be a later RTL       |                                    |
+|        | cycle decision path.                                 |           | change.                                      |                                    |
++--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
+| R6-6   | Read data under the tag of a read that is queued but | minor     | None in the design. Interface section 11.9   | none, a controller fault           |
+|        | not yet accepted on the memory port is taken as that |           | states that a read is outstanding from its   |                                    |
+|        | read's data.                                         |           | grant, and a controller returns data only    |                                    |
+|        |                                                      |           | for accepted reads.                          |                                    |
 +--------+------------------------------------------------------+-----------+----------------------------------------------+------------------------------------+
 
 2 Budgets that held

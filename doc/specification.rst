@@ -227,7 +227,8 @@ Every other header is followed by at least one more beat, so banks are read
 for lookups at most every other cycle and a set-write waits at most one
 cycle. A lookup is therefore refused for a set-write only when both are on
 the same slot, which the earlier grant holds anyway, and never because its
-bank still holds the previous grant's set-write.
+bank still holds the previous grant's set-write. With lookups spaced, even
+that refusal cannot act (section 12.3), and it stays as a guard.
 
 5.4 Bank arbitration
 --------------------
