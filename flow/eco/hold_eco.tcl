@@ -3,14 +3,12 @@
 # Hold buffers on the extracted ECO block
 # ------------------------------------------------------------------------------
 
-# The ECO routes the whole block again from its guides, and that route moves
-# the hold slack of paths that it never edited. In run P38 a fabric input
-# that had 13.7 fF of detour on the first route lost it, and its hold at FF
-# fell from +11.2 to -31.8 ps. In runs P37 and P38 a register that the ECO gave
-# a clock buffer of its own took its scan input from the same leaf at -6.5
-# and -4.1 ps. This stage times the routed block on its own extraction,
+# The ECO's route moves the hold slack of paths that it never edited. In run
+# P38, when the ECO still routed the whole block, a fabric input that had
+# 13.7 fF of detour on the first route lost it, and its hold at FF fell from
+# +11.2 to -31.8 ps. This stage times the routed block on its own extraction,
 # buffers each hold miss next to its endpoint, and routes only the nets that
-# it changed, so no other wire moves.
+# it changed and those around them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_vt_eco.odb 5_5_vt_eco.sdc
 
@@ -168,12 +166,13 @@ report_slacks placed
 # Routing of the changed nets
 # ------------------------------------------------------------------------------
 
-# The nets of every cell within 3 um of a new buffer are routed again too.
+# The nets of every cell within 10 um of a new buffer are routed again too.
 # Kept, their wires left a neighbouring register's scan input with no access
-# point (DRT-1231) in the trial on run P38's block. Every other net keeps its wires and its guides, so the router has a guide
-# for any net that it rips up (runs P11 and P12 stopped on DRT-1231 at a net
-# without one).
-set reach [expr {3 * $dbu}]
+# point (DRT-1231), within 3 um in the trial on run P38's block and beyond it
+# in run P40. Every other net keeps its wires and its guides, so the router
+# has a guide for any net that it rips up (runs P11 and P12 stopped on
+# DRT-1231 at a net without one).
+set reach [expr {10 * $dbu}]
 set bin   [expr {10 * $dbu}]
 set boxes [dict create]
 foreach inst [$block getInsts] {
@@ -240,7 +239,26 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER         -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN              -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER         -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+
+# Where the route of the changed nets still stops on an error, every signal
+# wire is destroyed and the whole block is routed again from its guides, and
+# the log says so.
+if {[catch {detailed_route {*}$route_args} route_error]} {
+  puts "hold eco: route of the changed nets stopped: $route_error"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "hold eco: whole block routed again, wires of $destroyed nets destroyed"
+  detailed_route {*}$route_args
+}
 
 if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
   set antenna_rounds 1
