@@ -595,9 +595,16 @@ every other register clock pin stayed under 55 ps at SS. The ECO therefore
 gives a register whose clock pin reads over 54 ps here a ``BUFx4`` of its own
 beside it, ahead of the slew repair.
 
-After its edits the ECO keeps every net's guides, destroys every signal wire
-and routes the whole block again with the route stage's own settings. Its
-result ``5_4_eco.odb`` is copied to ``5_route.odb`` for the finish stage.
+After its edits the ECO keeps every net's guides and destroys the wires of
+the nets that it changed and of every cell within 3 um of an edited cell,
+and the router lays those again with the route stage's own settings. Every
+other net keeps the route stage's wires, so the RC correlation and the route
+stage's slack, which are read on that stage's result, hold for the delivered
+block. Should the router stop on an error, every signal wire is destroyed and
+the whole block is routed again, and the log says so. In run P40 the ECO
+edited 533 cells and routed 22,592 of 85,202 signal nets again (26.5%),
+with no marker left. Its result ``5_4_eco.odb`` is copied to ``5_route.odb``
+for the finish stage.
 
 The ``vt_eco`` stage follows. ``flow/eco/vt_extract.tcl`` extracts the ECO's
 routed block in a session of its own, and ``flow/eco/vt_eco.tcl`` times it
@@ -620,10 +627,11 @@ block's setup WNS to +13.0 ps in the flow's view, checked again on a fresh
 load of the written database.
 
 The ``hold_eco`` stage follows (``flow/eco/hold_eco.tcl``). The ECO judges
-hold on the first route's extraction and then routes the whole block again,
-and that route moved the hold of paths that it never edited. In run P38 a
-fabric input's first route carried 13.7 fF of detour that the ECO's route
-did not, and its hold at FF fell from +11.2 to -31.8 ps. The stage reads the
+hold on the first route's extraction and then routes part of the block
+again, and that route moves the hold of paths that it never edited. In run
+P38, when the ECO still routed the whole block, a fabric input's first route
+carried 13.7 fF of detour that the ECO's route did not, and its hold at FF
+fell from +11.2 to -31.8 ps. The stage reads the
 ``vt_eco`` stage's database with the ECO's extraction, which the swaps leave
 valid, and gives each endpoint under 3 ps of hold up to four ``BUFx2``
 buffers beside it, one at a time while 90 ps of setup is left, because the
@@ -631,9 +639,12 @@ session times the new nets without wires and one such buffer behind a delay
 cell took 65.5 ps at SS. Every other cell is locked for the legalizer. A
 chain seated more than 10 um from its endpoint, or more than 20 um, or 10 um
 with under 40 ps of setup left, is taken out again. Only the changed nets and
-those of the cells within 3 um of a new buffer lose their wires and are
+those of the cells within 10 um of a new buffer lose their wires and are
 routed again, with the guides of every net kept. Without the second group the
-router stopped on ``DRT-1231`` at a neighbouring register's scan input. On a
+router stopped on ``DRT-1231`` at a neighbouring register's scan input, and
+with a 3 um reach it did so again in run P40 at the scan-enable pins of two
+memory-port registers. Should the router still stop on an error, the whole
+block is routed again, and the log says so. On a
 copy of run P38's build the stage added 8 buffers on 10 endpoints, routed
 1,369 nets again in 13 minutes without a marker, and sign-off's slack check
 then read setup +17.0 ps and hold +0.09 ps (record of runs P37 and P38).
