@@ -32,7 +32,8 @@ RC_BIAS_PCT    := 2
 SLVT_DESIGN     ?= $(STA_RESULTS)/6_final.odb
 # The RC correlation compares the routed block before the ECO, because the
 # record was taken before the ECO's cell edits, which moved 31 fabric-input
-# arrivals by 6 to 8% in run P22
+# arrivals by 6 to 8% in run P22. The ECOs keep these wires on every net that
+# they do not route again.
 RC_DESIGN       ?= $(STA_RESULTS)/5_3_fillcell.odb
 RC_SDC          ?= $(STA_RESULTS)/5_1_grt.sdc
 RC_RECORD       ?= $(STA_CHECKS)/grt_arrivals.tsv
