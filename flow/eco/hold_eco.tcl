@@ -206,7 +206,13 @@ proc near_edit {box boxes bin} {
   return 0
 }
 
+# Clock nets and nets of more than 32 pins keep their wires unless the edits
+# changed them. In run P40 a scan-enable net taken in here had to reach every
+# one of its pins again, and the router stopped on DRT-1231 at a register
+# about 90 um from any new buffer, whose pin the kept wires of other nets
+# blocked.
 set neighbours 0
+set kept_wide 0
 foreach inst [$block getInsts] {
   if {![near_edit [$inst getBBox] $boxes $bin]} {
     continue
@@ -214,12 +220,17 @@ foreach inst [$block getInsts] {
   incr neighbours
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets $net 1
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $nets $net]} {
+      continue
     }
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 32} {
+      incr kept_wide
+      continue
+    }
+    dict set nets $net 1
   }
 }
-puts "hold eco: $neighbours cells near the edits"
+puts "hold eco: $neighbours cells near the edits, $kept_wide pins on clock or wide nets left routed"
 
 foreach net [dict keys $nets] {
   set wire [$net getWire]
