@@ -643,11 +643,12 @@ those of the cells within 10 um of a new buffer lose their wires and are
 routed again, with the guides of every net kept. Without the second group the
 router stopped on ``DRT-1231`` at a neighbouring register's scan input.
 Clock nets and nets of more than 32 pins keep their wires unless the stage
-changed them. In run P40, at a reach of 3 um and again at 10 um, a scan-enable
-net of a neighbour had to reach all its pins again, and the router stopped on
-``DRT-1231`` at a memory-port register about 90 um from any new buffer.
-Should the router still stop on an error, the whole block is routed again,
-and the log says so. On a
+changed them. Should the router still stop on an error, the whole block is
+routed again, and the log says so. In run P40 the router stopped on
+``DRT-1231`` at the scan-enable pin of a memory-port register about 90 um
+from any new buffer, with reaches of 3 and 10 um, with the wide nets kept,
+and in a trial that also kept every net spanning over 30 um. The cause was
+not found, and P40's hold ECO routed the whole block again. On a
 copy of run P38's build the stage added 8 buffers on 10 endpoints, routed
 1,369 nets again in 13 minutes without a marker, and sign-off's slack check
 then read setup +17.0 ps and hold +0.09 ps (record of runs P37 and P38).

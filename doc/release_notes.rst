@@ -18,6 +18,16 @@ modes, scan hops inside one clock leaf are repaired to their own hold margin, an
 stages and the release 1.2 patch have left the flow. The design changes are rows R5-1 to R5-5 of
 the Boehmite-AMO Design Review, and the power budget is the Boehmite-AMO Specification, section 13.
 
+The release 1.4 RTL also mends three faults of release 1.3 that tests at the ports found (cases R6-1 to
+R6-3 of the Boehmite-AMO Design Review). The pass scheduler picks ready contexts in turn and the egress
+holds six old-data lines instead of five, so two-line CAS streams run at one request per 5 cycles at
+every round trip that 32 contexts cover (up to 138 cycles), where release 1.3 ran 700-request streams at
+5.11 to 5.46 cycles and let some requests wait thousands of cycles with their locks held. Read data
+tagged with a context that the unit does not have reaches only the stale-data counter. A header that is
+its request's last beat no longer reads a lock bank, so a stream of header-only requests cannot hold
+back a grant's set-write until its holder has answered. The bench tests each case, at 32 and at 24
+contexts (``make bench-contexts``).
+
 Development run P36 (record of run P36) and the clean runs P37 and P38 (record of runs P37 and P38)
 gave SIGNOFF FAIL. P36 failed on VSS drop in a row segment below the lock array, and P37, with that
 segment removed, on the rails just below and above the array (4.08% and 3.59%). Those rails lie on

@@ -168,10 +168,9 @@ report_slacks placed
 
 # The nets of every cell within 10 um of a new buffer are routed again too.
 # Kept, their wires left a neighbouring register's scan input with no access
-# point (DRT-1231), within 3 um in the trial on run P38's block and beyond it
-# in run P40. Every other net keeps its wires and its guides, so the router
-# has a guide for any net that it rips up (runs P11 and P12 stopped on
-# DRT-1231 at a net without one).
+# point (DRT-1231) in the trial on run P38's block. Every other net keeps its
+# wires and its guides, so the router has a guide for any net that it rips up
+# (runs P11 and P12 stopped on DRT-1231 at a net without one).
 set reach [expr {10 * $dbu}]
 set bin   [expr {10 * $dbu}]
 set boxes [dict create]
@@ -207,10 +206,10 @@ proc near_edit {box boxes bin} {
 }
 
 # Clock nets and nets of more than 32 pins keep their wires unless the edits
-# changed them. In run P40 a scan-enable net taken in here had to reach every
-# one of its pins again, and the router stopped on DRT-1231 at a register
-# about 90 um from any new buffer, whose pin the kept wires of other nets
-# blocked.
+# changed them, so the route stays local. In run P40 the router still stopped
+# on DRT-1231 at the scan-enable pin of a memory-port register about 90 um
+# from any new buffer, with reaches of 3 and 10 um, and the stage fell back
+# to the whole-block route below. The cause was not found.
 set neighbours 0
 set kept_wide 0
 foreach inst [$block getInsts] {
