@@ -41,9 +41,9 @@ the typical-only SRAM views are estimates.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Single-line masked atomic rate | 1 per 2 cycles | 2.000 cycles (sequential and 4 KiB stride) | bench `+test=workload` in P33, e3aa86a |
-| Two-line CAS rate | 1 per 5 cycles | 5.000 cycles | bench `+test=workload` in P33, e3aa86a |
-| Round trip covered at full rate | 47 cycles | 47, at the two rates above with no retry | bench `+test=workload` in P33, e3aa86a |
+| Single-line masked atomic rate | 1 per 2 cycles | 2.000 cycles over 700-request streams (sequential and 4 KiB stride), every response at its uncontended 61 or 62 cycles; release 1.3 the same | bench `+test=workload`, 21956b0 |
+| Two-line CAS rate | 1 per 5 cycles | 5.000 cycles over 700-request streams, every response at its uncontended latency; release 1.3 misses it (5.13 to 5.46 cycles, responses up to 3,453 cycles, RETRYs) | bench `+test=workload`, 21956b0 |
+| Round trip covered at full rate | 47 cycles | 48 for the masked rate and 138 for the CAS rate at 32 contexts, with no RETRY; the same bench passes at 24 contexts | bench `+test=workload`, `make bench-contexts`, 21956b0 |
 | Uncontended abort latency | within 6 cycles of the header | in the egress register at edge 5, taken at 6 | bench `+test=contention` in P33, e3aa86a |
 | Core clock, setup at SS with OCV | 1.111 ns | WNS +18.0 ps, no endpoint misses (extracted); +140.0 ps at TT | P33, e3aa86a |
 | Hold at FF | met | +5.8 ps (+21.1 ps at SS) | P33, e3aa86a |
