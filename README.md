@@ -8,30 +8,24 @@ valid/ready 512-bit memory-controller port, and an APB slave holds configuration
 block is one flat level, `amo`, with 24 SRAM macros, built on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid, scan and repair scripts.
 
-![Placed amo, cells coloured by unit, SRAM macros in dark grey](runs/amo_eco_placed.png)
+![Final amo block of run P40, cells coloured by unit, SRAM macros in dark grey](runs/amo_p40_placed.png)
 
-Release 1.3 (run P33): fabric ports west, lanes between the line-buffer and old-data macros, memory
-port east, and the lock change's cells in amber below the lock banks.
+Run P40, the current design: fabric ports west, lanes between the line-buffer and old-data macros,
+memory port east, lock banks in the west half.
 
 ## Status
 
-Release 1.3 (run P33) is the signed-off block, and stays so until release 1.4 is signed off. It is
-rebuilt by `git checkout e3aa86a` in a clean clone and `make signoff NUM_CORES=8 ROUTE_CORES=12
-SIGNOFF_JOBS=8`. Release 1.4 is in progress. It builds the release 1.3 RTL with clock gates on every
-line-buffer and old-data macro port in one pass, aimed at 5% less power (at most 155.0 mW), fewer cells,
-a 100 ps clock-path transition limit with an own clock-slew check, and at least 60 ps of clock advance
-at FF at every macro.
+The current design (commit 21956b0 and later) mends three faults of release 1.3 that tests at the ports
+found: two-line CAS streams fell below one request per 5 cycles and let requests wait thousands of
+cycles, read data tagged with a context above NUM_CONTEXTS reached the context table, and header-only
+requests could hold back a grant's set-write until a freed slot was refused (Boehmite-AMO Design
+Review, cases R6-1 to R6-6). The bench tests each, at 32 and 24 contexts, and every bench run passes.
 
-Run P39 (record `runs/p39_hold_eco.rst`), a clean one-pass build of the current flow, gave SIGNOFF PASS
-from `signoff run` with 29 checks, and 30 with `--release` and the lock, but its `make signoff` failed
-on three own checks, so release 1.4 is not signed off. Its workload power is 106.5 mW (goal 155.0, release 1.3 163.1), with 80,459 standard
-cells (89,016), 12,773 um2 of cell area (13,600) and 6,935 hold buffers (15,395). Setup is +17.0 ps
-and hold +0.09 ps, IR drop 1.62% (VDD) and 1.95% (VSS), and every macro's clock advance at FF 79.9 to
-140.1 ps (read on P38's block, whose tree P39 shares). The own checks that failed are the clock-slew check (11 tree pins over 100 ps, up to 116.1 ps
-at SS, on the clock root net and four fabric leaf feeds), the stage-margin check (the global-route edits
-ended at -52.2 ps) and the RC correlation (one endpoint at -5.13%). Runs P37 and P38 (record
-`runs/p37_p38_one_pass.rst`) found the IR fix (rows one row outside the macro grid's halo) and the hold
-lost at the timing ECO's whole-block route, which the hold ECO stage now buffers.
+@@P40STATUS@@
+
+Release 1.3 (run P33) was signed off and is rebuilt by `git checkout e3aa86a` in a clean clone and
+`make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8`, but it has the three faults above and misses
+the sustained two-line CAS rate. Release 1.4 (power recovery, record of run P39) is not signed off.
 
 ## Targets and measured results
 
@@ -68,7 +62,7 @@ the typical-only SRAM views are estimates.
 ## How to build
 
 `make ci` runs `.ci/run`: `signoff run signoff/amo.toml` of the lock, design, bench, mutant and
-coverage checks, the flow through placement with its CI gate, `signoff run --early` on the placed
+coverage checks, `make bench-contexts`, the flow through placement with its CI gate, `signoff run --early` on the placed
 database, and `make test-checks`, which shows each own check failing on its bad case.
 
 `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8` builds the RTL of `design.json` in one pass
@@ -78,6 +72,7 @@ own-checks`. The other entry points are listed below.
 | Command | What it does |
 |---|---|
 | `make bench`, `make mutants` | `signoff run` of the lock, design and bench checks, then also mutants and coverage |
+| `make bench-contexts` | every bench run at NUM_CONTEXTS 24, on a copy of the sources |
 | `make model` | the two Murphi models (rumur), outside CI |
 | `make synth` to `make finish` | the flow stage by stage (`eco`, `vt_eco` and `hold_eco` are the timing ECO), each redone only when its inputs change |
 | `make flow-ci`, `make views`, `make own-checks` | the flow through placement with its CI gate, the hand-off views, the own checks |
@@ -98,7 +93,7 @@ with a C compiler for `make model`.
 
 | Path | Contents |
 |---|---|
-| `design.json`, `rtl/`, `tb/` | file list, RTL, and the locked testbench with its models |
+| `design.json`, `rtl/`, `tb/` | file list, RTL, and the testbench with its models |
 | `model/`, `constraints/` | Murphi models, SDC of the `func` and `shift` modes |
 | `flow/`, `scripts/` | ORFS configuration, stages, timing ECO, views and reports, and the own checks |
 | `signoff/` | `amo.toml`, the locked limits and the pending list |
@@ -107,37 +102,30 @@ with a C compiler for `make model`.
 
 ## Open items
 
-`signoff/pending` lists what run P39 left unmet. The weaknesses and remaining work are listed below.
+`signoff/pending` lists what run P40 left unmet. The weaknesses and remaining work are listed below.
 
-- Release 1.4 needs the clock-slew, stage-margin and RC-correlation misses of P39 fixed, then one
-  `make signoff` from a clean checkout with SIGNOFF PASS and every own check, and `signoff run
-  --release`.
-- The clock root net (macro feeds) and the fabric leaf feeds read 106 to 116 ps at SS in P37 to P39,
-  over the 100 ps clock-path limit; P36 read 94.6 ps on the same nets.
-- Register clock pins read up to 59.5 ps at TT in P39 against sign-off's 60 ps.
-- The global-route timing edits on the fabric inputs do not converge: each fresh estimate turned back
-  edits for hold and P38 and P39 ended that stage at -52.2 ps of setup. Two fabric inputs keep
-  +0.09 ps of hold after the hold ECO, for want of setup room.
-- Mutants: 28 of 30 and 19 of 20 caught on the release 1.4 RTL, against 29 of 30 before. The new
-  survivor inverts the reset term of an old-data read gate's enable, which changes only that macro's
-  clock while its read enable is low. The locked bench cannot take a better test.
-- Macro clock feeds end up to 32 ps late against their aim after the trim passes (P36's tree).
-- Release 1.3's ECO routed the whole block again (40,477 nets in P33); a one-pass release ends it. Its
-  RC correlation ran on the base only; P36 correlates its own route (worst -3.78%, bias -0.02%).
-- Release 1.3 has the egress upper nets at 202 ps (no transition limit), the stale timer after odb
-  reconnections (up to 37.7 ps at the fabric leaf buffers, measured in P36's trials), two macros under
-  60 ps of advance and one register in the lock channel; the release 1.4 flow addresses each.
-- The timing ECO judges its new buffers' wires by driver capacitance, which reads long wires low.
-- The M5 to M7 double-spacing trunk rule was not tried again (Boehmite-AMO Specification, section 10.6).
-- Global-route `.odb` files differ by 48 bytes between runs (P29), and detailed route was not run twice.
-- Counters 3 and 4 of Boehmite-AMO Design Review row R4-5 are not compared by the bench, now locked.
-- Hold at FF is +5.8 ps in release 1.3 and +2.7 ps in P36 (shift mode), and flat timing at the
-  parent can read it a few picoseconds worse (Boehmite-AMO Integration Notes, section 9).
+@@P40OPEN@@
+- The hold ECO's route of its changed nets stopped on `DRT-1231` in P40 at a memory-port register's
+  scan-enable pin about 90 um from every edit, for a cause not found, and fell back to routing the
+  whole block, so P40's delivered route is not the route stage's (record of run P40).
+- The global-route timing edits on the fabric inputs do not converge (-145.1 ps in P40, -52.2 ps in
+  P39), and the timing ECO closes the block from there.
+- The clock root net and fabric leaf feeds read over the 100 ps clock-path limit in P37 to P39.
+- The timing ECO routes again the nets of every cell within 3 um of an edit, clock nets included, 26.5%
+  of the signal nets in P40.
+- The refusal of a lookup by a waiting set-write of its slot can no longer act and stays on the
+  decision path as a guard (Boehmite-AMO Design Review, case R6-5).
+- Mutants: 28 of 30 and 19 of 20 caught. The survivors are the reset term of an old-data read gate's
+  enable, which changes only that macro's clock while its read enable is low, and
+  `u_lock.release_way[0]` and `u_regs.shadow`, which no run reaches from the ports. No better test
+  was found for them.
+- Two-line masked atomics at the rate of their three beats run at one per 3.3 cycles with six
+  old-data lines; the requirements give them no rate (Boehmite-AMO Specification, section 7.3).
+- The first utilization of the frozen outline is 51.6% with flops counted as scan flops, against 50%
+  (Boehmite-AMO Specification, section 10.1).
+- Counters 3 and 4 of Boehmite-AMO Design Review row R4-5 are not compared by the bench.
 - The IR figure rests on assumed bumps 50 um apart per rail and typical-only SRAM views.
+- Global-route `.odb` files differ by 48 bytes between runs (P29), and detailed route was not run twice.
 - The bench case `handoff` builds its queue depths from port edges, so a lock timing change breaks it.
-- Size: 16,367 flops against the 12,600 of the architecture plan, and 71,101 cells after synthesis
-  (release 1.4 RTL) against the estimate of about 50,000 (Boehmite-AMO Specification, section 7.3).
-- The survivors `u_lock.release_way[0]` and `u_regs.shadow` (P27, P33, P36) cannot be reached from
-  the ports in a run.
 - An RTL simulation from all ones stops on `cancel_not_granted` before reset acts. Gate simulation is
   not affected.
