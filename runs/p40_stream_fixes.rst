@@ -64,7 +64,58 @@ delivered one.
 2 Verdicts
 ==========
 
-SIGNOFF_RESULTS
+``signoff run signoff/amo.toml`` inside ``make signoff`` gave SIGNOFF FAIL:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 258 s
+   PASS  ir           2 of 2 items passed, 743 s
+   FAIL  record       12 of 17 items passed, 0 s
+   SIGNOFF FAIL amo (not signed off): 27 passed; failed: slack, record; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The slack check's two misses are one endpoint in both modes:
+
+.. code-block:: text
+
+   slack hold/func/FF | -0.00025 ns (at least 0), fab_rx_data[492] to u_ingress.lb_write_data[492]$_DFF_P_/D; 1 of 35524 endpoints miss
+
+It is the fabric input that the hold ECO did not buffer for want of setup room. The record check
+compares with the figures recorded for release 1.4, which the sixth old-data line and the longer
+workload streams moved (power 129.77 against 106.66 mW, cell area 13,228 against 12,887 um2). Every
+other check passed, among them the bench, gate simulations, mutants (28 of 30 and 19 of 20),
+coverage, equivalence, DRC, LVS and IR drop.
+
+The table below sets P40 beside P39, the last build of the release 1.3 function.
+
+=====================================  ====================  ====================
+Figure                                 P39                   P40
+=====================================  ====================  ====================
+setup at SS, hold at FF                +17.0, +0.09 ps       +6.4, -0.25 ps
+power on the workload (estimate)       106.5 mW              129.8 mW
+cells placed, cell area                80,459, 12,773 um2    83,313, 13,228 um2
+cells after synthesis                  71,101                72,679
+wire                                   807.0 mm              833.1 mm
+IR drop, VDD and VSS                   1.62%, 1.95%          1.70%, 1.98%
+two-line CAS over 700 requests         5.13 cycles           5.000 cycles
+=====================================  ====================  ====================
+
+The workload run now sends 700-request streams at several round trips, so its activity and power
+differ from P39's workload as well as the design.
+
+The own checks passed on the floorplan (first utilization 51.3%), the scan shift through all 44
+chains (longest 392), the four-state reset and the SLVT share (0.27%), and failed on three, so
+``make signoff`` exited with status 2 (``signoff: failed in: signoff own-checks``):
+
+.. code-block:: text
+
+   MISS  2 arrivals differ by more than 5% (worst -8.77%)
+   cts         10.07      10.00     155.15  MISS   CTS_SETUP_SLACK_MARGIN     4_1_cts.log
+   MISS  21 clock pins over the 100 ps limit in func at SS
+
+The stage table reads placement +26.1 ps (margin 25, loss 16.0), tree +10.1 ps (margin 10, loss
+155.2), global route -145.1 ps (margin 40, loss 17.3) and route -162.4 ps. The worst clock-tree pin
+is ``clkbuf_macro_feed_2/A`` at 159.5 ps at SS and 167.4 ps at FF, on the clock root net, with
+``clkbuf_0_clk/A`` at 157.5 ps. P39 read 116.1 ps there. The RC correlation's mean bias is 0.03%.
 
 3 Open points
 =============

@@ -21,7 +21,15 @@ cycles, read data tagged with a context above NUM_CONTEXTS reached the context t
 requests could hold back a grant's set-write until a freed slot was refused (Boehmite-AMO Design
 Review, cases R6-1 to R6-6). The bench tests each, at 32 and 24 contexts, and every bench run passes.
 
-@@P40STATUS@@
+Run P40 (record `runs/p40_stream_fixes.rst`), a clean `make signoff` of this design, gave SIGNOFF FAIL
+with 27 checks passing. It failed on hold at FF by 0.25 ps on one fabric input (`fab_rx_data[492]`),
+which the hold ECO left unbuffered for want of setup room, and on the record, whose figures the
+design change moved. Setup is +6.4 ps at SS, IR drop 1.70% (VDD) and 1.98% (VSS), workload power
+129.8 mW (an estimate, against the 155.0 mW goal), with 83,313 cells placed and 13,228 um2 of cell
+area. The block is therefore not signed off. Of the own checks, the floorplan (51.3% first
+utilization), scan shift (44 chains, longest 392), four-state reset and SLVT share (0.27%) pass, and
+the clock slew (21 tree pins up to 159.5 ps at SS against 100), stage margins (a 155.2 ps loss after
+the tree stage) and RC correlation (-8.77%) fail.
 
 Release 1.3 (run P33) was signed off and is rebuilt by `git checkout e3aa86a` in a clean clone and
 `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8`, but it has the three faults above and misses
@@ -29,8 +37,9 @@ the sustained two-line CAS rate. Release 1.4 (power recovery, record of run P39)
 
 ## Targets and measured results
 
-The table gives release 1.3, the ECO block of run P33, from the sign-off run inside its `make signoff`
-unless the row says otherwise. Each figure names its run (records in `runs/`), and figures that rest on
+The three rate rows come from the bench of the current design. The other rows give release 1.3, the ECO
+block of run P33, from the sign-off run inside its `make signoff` unless the row says otherwise, and run
+P40's figures are in its record. Each figure names its run (records in `runs/`), and figures that rest on
 the typical-only SRAM views are estimates.
 
 | Target | Requirement | Measured | Run, commit |
@@ -104,13 +113,17 @@ with a C compiler for `make model`.
 
 `signoff/pending` lists what run P40 left unmet. The weaknesses and remaining work are listed below.
 
-@@P40OPEN@@
+- Hold at FF misses by 0.25 ps on `fab_rx_data[492]` in P40. The hold ECO buffers an endpoint only
+  where 90 ps of setup is left, and this one kept 89.0 ps.
+- The sign-off record (`runs/signoff.csv`) holds release 1.4's figures and is not renewed while the
+  block is not signed off.
 - The hold ECO's route of its changed nets stopped on `DRT-1231` in P40 at a memory-port register's
   scan-enable pin about 90 um from every edit, for a cause not found, and fell back to routing the
   whole block, so P40's delivered route is not the route stage's (record of run P40).
 - The global-route timing edits on the fabric inputs do not converge (-145.1 ps in P40, -52.2 ps in
   P39), and the timing ECO closes the block from there.
-- The clock root net and fabric leaf feeds read over the 100 ps clock-path limit in P37 to P39.
+- The clock root net reads up to 159.5 ps at SS in P40 (116.1 ps in P39) against the 100 ps
+  clock-path limit, on the macro feeds and `clkbuf_0_clk`.
 - The timing ECO routes again the nets of every cell within 3 um of an edit, clock nets included, 26.5%
   of the signal nets in P40.
 - The refusal of a lookup by a waiting set-write of its slot can no longer act and stays on the
