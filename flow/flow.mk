@@ -106,7 +106,7 @@ FLOW_ECO = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco/extract.tcl RUN_LOG_NAME_
            && cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 
 eco: route
-	$(call flow_stage,eco,route,$(addprefix $(FLOW_DIR)/eco/,extract.tcl eco.tcl timing_edits.tcl),$(FLOW_RESULTS)/5_4_eco.odb,$(FLOW_ECO))
+	$(call flow_stage,eco,route,$(addprefix $(FLOW_DIR)/eco/,extract.tcl eco.tcl timing_edits.tcl route_changed.tcl),$(FLOW_RESULTS)/5_4_eco.odb,$(FLOW_ECO))
 
 # Threshold-voltage swaps on the ECO's routed and extracted block. They keep
 # every footprint and pin, so no routing follows, and the result stands as
@@ -126,7 +126,7 @@ FLOW_HOLD_ECO = $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)
                 && cp $(FLOW_RESULTS)/5_6_hold_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 
 hold_eco: vt_eco
-	$(call flow_stage,hold_eco,vt_eco,$(FLOW_DIR)/eco/hold_eco.tcl,$(FLOW_RESULTS)/5_6_hold_eco.odb,$(FLOW_HOLD_ECO))
+	$(call flow_stage,hold_eco,vt_eco,$(addprefix $(FLOW_DIR)/eco/,hold_eco.tcl route_changed.tcl),$(FLOW_RESULTS)/5_6_hold_eco.odb,$(FLOW_HOLD_ECO))
 
 finish: hold_eco
 	$(call flow_stage,finish,hold_eco,,$(FLOW_RESULTS)/6_final.gds,$(FLOW_ORFS) do-finish do-gds)

@@ -316,25 +316,8 @@ append_env_var route_args DISABLE_VIA_GEN              -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER         -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# Where the route of the changed nets stops on an error, every signal wire is
-# destroyed and the whole block is routed again from its guides, and the log
-# says so.
-if {[catch {detailed_route {*}$route_args} route_error]} {
-  puts "eco: route of the changed nets stopped: $route_error"
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: whole block routed again, wires of $destroyed nets destroyed"
-  detailed_route {*}$route_args
-}
+source $::env(PROJECT_DIR)/flow/eco/route_changed.tcl
+route_changed_nets "eco" $route_args
 
 if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
   set antenna_rounds 1

@@ -34,12 +34,15 @@ proc report_slacks {label} {
 }
 
 # Sign-off read hold up to 4 ps under this view in runs P18 and P23, and
-# within 1.6 ps on run P38's block. A new buffer behind a delay cell's slow
-# edge took 65 ps at SS in the trial on that block, and the session times its
-# nets without wires, so a buffer goes in only where 90 ps of setup is left.
-set hold_floor_ps 3
-set setup_room_ps 90
-set buffers_most  4
+# within 1.6 ps on run P38's block. Each buffer is timed in place and taken out
+# again where it leaves the endpoint under 30 ps of setup. A fixed setup room
+# of 90 ps, set for the 65 ps that one buffer behind a delay cell's slow edge
+# took at SS, left a fabric input at -0.25 ps of hold in run P40 with 89.0 ps
+# of setup. The new nets have no wires in this session, and a seat within the
+# 10 um below adds only a few ps of wire.
+set hold_floor_ps  3
+set setup_floor_ps 30
+set buffers_most   4
 
 report_slacks before
 
@@ -67,9 +70,7 @@ set setup_left  [dict create]
 foreach pin $hold_targets {
   set iterm [sta::sta_to_db_pin $pin]
   for {set count 0} {$count < $buffers_most} {incr count} {
-    set hold  [get_property $pin slack_min]
-    set setup [get_property $pin slack_max]
-    if {$hold >= $hold_floor_ps || $setup < $setup_room_ps} {
+    if {[get_property $pin slack_min] >= $hold_floor_ps} {
       break
     }
     set net [$iterm getNet]
@@ -80,15 +81,26 @@ foreach pin $hold_targets {
     $buffer setLocation {*}[[$iterm getInst] getLocation]
     $buffer setPlacementStatus PLACED
     set load_net [odb::dbNet_create $block hold_late_net_$index]
+    $iterm disconnect
+    $iterm connect $load_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $load_net
+
+    set setup [get_property $pin slack_max]
+    if {$setup < $setup_floor_ps} {
+      puts [format "hold eco: %s/%s keeps %d buffers, another would leave %.1f ps of setup" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $count $setup]
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $load_net
+      break
+    }
     if {![dict exists $hold_edits $iterm]} {
       dict set hold_edits $iterm [list $net {}]
     }
     lassign [dict get $hold_edits $iterm] source_net chain
     dict set hold_edits $iterm [list $source_net [concat $chain [list $buffer $load_net]]]
-    $iterm disconnect
-    $iterm connect $load_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $load_net
     incr inserted
   }
   if {[dict exists $hold_edits $iterm]} {
@@ -206,10 +218,7 @@ proc near_edit {box boxes bin} {
 }
 
 # Clock nets and nets of more than 32 pins keep their wires unless the edits
-# changed them, so the route stays local. In run P40 the router still stopped
-# on DRT-1231 at the scan-enable pin of a memory-port register about 90 um
-# from any new buffer, with reaches of 3 and 10 um, and the stage fell back
-# to the whole-block route below. The cause was not found.
+# changed them, so the route stays local
 set neighbours 0
 set kept_wide 0
 foreach inst [$block getInsts] {
@@ -250,25 +259,8 @@ append_env_var route_args DISABLE_VIA_GEN              -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER         -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# Where the route of the changed nets still stops on an error, every signal
-# wire is destroyed and the whole block is routed again from its guides, and
-# the log says so.
-if {[catch {detailed_route {*}$route_args} route_error]} {
-  puts "hold eco: route of the changed nets stopped: $route_error"
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "hold eco: whole block routed again, wires of $destroyed nets destroyed"
-  detailed_route {*}$route_args
-}
+source $::env(PROJECT_DIR)/flow/eco/route_changed.tcl
+route_changed_nets "hold eco" $route_args
 
 if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
   set antenna_rounds 1

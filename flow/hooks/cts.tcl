@@ -11,6 +11,7 @@ source $::env(PROJECT_DIR)/flow/clock/timer_check.tcl
 source $::env(PROJECT_DIR)/flow/clock/root_buffer.tcl
 source $::env(PROJECT_DIR)/flow/clock/leaf_places.tcl
 source $::env(PROJECT_DIR)/flow/clock/upper_split.tcl
+source $::env(PROJECT_DIR)/flow/clock/long_wires.tcl
 source $::env(PROJECT_DIR)/flow/clock/balance.tcl
 source $::env(PROJECT_DIR)/flow/clock/port_leaves.tcl
 source $::env(PROJECT_DIR)/flow/clock/macro_clock.tcl
