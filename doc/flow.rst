@@ -89,9 +89,10 @@ Script                                Function
 ``flow/hooks/supply.tcl``             supply connections of the cells that a stage adds
 ``flow/clock/pre_cts.tcl``            clock wires estimated on M5, SRAM clock sinks (or their gates) taken off the clock net
 ``flow/clock/timer_check.tcl``        the timer told of odb reconnections, with the largest arrival change printed
-``flow/clock/root_buffer.tcl``        buffer at the clk pin ahead of the root buffers
+``flow/clock/root_buffer.tcl``        buffer at the clk pin, and one at the centre of the root's loads
 ``flow/clock/leaf_places.tcl``        leaf buffers set among their registers
 ``flow/clock/upper_split.tcl``        wide upper clock nets split among buffers at the centres of their leaf groups
+``flow/clock/long_wires.tcl``         a buffer halfway on clock nets with a load over 75 um from the driver
 ``flow/clock/balance.tcl``            leaf buffers, clock gates and outlying registers moved to matching taps
 ``flow/clock/port_leaves.tcl``        late leaves of the fabric input registers fed from earlier taps
 ``flow/clock/macro_clock.tcl``        SRAM clock pins and their gates driven from taps ahead of the registers
@@ -600,8 +601,11 @@ the nets that it changed and of every cell within 3 um of an edited cell,
 and the router lays those again with the route stage's own settings. Every
 other net keeps the route stage's wires, so the RC correlation and the route
 stage's slack, which are read on that stage's result, hold for the delivered
-block. Should the router stop on an error, every signal wire is destroyed and
-the whole block is routed again, and the log says so. In run P40 the ECO
+block. Should the router stop on ``DRT-1231`` (a pin without an access point),
+the wires of every net on the cells that it names are destroyed and the route
+starts again, up to four times (``flow/eco/route_changed.tcl``). Only then, or
+on any other error, is every signal wire destroyed and the whole block routed
+again, and the log says so. In run P40 the ECO
 edited 533 cells and routed 22,592 of 85,202 signal nets again (26.5%),
 with no marker left. Its result ``5_4_eco.odb`` is copied to ``5_route.odb``
 for the finish stage.
@@ -634,21 +638,22 @@ carried 13.7 fF of detour that the ECO's route did not, and its hold at FF
 fell from +11.2 to -31.8 ps. The stage reads the
 ``vt_eco`` stage's database with the ECO's extraction, which the swaps leave
 valid, and gives each endpoint under 3 ps of hold up to four ``BUFx2``
-buffers beside it, one at a time while 90 ps of setup is left, because the
-session times the new nets without wires and one such buffer behind a delay
-cell took 65.5 ps at SS. Every other cell is locked for the legalizer. A
+buffers beside it, one at a time. Each buffer is timed in place and taken out
+again where it leaves the endpoint under 30 ps of setup. The session times the
+new nets without wires, and a seat within 10 um adds only a few ps. A fixed
+setup room of 90 ps, set for the 65.5 ps that one buffer behind a delay cell
+took at SS, left ``fab_rx_data[492]`` at -0.25 ps of hold in run P40 with
+89.0 ps of setup. Every other cell is locked for the legalizer. A
 chain seated more than 10 um from its endpoint, or more than 20 um, or 10 um
 with under 40 ps of setup left, is taken out again. Only the changed nets and
 those of the cells within 10 um of a new buffer lose their wires and are
 routed again, with the guides of every net kept. Without the second group the
 router stopped on ``DRT-1231`` at a neighbouring register's scan input.
 Clock nets and nets of more than 32 pins keep their wires unless the stage
-changed them. Should the router still stop on an error, the whole block is
-routed again, and the log says so. In run P40 the router stopped on
-``DRT-1231`` at the scan-enable pin of a memory-port register about 90 um
-from any new buffer, with reaches of 3 and 10 um, with the wide nets kept,
-and in a trial that also kept every net spanning over 30 um. The cause was
-not found, and P40's hold ECO routed the whole block again. On a
+changed them. The route restarts after ``DRT-1231`` as in the ECO above. In
+run P40, before the restart, the router stopped on ``DRT-1231`` at the
+scan-enable pin of a memory-port register about 90 um from any new buffer,
+with every reach tried, and the stage routed the whole block again. On a
 copy of run P38's build the stage added 8 buffers on 10 endpoints, routed
 1,369 nets again in 13 minutes without a marker, and sign-off's slack check
 then read setup +17.0 ps and hold +0.09 ps (record of runs P37 and P38).

@@ -947,7 +947,7 @@ on the upper nets of the egress line trees. The tree builder does not hold its
 nets to this limit, so the steps below do, and the own clock-slew check reads
 every tree pin of the final layout.
 
-The tree is built in nine steps, each a script of the flow.
+The tree is built in ten steps, each a script of the flow.
 
 1. The SRAM clock sinks are taken off the clock net, so that the tree builder
    balances registers and clock gates only. A register-file port behind its
@@ -960,7 +960,11 @@ The tree is built in nine steps, each a script of the flow.
    routed tree.
 3. A ``BUFx12f`` at the ``clk`` pin takes the wire to the root buffers. The
    port's driver, a ``BUFx2`` in the SDC, read 123.5 ps on that wire at SS in
-   release 1.3.
+   release 1.3. A ``BUFx24`` at the centre of the root's loads then takes
+   them over, so that the wire from the pin carries one input. The macro feeds
+   of step 9 hang on the first tree net, and in run P40, without this buffer,
+   the first tree buffer and 16 feeds about 55 um from the pin read up to
+   159.5 ps at SS.
 4. A leaf buffer that stands more than 15 um from the centre of its registers
    is set on that centre, or on its nearest register where the centre lies on
    a macro keep-out. The tree builder places a leaf at the centre of its
@@ -974,7 +978,13 @@ The tree is built in nine steps, each a script of the flow.
    trees' upper nets drive 14 leaves over about 150 um of wire from one end,
    and their far leaves read up to 204.8 ps at TT in release 1.3, with 12 ps
    at the driver, because the wire's resistance sits ahead of the whole load.
-6. Each leaf buffer and each clock gate is moved, as a whole, onto the tree
+6. Where a tree net's farthest load is more than 75 um from its driver, its
+   loads beyond 40 um are moved behind a ``BUFx24`` halfway to their centre.
+   In run P40 a leaf buffer clocked two context entry gates 85 um away and an
+   upper net reached leaves 100 um away, and their routed wires read 124.4 and
+   107.5 ps at SS. The placement estimate had read 60 and 120 ps on them, so
+   the rule is drawn on distance rather than on the estimate.
+7. Each leaf buffer and each clock gate is moved, as a whole, onto the tree
    net whose latency at its place brings its registers to the mean arrival.
    A net takes at most one moved unit, so that no upper net of the tree
    gathers the extra wire of many moves, and a leaf buffer is never moved onto
@@ -984,13 +994,13 @@ The tree is built in nine steps, each a script of the flow.
    sit at the mean. A register that the tree builder left on an upper net (one
    that drives four or more tree cells) is moved to a leaf within 40 um,
    because the upper net's long wire gives its clock pin a slow edge.
-7. The west edge is the far end of the free tree, and its leaves stay 25 to
+8. The west edge is the far end of the free tree, and its leaves stay 25 to
    65 ps after the mean arrival. The fabric inputs count from the mean, so a
    late capture register needs that much more hold delay at FF, which costs
    about twice as much setup at SS. Groups of up to four such leaves within
    30 um are therefore fed by a ``BUFx24`` of their own from an earlier tap
    within 60 um, aimed 5 ps ahead of the mean.
-8. Each macro is fed by a ``BUFx12f`` beside a tap of the free tree that is
+9. Each macro is fed by a ``BUFx12f`` beside a tap of the free tree that is
    ahead of every clock gate, and a lock bank gets a ``BUFx24`` at its clock
    pin. A feed longer than 50 um gets a ``BUFx12f`` halfway, because its wire
    sets the slew at its end (122.5 ps at SS in release 1.3). A gated port's
@@ -1006,7 +1016,7 @@ The tree is built in nine steps, each a script of the flow.
    feeds alone did not converge, because every move loads the taps of other
    feeds. The long wire to the macro loads the feed alone and slows no other
    branch.
-9. Each scan chain keeps its flops and its ends and visits the flops of one
+10. Each scan chain keeps its flops and its ends and visits the flops of one
    leaf in a row. The next leaf is the nearest, with 1 um added for each
    picosecond by which it is clocked later than the leaf in hand, so that most
    hops across leaves go to a leaf clocked no later.
@@ -1015,8 +1025,8 @@ Each step that reconnects pins by odb calls tells the timer and estimates the
 parasitics again before it reads arrivals, and prints the largest change that
 the full update made. In the first trial tree of release 1.4 the register
 arrivals were already fresh after every balance pass (0.000 ps), but the new
-feed buffers of step 7 read up to 31.7 ps stale at their outputs until the
-timer was told, so step 7 measured each buffer's delay wrongly for the next
+feed buffers of step 8 read up to 31.7 ps stale at their outputs until the
+timer was told, so step 8 measured each buffer's delay wrongly for the next
 group before.
 
 A register that sits across a macro from its leaf can still get a branch that
