@@ -602,12 +602,13 @@ and the router lays those again with the route stage's own settings. Every
 other net keeps the route stage's wires, so the RC correlation and the route
 stage's slack, which are read on that stage's result, hold for the delivered
 block. Should the router stop on ``DRT-1231`` (a pin without an access point),
-the wires of every net on the cells that it names are destroyed and the route
-starts again, up to four times (``flow/eco/route_changed.tcl``). Only then, or
+the wires of every net on the cells that it names and on the cells within
+3 um of them are destroyed and the route starts again, up to four times (``flow/eco/route_changed.tcl``). Only then, or
 on any other error, is every signal wire destroyed and the whole block routed
 again, and the log says so. In run P40 the ECO
 edited 533 cells and routed 22,592 of 85,202 signal nets again (26.5%),
-with no marker left. Its result ``5_4_eco.odb`` is copied to ``5_route.odb``
+with no marker left, and in run P41 it edited 488 cells and routed 20,858 of
+85,226 again (24.5%) at its first attempt. Its result ``5_4_eco.odb`` is copied to ``5_route.odb``
 for the finish stage.
 
 The ``vt_eco`` stage follows. ``flow/eco/vt_extract.tcl`` extracts the ECO's
@@ -653,7 +654,12 @@ Clock nets and nets of more than 32 pins keep their wires unless the stage
 changed them. The route restarts after ``DRT-1231`` as in the ECO above. In
 run P40, before the restart, the router stopped on ``DRT-1231`` at the
 scan-enable pin of a memory-port register about 90 um from any new buffer,
-with every reach tried, and the stage routed the whole block again. On a
+with every reach tried, and the stage routed the whole block again. On a copy
+of P40's block the present stage buffered all three endpoints under 3 ps,
+restarted its route once after ``DRT-1231`` at that pin, and ended without a
+marker at the second attempt (record of run P41). A restart that destroyed
+only the named register's nets stopped next at another register of the same
+write entry. On a
 copy of run P38's build the stage added 8 buffers on 10 endpoints, routed
 1,369 nets again in 13 minutes without a marker, and sign-off's slack check
 then read setup +17.0 ps and hold +0.09 ps (record of runs P37 and P38).

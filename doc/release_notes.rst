@@ -38,27 +38,36 @@ from ``signoff run`` with 29 checks, and with 30 under ``--release`` with the lo
 ``make signoff`` failed on three own checks: clock slew
 on the root net and four fabric leaf feeds (116.1 ps against 100), the stage margins (the
 global-route edits ended at -52.2 ps) and the RC correlation (one endpoint at -5.13%). Release 1.4
-is therefore not signed off. The table below sets the main figures beside release 1.3.
+is therefore not signed off.
 
-=============================================  ====================  ====================  ====================
-Figure                                         Release 1.3 (P33)     P36                   P39
-=============================================  ====================  ====================  ====================
-power on the workload (estimate)               163.1 mW              106.7 mW              106.5 mW
-macro clock pins (``report_power``, TT)        96.9 mW               40.1 mW               40.1 mW
-standard cells, cell area                      89,016, 13,600 um2    81,733, 12,887 um2    80,459, 12,773 um2
-hold buffers                                   15,395                8,083                 6,935
-worst clock-tree pin at SS                     200.7 ps              94.6 ps               116.1 ps
-macro clock advance at FF                      46.0 to 114.6 ps      79.1 to 140.6 ps      79.9 to 140.1 ps
-setup at SS, hold at FF                        +18.0, +5.8 ps        +21.3, +2.7 ps        +17.0, +0.09 ps
-IR drop, VDD and VSS                           2.26%, 2.11%          1.62%, 5.30%          1.62%, 1.95%
-lock ECO written into the routed block         1,294 cells           none                  none
-=============================================  ====================  ====================  ====================
+Clean run P40 (record of run P40) built the RTL of cases R6-1 to R6-3 and gave SIGNOFF FAIL on hold at
+FF (-0.25 ps on one fabric input). Clean run P41 (record of run P41) added a buffer at the centre of
+the clock root's loads, repeaters on long clock wires, a hold ECO that times each buffer in place and
+an ECO route that restarts after ``DRT-1231``. Every timing item of P41 passes (setup +19.2 ps, hold
++5.7 ps at FF), and its RC correlation and stage margins pass, but it gave SIGNOFF FAIL on the port
+skew of one egress register (59.8 ps against 55.55 ps), which one of the new clock repeaters made late,
+and its clock slew check fails on two context gate clock pins at 115.4 ps. The table below sets the
+main figures beside release 1.3.
+
+=============================================  ====================  ====================  ====================  ====================
+Figure                                         Release 1.3 (P33)     P36                   P39                   P41
+=============================================  ====================  ====================  ====================  ====================
+power on the workload (estimate)               163.1 mW              106.7 mW              106.5 mW              129.7 mW
+macro clock pins (``report_power``, TT)        96.9 mW               40.1 mW               40.1 mW               not read
+standard cells, cell area                      89,016, 13,600 um2    81,733, 12,887 um2    80,459, 12,773 um2    83,335, 13,231 um2
+hold buffers                                   15,395                8,083                 6,935                 not counted
+worst clock-tree pin at SS                     200.7 ps              94.6 ps               116.1 ps              115.4 ps
+macro clock advance at FF                      46.0 to 114.6 ps      79.1 to 140.6 ps      79.9 to 140.1 ps      not read
+setup at SS, hold at FF                        +18.0, +5.8 ps        +21.3, +2.7 ps        +17.0, +0.09 ps       +19.2, +5.7 ps
+IR drop, VDD and VSS                           2.26%, 2.11%          1.62%, 5.30%          1.62%, 1.95%          1.70%, 1.98%
+lock ECO written into the routed block         1,294 cells           none                  none                  none
+=============================================  ====================  ====================  ====================  ====================
 
 The macro clock-pin power comes from ``flow/report/power_classes.tcl`` on each final block (record
 of run P35 for release 1.3, record of run P39 for P36 and P39). The macro advance of P39 was read
-on P38's block, whose tree P39 shares. The release needs the three
-own checks to pass, one clean ``make signoff`` that passes every check, and ``signoff run
---release`` on its build.
+on P38's block, whose tree P39 shares. The release needs the port skew and the clock slew
+check to pass in one clean ``make signoff`` that passes every check, and ``signoff run --release``
+on its build.
 
 2 Release 1.3
 =============

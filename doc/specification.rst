@@ -983,7 +983,10 @@ The tree is built in ten steps, each a script of the flow.
    In run P40 a leaf buffer clocked two context entry gates 85 um away and an
    upper net reached leaves 100 um away, and their routed wires read 124.4 and
    107.5 ps at SS. The placement estimate had read 60 and 120 ps on them, so
-   the rule is drawn on distance rather than on the estimate.
+   the rule is drawn on distance rather than on the estimate. The next step
+   can still move a gate far from its net's driver (two context gates at
+   115.4 ps in run P41), and in P41 it left the egress registers behind the
+   first repeater up to 59.8 ps after the mean.
 7. Each leaf buffer and each clock gate is moved, as a whole, onto the tree
    net whose latency at its place brings its registers to the mean arrival.
    A net takes at most one moved unit, so that no upper net of the tree

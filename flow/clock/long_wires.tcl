@@ -3,14 +3,16 @@
 # Repeaters on long clock tree wires
 # ------------------------------------------------------------------------------
 
-# The tree builder leaves some nets with loads far from their driver. In run
-# P40 a leaf buffer clocked two context entry gates 85 um away, and an upper
-# net of the register tree reached leaves 100 um away. The routed wires read
+# Some tree nets end with loads far from their driver. In run P40 the balance
+# step had moved two context entry gates onto a leaf 85 um from its buffer, and
+# an upper net of the register tree reached leaves 100 um away. The routed wires read
 # 124.4 and 107.5 ps of slew at SS against the 100 ps clock-path limit, while
 # the placement estimate read 60 and 120 ps, so the rule is drawn on distance.
 # Where a net's farthest load is over 75 um from its driver, its loads beyond
 # 40 um are moved behind a buffer halfway to their centre. The step runs before
-# the balance step, which then brings their registers back to the mean.
+# the balance step, which should bring their registers back to the mean. In
+# run P41 it did not for the egress line gates behind the first repeater, and
+# one egress register missed the port skew limit by 4.3 ps.
 set long_wire_um  75
 set far_load_um   40
 set repeater_cell BUFx24_ASAP7_75t_L

@@ -8,9 +8,9 @@ valid/ready 512-bit memory-controller port, and an APB slave holds configuration
 block is one flat level, `amo`, with 24 SRAM macros, built on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid, scan and repair scripts.
 
-![Final amo block of run P40, cells coloured by unit, SRAM macros in dark grey](runs/amo_p40_placed.png)
+![Final amo block of run P41, cells coloured by unit, SRAM macros in dark grey](runs/amo_p41_placed.png)
 
-Run P40, the current design: fabric ports west, lanes between the line-buffer and old-data macros,
+Run P41, the current design: fabric ports west, lanes between the line-buffer and old-data macros,
 memory port east, lock banks in the west half.
 
 ## Status
@@ -21,15 +21,16 @@ cycles, read data tagged with a context above NUM_CONTEXTS reached the context t
 requests could hold back a grant's set-write until a freed slot was refused (Boehmite-AMO Design
 Review, cases R6-1 to R6-6). The bench tests each, at 32 and 24 contexts, and every bench run passes.
 
-Run P40 (record `runs/p40_stream_fixes.rst`), a clean `make signoff` of this design, gave SIGNOFF FAIL
-with 27 checks passing. It failed on hold at FF by 0.25 ps on one fabric input (`fab_rx_data[492]`),
-which the hold ECO left unbuffered for want of setup room, and on the record, whose figures the
-design change moved. Setup is +6.4 ps at SS, IR drop 1.70% (VDD) and 1.98% (VSS), workload power
-129.8 mW (an estimate, against the 155.0 mW goal), with 83,313 cells placed and 13,228 um2 of cell
-area. The block is therefore not signed off. Of the own checks, the floorplan (51.3% first
-utilization), scan shift (44 chains, longest 392), four-state reset and SLVT share (0.27%) pass, and
-the clock slew (21 tree pins up to 159.5 ps at SS against 100), stage margins (a 155.2 ps loss after
-the tree stage) and RC correlation (-8.77%) fail.
+Run P41 (record `runs/p41_clock_hold_fixes.rst`), a clean `make signoff` of this design, gave SIGNOFF
+FAIL with 26 checks passing. Every timing item passes, with setup +19.2 ps at SS and hold +5.7 ps at
+FF in both modes. It failed on the port skew of one egress register (59.8 ps against 55.55 ps at SS),
+which a clock repeater new in this run made late, and on the pending row of run P40's hold miss, which
+no longer fails and is now removed. The record stays open. IR drop is 1.98% on the worst rail and
+workload power 129.7 mW (an estimate, against the 155.0 mW goal), with 83,335 cells placed and
+13,231 um2 of cell area. The block is therefore not signed off. Of the own checks, the floorplan (51.3%
+first utilization), scan shift (44 chains, longest 392), four-state reset, SLVT share (0.30%), RC
+correlation (-2.21%, bias 0.28%) and stage margins pass, and the clock slew fails on two context gate
+clock pins at up to 115.4 ps at SS against 100.
 
 Release 1.3 (run P33) was signed off and is rebuilt by `git checkout e3aa86a` in a clean clone and
 `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8`, but it has the three faults above and misses
@@ -39,7 +40,7 @@ the sustained two-line CAS rate. Release 1.4 (power recovery, record of run P39)
 
 The three rate rows come from the bench of the current design. The other rows give release 1.3, the ECO
 block of run P33, from the sign-off run inside its `make signoff` unless the row says otherwise, and run
-P40's figures are in its record. Each figure names its run (records in `runs/`), and figures that rest on
+P41's figures are in its record. Each figure names its run (records in `runs/`), and figures that rest on
 the typical-only SRAM views are estimates.
 
 | Target | Requirement | Measured | Run, commit |
@@ -111,21 +112,22 @@ with a C compiler for `make model`.
 
 ## Open items
 
-`signoff/pending` lists what run P40 left unmet. The weaknesses and remaining work are listed below.
+`signoff/pending` lists what run P41 left unmet. The weaknesses and remaining work are listed below.
 
-- Hold at FF misses by 0.25 ps on `fab_rx_data[492]` in P40. The hold ECO buffers an endpoint only
-  where 90 ps of setup is left, and this one kept 89.0 ps.
+- Port skew misses by 4.3 ps on `u_egress.g_line[3].data_q[321]` in P41. The clock repeater that
+  `flow/clock/long_wires.tcl` puts on a net with a load over 75 um from its driver stands ahead of the
+  egress line gates of that net, and the balance step does not take its delay back out.
+- Two context gate clock pins read 115.4 ps at SS in P41 against the 100 ps clock-path limit. The
+  balance step moved them onto a leaf net about 75 um from its driver, after the long-wire step, because
+  it measures a move's distance to the pins of the target net rather than to its driver.
 - The sign-off record (`runs/signoff.csv`) holds release 1.4's figures and is not renewed while the
   block is not signed off.
-- The hold ECO's route of its changed nets stopped on `DRT-1231` in P40 at a memory-port register's
-  scan-enable pin about 90 um from every edit, for a cause not found, and fell back to routing the
-  whole block, so P40's delivered route is not the route stage's (record of run P40).
-- The global-route timing edits on the fabric inputs do not converge (-145.1 ps in P40, -52.2 ps in
-  P39), and the timing ECO closes the block from there.
-- The clock root net reads up to 159.5 ps at SS in P40 (116.1 ps in P39) against the 100 ps
-  clock-path limit, on the macro feeds and `clkbuf_0_clk`.
-- The timing ECO routes again the nets of every cell within 3 um of an edit, clock nets included, 26.5%
-  of the signal nets in P40.
+- The hold ECO's new rule and its route restart after `DRT-1231` ran on a copy of P40's block (both
+  acted, and the route ended clean at its second attempt), but P41's hold ECO had no endpoint to buffer.
+  Why a pin far from every edit loses its access point was not established.
+- The RC correlation and the stage losses are read on the route stage's wires. The delivered block of
+  P41 keeps them except on the 24.5% of signal nets that the timing ECO routed again, which include the
+  clock nets of every cell within 3 um of an edit.
 - The refusal of a lookup by a waiting set-write of its slot can no longer act and stays on the
   decision path as a guard (Boehmite-AMO Design Review, case R6-5).
 - Mutants: 28 of 30 and 19 of 20 caught. The survivors are the reset term of an old-data read gate's
