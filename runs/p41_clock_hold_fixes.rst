@@ -88,7 +88,8 @@ route restart. The route stage took 25 minutes and global routing 24.
 
 Every timing item passed: setup +19.2 ps at SS and hold +5.7 ps at FF, in both modes. The slack
 check's one failing item is the pending row of P40's hold miss, which no longer fails and is now
-removed. The port skew miss is new. The egress line 3 registers sit behind ``clkbuf_repeat_0``, the
+removed. ``signoff run signoff/amo.toml --only slack`` on the same build with the row removed then
+gave ``PASS  slack        36 of 36 items passed``. The port skew miss is new. The egress line 3 registers sit behind ``clkbuf_repeat_0``, the
 repeater that ``long_wires.tcl`` put ahead of the egress line gates, and the balance step did not take
 that delay back out:
 
