@@ -40,7 +40,8 @@ Target          ORFS step                   Project scripts, in order
 ``cts``         cts                         ``clock/pre_cts.tcl``, tree builder with ``CTS_ARGS``,
                                             ``hooks/cts.tcl`` (``clock/root_buffer.tcl``,
                                             ``clock/leaf_places.tcl``, ``clock/upper_split.tcl``,
-                                            ``clock/balance.tcl``, ``clock/port_leaves.tcl``,
+                                            ``clock/long_wires.tcl``, ``clock/balance.tcl``,
+                                            ``clock/port_leaves.tcl``,
                                             ``clock/macro_clock.tcl``, ``scan/reorder.tcl``,
                                             ``hooks/scan_hold.tcl``)
 ``route``       global and detailed route   ``hooks/pre_grt.tcl``, ORFS repair, ``hooks/post_grt.tcl``
@@ -92,8 +93,8 @@ Script                                Function
 ``flow/clock/root_buffer.tcl``        buffer at the clk pin, and one at the centre of the root's loads
 ``flow/clock/leaf_places.tcl``        leaf buffers set among their registers
 ``flow/clock/upper_split.tcl``        wide upper clock nets split among buffers at the centres of their leaf groups
-``flow/clock/long_wires.tcl``         a buffer halfway on clock nets with a load over 75 um from the driver
-``flow/clock/balance.tcl``            leaf buffers, clock gates and outlying registers moved to matching taps
+``flow/clock/long_wires.tcl``         far loads of clock nets over 75 um long moved to a buffer fed from the driver's input
+``flow/clock/balance.tcl``            leaf buffers, clock gates and outlying registers moved to matching taps within reach
 ``flow/clock/port_leaves.tcl``        late leaves of the fabric input registers fed from earlier taps
 ``flow/clock/macro_clock.tcl``        SRAM clock pins and their gates driven from taps ahead of the registers
 ``flow/hooks/scan_hold.tcl``          scan hops inside one leaf repaired to their own hold margin

@@ -12,6 +12,7 @@ set balance_window_ps 15
 set balance_passes    3
 set balance_gain      0.7
 set tap_radius_um     40
+set tap_reach_um      60
 set tap_weight_ps_um  0.8
 
 set block [ord::get_db_block]
@@ -84,6 +85,22 @@ proc drives_registers {net} {
 # Each net takes at most one moved unit, so that no upper net of the tree
 # gathers the wire of many moves and slows every branch below it.
 set ::balance_loaded [dict create]
+
+# A tap pin can lie near a unit while its net's driver is far away, and the
+# moved unit then ends a long wire with a slow clock edge. The reach is
+# therefore read from the driver, and kept below the long-wire rule.
+proc driver_place {net} {
+  if {![dict exists $::balance_drivers $net]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      dict set ::balance_drivers $net ""
+    } else {
+      dict set ::balance_drivers $net [pin_place $driver]
+    }
+  }
+  return [dict get $::balance_drivers $net]
+}
+set ::balance_drivers [dict create]
 
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
   estimate_parasitics -placement
@@ -213,6 +230,11 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
       }
       set distance [expr {(abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])) / double($dbu)}]
       if {$distance > $tap_radius_um} {
+        continue
+      }
+      set driver [driver_place $net]
+      if {$driver eq "" || (abs([lindex $driver 0] - [lindex $here 0]) +
+                            abs([lindex $driver 1] - [lindex $here 1])) / double($dbu) > $tap_reach_um} {
         continue
       }
       set score [expr {abs($arrival - $wanted) + $tap_weight_ps_um * $distance}]

@@ -3,16 +3,13 @@
 # Repeaters on long clock tree wires
 # ------------------------------------------------------------------------------
 
-# Some tree nets end with loads far from their driver. In run P40 the balance
-# step had moved two context entry gates onto a leaf 85 um from its buffer, and
-# an upper net of the register tree reached leaves 100 um away. The routed wires read
-# 124.4 and 107.5 ps of slew at SS against the 100 ps clock-path limit, while
-# the placement estimate read 60 and 120 ps, so the rule is drawn on distance.
-# Where a net's farthest load is over 75 um from its driver, its loads beyond
-# 40 um are moved behind a buffer halfway to their centre. The step runs before
-# the balance step, which should bring their registers back to the mean. In
-# run P41 it did not for the egress line gates behind the first repeater, and
-# one egress register missed the port skew limit by 4.3 ps.
+# Some tree nets end with loads far from their driver, and their routed wires
+# read far more slew at SS than the placement estimate, so the rule is drawn on
+# distance. Where a net's farthest load is over 75 um from its driver, its
+# loads beyond 40 um are moved to a new buffer halfway to their centre. The
+# buffer is fed from the driver's own input, so the far loads keep their
+# number of tree stages and lose the long wire's delay. A net driven by a clock
+# gate or by the root hub has no such input and takes the buffer in series.
 set long_wire_um  75
 set far_load_um   40
 set repeater_cell BUFx24_ASAP7_75t_L
@@ -79,9 +76,14 @@ foreach entry $long_nets {
     $iterm disconnect
     $iterm connect $repeater_net
   }
-  [$repeater findITerm A] connect $net
+  set driver_inst [[$net getFirstOutput] getInst]
+  set feed $net
+  if {[string match clkbuf_* [$driver_inst getName]] && [$driver_inst findITerm A] ne "NULL"} {
+    set feed [[$driver_inst findITerm A] getNet]
+  }
+  [$repeater findITerm A] connect $feed
   [$repeater findITerm Y] connect $repeater_net
-  puts [format "long_wires: %-44s farthest load %5.1f um, %d loads behind clkbuf_repeat_%d" \
-    [$net getName] $farthest [llength $far] $index]
+  puts [format "long_wires: %-44s farthest load %5.1f um, %d loads on clkbuf_repeat_%d, fed from %s" \
+    [$net getName] $farthest [llength $far] $index [$feed getName]]
 }
 puts "long_wires: [llength $long_nets] nets with a load over $long_wire_um um from the driver"
