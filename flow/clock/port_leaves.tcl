@@ -17,7 +17,6 @@ set port_window_ps     15
 set port_group_size    4
 set port_group_span_um 30
 set port_tap_radius_um 60
-set port_tap_reach_um  60
 set port_tap_weight    0.3
 set port_buffer_cell   BUFx24_ASAP7_75t_L
 
@@ -186,10 +185,6 @@ while {[llength $late] > 0} {
     }
     set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
     if {$distance > $port_tap_radius_um} {
-      continue
-    }
-    set driver [driver_place $net]
-    if {$driver eq "" || (abs([lindex $driver 0] - $x) + abs([lindex $driver 1] - $y)) / double($dbu) > $port_tap_reach_um} {
       continue
     }
     set score [expr {abs($arrival - $wanted) + $port_tap_weight * $distance}]
