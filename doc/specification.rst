@@ -978,25 +978,27 @@ The tree is built in ten steps, each a script of the flow.
    trees' upper nets drive 14 leaves over about 150 um of wire from one end,
    and their far leaves read up to 204.8 ps at TT in release 1.3, with 12 ps
    at the driver, because the wire's resistance sits ahead of the whole load.
-6. Where a tree net's farthest load is more than 75 um from its driver, its
-   loads beyond 40 um are moved behind a ``BUFx24`` halfway to their centre.
-   In run P40 a leaf buffer clocked two context entry gates 85 um away and an
-   upper net reached leaves 100 um away, and their routed wires read 124.4 and
-   107.5 ps at SS. The placement estimate had read 60 and 120 ps on them, so
-   the rule is drawn on distance rather than on the estimate. The next step
-   can still move a gate far from its net's driver (two context gates at
-   115.4 ps in run P41), and in P41 it left the egress registers behind the
-   first repeater up to 59.8 ps after the mean.
+6. Where a tree net's farthest load is more than 70 um from its driver, its
+   loads beyond 40 um are grouped by place, at most 40 um apart, and each
+   group is moved to a ``BUFx24`` of its own. The buffer is fed from the
+   driver's input, so the far loads keep their number of tree stages, and it
+   stands halfway between the driver of that input and its group, which
+   splits the wire evenly. A net driven by a clock gate or by the root hub has
+   no such input and takes the buffer in series. Such wires read up to
+   124.4 ps at SS once routed where the placement estimate had read 60 ps (run
+   P40), so the rule is drawn on distance rather than on the estimate.
 7. Each leaf buffer and each clock gate is moved, as a whole, onto the tree
    net whose latency at its place brings its registers to the mean arrival.
    A net takes at most one moved unit, so that no upper net of the tree
    gathers the extra wire of many moves, and a leaf buffer is never moved onto
    a net that clocks registers itself, which would chain leaves one below the
-   other. A register still more than 35 ps from
-   the mean is then moved to a nearby leaf of the same gate whose registers
-   sit at the mean. A register that the tree builder left on an upper net (one
-   that drives four or more tree cells) is moved to a leaf within 40 um,
-   because the upper net's long wire gives its clock pin a slow edge.
+   other. The target net's driver must lie within 60 um of the unit, because a
+   tap pin near the unit can end a long wire whose far end sees a slow edge.
+   A register still more than 35 ps from the mean is then moved to a nearby
+   leaf of the same gate whose registers sit at the mean. A register that the
+   tree builder left on an upper net (one that drives four or more tree
+   cells) is moved to a leaf within 40 um, because the upper net's long wire
+   gives its clock pin a slow edge.
 8. The west edge is the far end of the free tree, and its leaves stay 25 to
    65 ps after the mean arrival. The fabric inputs count from the mean, so a
    late capture register needs that much more hold delay at FF, which costs
