@@ -90,7 +90,10 @@ own-checks`. The other entry points are listed below.
 
 The `make signoff` of commit e3aa86a, which rebuilds release 1.3, builds the release 1.2 base from its
 patch and writes the lock change in as an ECO (Boehmite-AMO Release Notes, section 2.3). Its final block
-is then in the clone's `build/flow/results/asap7/amo/eco`, which `REPORT_RESULTS` can name. `build/`
+is then in the clone's `build/flow/results/asap7/amo/eco`, which `REPORT_RESULTS` can name. The scripts,
+patch and sign-off configuration of that ECO stay in `eco/`, outside the build and CI. The current flow
+no longer uses them, and they run only in a checkout of commit e3aa86a, where `eco/eco.mk` and
+`signoff/amo_eco.toml` drive them. `build/`
 starts empty and may be a link to another disk.
 
 ## Tools
@@ -109,6 +112,7 @@ with a C compiler for `make model`.
 | `signoff/` | `amo.toml`, the locked limits and the pending list |
 | `doc/`, `runs/` | documents, run records and layout pictures |
 | `tests/` | failing cases of the own checks, and the lock faults (`[[fault]]` in `signoff/amo.toml`) |
+| `eco/` | the lock ECO of release 1.3, which runs at commit e3aa86a only |
 
 ## Open items
 
