@@ -681,7 +681,8 @@ The lock change of release 1.3 was written into the routed block of release
 1.2 by ECO stages of its own, which the ``make signoff`` of commit e3aa86a
 still runs (Boehmite-AMO Release Notes, section 2.3). Those stages, the
 release 1.2 patch and the ECO's sign-off configuration are no longer part of
-the flow. The flow builds the current RTL in one pass, the lock change
+the flow. They stay in ``eco/``, outside the build and CI, and run only in a
+checkout of commit e3aa86a. The flow builds the current RTL in one pass, the lock change
 included, and the ``eco``, ``vt_eco`` and ``hold_eco`` stages above are the
 only edits of the routed block.
 
