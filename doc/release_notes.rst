@@ -46,28 +46,32 @@ the clock root's loads, repeaters on long clock wires, a hold ECO that times eac
 an ECO route that restarts after ``DRT-1231``. Every timing item of P41 passes (setup +19.2 ps, hold
 +5.7 ps at FF), and its RC correlation and stage margins pass, but it gave SIGNOFF FAIL on the port
 skew of one egress register (59.8 ps against 55.55 ps), which one of the new clock repeaters made late,
-and its clock slew check fails on two context gate clock pins at 115.4 ps. The table below sets the
-main figures beside release 1.3.
+and its clock slew check fails on two context gate clock pins at 115.4 ps. Clean run P42 (record of
+run P42) feeds the long-wire clock buffers from their driver's input and lets the balance step take a
+tap only within 60 um of the tap net's driver. Its port registers lie within 41.5 ps of the mean
+arrival, every timing item passes (setup +31.9 ps, hold +5.8 ps at FF), and ``signoff run`` failed only
+on the pending row of P41's port skew, now removed, with the record open. Its clock slew check fails on
+the 11 loads of the register tree's first net, up to 185.6 ps at SS, so P42 is not signed off either.
+The table below sets the main figures beside release 1.3.
 
-=============================================  ====================  ====================  ====================  ====================
-Figure                                         Release 1.3 (P33)     P36                   P39                   P41
-=============================================  ====================  ====================  ====================  ====================
-power on the workload (estimate)               163.1 mW              106.7 mW              106.5 mW              129.7 mW
-macro clock pins (``report_power``, TT)        96.9 mW               40.1 mW               40.1 mW               not read
-standard cells, cell area                      89,016, 13,600 um2    81,733, 12,887 um2    80,459, 12,773 um2    83,335, 13,231 um2
-hold buffers                                   15,395                8,083                 6,935                 not counted
-worst clock-tree pin at SS                     200.7 ps              94.6 ps               116.1 ps              115.4 ps
-macro clock advance at FF                      46.0 to 114.6 ps      79.1 to 140.6 ps      79.9 to 140.1 ps      not read
-setup at SS, hold at FF                        +18.0, +5.8 ps        +21.3, +2.7 ps        +17.0, +0.09 ps       +19.2, +5.7 ps
-IR drop, VDD and VSS                           2.26%, 2.11%          1.62%, 5.30%          1.62%, 1.95%          1.70%, 1.98%
-lock ECO written into the routed block         1,294 cells           none                  none                  none
-=============================================  ====================  ====================  ====================  ====================
+=============================================  ====================  ====================  ====================  ====================  ====================
+Figure                                         Release 1.3 (P33)     P36                   P39                   P41                   P42
+=============================================  ====================  ====================  ====================  ====================  ====================
+power on the workload (estimate)               163.1 mW              106.7 mW              106.5 mW              129.7 mW              129.8 mW
+macro clock pins (``report_power``, TT)        96.9 mW               40.1 mW               40.1 mW               not read              not read
+standard cells, cell area                      89,016, 13,600 um2    81,733, 12,887 um2    80,459, 12,773 um2    83,335, 13,231 um2    83,939, 13,302 um2
+hold buffers                                   15,395                8,083                 6,935                 not counted           not counted
+worst clock-tree pin at SS                     200.7 ps              94.6 ps               116.1 ps              115.4 ps              185.6 ps
+macro clock advance at FF                      46.0 to 114.6 ps      79.1 to 140.6 ps      79.9 to 140.1 ps      not read              not read
+setup at SS, hold at FF                        +18.0, +5.8 ps        +21.3, +2.7 ps        +17.0, +0.09 ps       +19.2, +5.7 ps        +31.9, +5.8 ps
+IR drop, VDD and VSS                           2.26%, 2.11%          1.62%, 5.30%          1.62%, 1.95%          1.70%, 1.98%          1.98% (worst rail)
+lock ECO written into the routed block         1,294 cells           none                  none                  none                  none
+=============================================  ====================  ====================  ====================  ====================  ====================
 
 The macro clock-pin power comes from ``flow/report/power_classes.tcl`` on each final block (record
 of run P35 for release 1.3, record of run P39 for P36 and P39). The macro advance of P39 was read
-on P38's block, whose tree P39 shares. The release needs the port skew and the clock slew
-check to pass in one clean ``make signoff`` that passes every check, and ``signoff run --release``
-on its build.
+on P38's block, whose tree P39 shares. The release needs the clock slew check to pass in one
+clean ``make signoff`` that passes every check, and ``signoff run --release`` on its build.
 
 2 Release 1.3
 =============

@@ -56,9 +56,9 @@ P36  flow c4909f7, release 1.4 RTL  sign-off      +21.3   0.0     +2.7    0     
 P37  flow cc2d1f5, release 1.4 RTL  sign-off      +17.7   0.0     -6.5    0         0     12,902 um2 (cells), 57%
 P38  flow 701c68d, release 1.4 RTL  sign-off      +20.7   0.0     -31.8   0         0     12,773 um2 (cells), 56%
 P39  flow e043f31, release 1.4 RTL  sign-off      +17.0   0.0     +0.09   0         0     12,773 um2 (cells), 56%
-P40  commit 473caae, RTL 21956b0   sign-off      +6.4    0.0     -0.25   0         0     13,228 um2 (cells), 57%
-P41  commit 0be75c0, RTL 21956b0   sign-off      +19.2   0.0     +5.7    0         0     13,231 um2 (cells), 58%
-P42  commit 702b2ff, RTL 21956b0   sign-off      +31.9   0.0     +5.8    0         0     13,302 um2 (cells), 58%
+P40  commit 473caae, RTL 21956b0    sign-off      +6.4    0.0     -0.25   0         0     13,228 um2 (cells), 57%
+P41  commit 0be75c0, RTL 21956b0    sign-off      +19.2   0.0     +5.7    0         0     13,231 um2 (cells), 58%
+P42  commit 702b2ff, RTL 21956b0    sign-off      +31.9   0.0     +5.8    0         0     13,302 um2 (cells), 58%
 ===  =============================  ============  ======  ======  ======  ========  ====  ========================
 
 Records: ``p1_scan_enable.rst``, ``p2_first_placement.rst``, ``p3_clock_tree.rst``, ``p4_placement.rst``, ``p5_global_route.rst``, ``p6_scan_input_bound.rst`` (a clock-tree experiment on the database of P4, not in the table), ``p7_trial_route.rst``, ``p8_own_clock_tree.rst``, ``p9_route_signoff.rst``, ``p10_make_signoff.rst``, ``p11_eco.rst``, ``p12_eco_neighbours.rst``, ``p13_make_signoff_stop.rst``, ``p14_make_signoff.rst``, ``p15_eco_whole_route.rst`` (runs P15 to P18), ``p20_make_signoff.rst`` (runs P19 to P21), ``p22_release.rst`` (release 1.0), ``p23_make_signoff.rst`` (runs P23 and P24), ``p25_make_signoff.rst`` (runs P25 and P26), ``p26_release.rst`` (release 1.1), ``p27_make_signoff.rst`` (release 1.2), ``p28_upper_split.rst``, ``p29_base_rebuild.rst``,

@@ -47,8 +47,8 @@ Trial  Change against the flow of P41                  Egress lines     Port reg
 =====  ==============================================  ===============  ================  ======================================
 T0     none                                            +47.3 ps         +42.2 ps          leaf of two context gates 77.5 um,
                                                                                           ``clknet_repeat_0`` 92.1 um
-T1     buffer fed from the driver's input, reach 60 um  +11.5 ps         +59.2 ps          leaf of one context gate 73.8 um,
-       in the balance step and for port-leaf taps                                         ``clknet_repeat_0`` 92.1 um
+T1     buffer fed from the driver's input, reach of    +11.5 ps         +59.2 ps          leaf of one context gate 73.8 um,
+       60 um in the balance step and port-leaf taps                                       ``clknet_repeat_0`` 92.1 um
 T2     T1 with grouped far loads, no port-leaf reach   +9.8 ps          +47.8 ps          leaf of one context gate 73.8 um,
                                                                                           ``clknet_0_clk`` 75.4 um
 T3     T2 without the reach of the balance step        +9.6 ps          +46.4 ps          the same, and a counter gate 73.0 um
@@ -57,11 +57,10 @@ T4     T2 with the 70 um rule and the buffer placed    +3.6 ps          +28.5 ps
 =====  ==============================================  ===============  ================  ======================================
 
 The reach on the port-leaf taps (T1) left the 16 west fabric-input leaves 53 to 59 ps after the mean,
-because the early taps near the west edge hang on nets whose drivers lie far inside the block, so
-that step keeps its taps as in P41. The balance step's reach made little difference at this
+so that step keeps its taps as in P41. Which taps the reach took away was not read. The balance step's reach made little difference at this
 placement (T2 against T3), but it kept the counter 9 gate off a 73 um wire. In T2 the leaf of the
-context entry 30 gate still reached 73.8 um, a net that the tree builder had made, under the 75 um
-rule. The nets of the west port-leaf feeds (up to 81.4 um in T4, 82.9 um in T0) are as long as in
+context entry 30 gate still reached 73.8 um, under the 75 um rule. Which step put the gate on that
+leaf was not traced. The nets of the west port-leaf feeds (up to 81.4 um in T4, 82.9 um in T0) are as long as in
 P41, where their pins passed the clock slew check. The macro feeds ended within 44.5 ps of their aim
 in T4 (26.2 ps in T0).
 
