@@ -93,7 +93,7 @@ Script                                Function
 ``flow/clock/root_buffer.tcl``        buffer at the clk pin, and one at the centre of the root's loads
 ``flow/clock/leaf_places.tcl``        leaf buffers set among their registers
 ``flow/clock/upper_split.tcl``        wide upper clock nets split among buffers at the centres of their leaf groups
-``flow/clock/long_wires.tcl``         far loads of clock nets over 70 um long moved to buffers fed from the driver's input
+``flow/clock/long_wires.tcl``         far loads of clock nets over 70 um long moved to buffers fed by copies of the upper driver
 ``flow/clock/balance.tcl``            leaf buffers, clock gates and outlying registers moved to matching taps within reach
 ``flow/clock/port_leaves.tcl``        late leaves of the fabric input registers fed from earlier taps
 ``flow/clock/macro_clock.tcl``        SRAM clock pins and their gates driven from taps ahead of the registers

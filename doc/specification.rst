@@ -980,11 +980,14 @@ The tree is built in ten steps, each a script of the flow.
    at the driver, because the wire's resistance sits ahead of the whole load.
 6. Where a tree net's farthest load is more than 70 um from its driver, its
    loads beyond 40 um are grouped by place, at most 40 um apart, and each
-   group is moved to a ``BUFx24`` of its own. The buffer is fed from the
-   driver's input, so the far loads keep their number of tree stages, and it
-   stands halfway between the driver of that input and its group, which
-   splits the wire evenly. A net driven by a clock gate or by the root hub has
-   no such input and takes the buffer in series. Such wires read up to
+   group is moved to a ``BUFx24`` of its own, which stands halfway between the
+   driver of the long net's input and its group and so splits the wire evenly.
+   The far loads keep their number of tree stages: each buffer is fed by a copy
+   of the driver of the long net's input, placed beside that driver and fed
+   from the same net, so the wire to the buffer loads the copy alone and the
+   upper net keeps its loads and its reach. Where that driver is no tree
+   buffer, the buffer hangs on the long net's input itself, and a net driven
+   by a clock gate or by the root hub takes the buffer in series. Such wires read up to
    124.4 ps at SS once routed where the placement estimate had read 60 ps (run
    P40), so the rule is drawn on distance rather than on the estimate.
 7. Each leaf buffer and each clock gate is moved, as a whole, onto the tree

@@ -6,11 +6,17 @@
 # Some tree nets end with loads far from their driver, and their routed wires
 # read far more slew at SS than the placement estimate, so the rule is drawn on
 # distance. Where a net's farthest load is over 70 um from its driver, its
-# loads beyond 40 um are moved to new buffers. The buffers are fed from the
-# driver's own input, so the far loads keep their number of tree stages and
-# lose the long wire's delay, and each stands halfway between the feed's
-# driver and its loads, which splits the wire evenly. A net driven by a clock
-# gate or by the root hub has no such input and takes them in series.
+# loads beyond 40 um are grouped by place and moved to new buffers, one for
+# each group. Each buffer stands halfway between the feed's driver and its
+# group, which splits the wire evenly.
+#
+# The far loads keep their number of tree stages: a buffer's feed is a copy of
+# the driver one stage up, the driver of the long net's input, placed beside
+# it and fed from the same net. The wire to the buffer then loads that copy
+# alone, and the upper net keeps its own loads and its reach. Where that
+# driver has no buffer input, the buffer hangs on the long net's input
+# itself, and a net driven by a clock gate or by the root hub takes the
+# buffers in series.
 set long_wire_um  70
 set far_load_um   40
 set repeater_cell BUFx24_ASAP7_75t_L
@@ -81,17 +87,32 @@ proc farther {dx dy first second} {
   return [expr {(abs($x2 - $dx) + abs($y2 - $dy)) - (abs($x1 - $dx) + abs($y1 - $dy))}]
 }
 
+# The driver of a net, if it is a tree buffer whose input net has a driver
+proc tree_buffer_driver {net} {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    return ""
+  }
+  set inst  [$output getInst]
+  set input [$inst findITerm A]
+  if {![string match clkbuf_* [$inst getName]] || $input eq "NULL" || [$input getNet] eq "NULL" ||
+      [[$input getNet] getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  return $inst
+}
+
 set index 0
 foreach entry $long_nets {
   lassign $entry net dx dy far farthest
-  set driver [[$net getFirstOutput] getInst]
   set feed   $net
   set fx     $dx
   set fy     $dy
-  if {[string match clkbuf_* [$driver getName]] && [$driver findITerm A] ne "NULL" &&
-      [[[$driver findITerm A] getNet] getFirstOutput] ne "NULL"} {
-    set feed [[$driver findITerm A] getNet]
+  set upper  ""
+  if {[tree_buffer_driver $net] ne ""} {
+    set feed [[[tree_buffer_driver $net] findITerm A] getNet]
     lassign [iterm_place [$feed getFirstOutput]] fx fy
+    set upper [tree_buffer_driver $feed]
   }
 
   foreach group [far_groups [lsort -command [list farther $dx $dy] $far] [expr {$far_load_um * $dbu}]] {
@@ -105,7 +126,7 @@ foreach entry $long_nets {
     set cx [expr {$x_sum / [llength $group]}]
     set cy [expr {$y_sum / [llength $group]}]
 
-    while {[$block findInst clkbuf_repeat_$index] ne "NULL"} {
+    while {[$block findInst clkbuf_repeat_$index] ne "NULL" || [$block findInst clkbuf_repeat_feed_$index] ne "NULL"} {
       incr index
     }
     set repeater [odb::dbInst_create $block $master clkbuf_repeat_$index]
@@ -117,10 +138,22 @@ foreach entry $long_nets {
       $iterm disconnect
       $iterm connect $repeater_net
     }
-    [$repeater findITerm A] connect $feed
     [$repeater findITerm Y] connect $repeater_net
-    puts [format "long_wires: %-44s farthest load %5.1f um, %d loads on clkbuf_repeat_%d, fed from %s" \
-      [$net getName] $farthest [llength $group] $index [$feed getName]]
+
+    set source $feed
+    if {$upper ne ""} {
+      set copy [odb::dbInst_create $block [$upper getMaster] clkbuf_repeat_feed_$index]
+      $copy setLocation {*}[$upper getLocation]
+      $copy setPlacementStatus PLACED
+      set source [odb::dbNet_create $block clknet_repeat_feed_$index]
+      $source setSigType CLOCK
+      [$copy findITerm A] connect [[$upper findITerm A] getNet]
+      [$copy findITerm Y] connect $source
+    }
+    [$repeater findITerm A] connect $source
+    puts [format "long_wires: %-44s farthest load %5.1f um, %d loads on clkbuf_repeat_%d, fed from %s%s" \
+      [$net getName] $farthest [llength $group] $index [$feed getName] \
+      [expr {$upper ne "" ? " through a copy of [$upper getName]" : ""}]]
   }
 }
 puts "long_wires: [llength $long_nets] nets with a load over $long_wire_um um from the driver"
