@@ -141,17 +141,21 @@ foreach cell [concat [get_cells clkbuf_*] [get_cells -quiet delaybuf_*]] {
 
 # Leaves are grouped along the edge, and each group's buffer is placed at the
 # middle of its leaves' inputs. Its delay is taken from the first buffer and
-# refined for the next.
+# refined for the next. The leaves are shared evenly among the groups, so
+# that the last group is not left with a single leaf at the end of the edge.
 set master      [[ord::get_db] findMaster $port_buffer_cell]
 set buffer_ps   25.0
 set fed         0
 set buffers     0
 set index       0
 set late [lsort -real -index 1 $late]
+set groups_left [expr {([llength $late] + $port_group_size - 1) / $port_group_size}]
 while {[llength $late] > 0} {
+  set group_size [expr {min($port_group_size, ([llength $late] + max($groups_left, 1) - 1) / max($groups_left, 1))}]
+  incr groups_left -1
   set group [list [lindex $late 0]]
   set late  [lrange $late 1 end]
-  while {[llength $group] < $port_group_size && [llength $late] > 0 &&
+  while {[llength $group] < $group_size && [llength $late] > 0 &&
          abs([lindex $late 0 1] - [lindex $group 0 1]) <= $port_group_span_um * $dbu} {
     lappend group [lindex $late 0]
     set late [lrange $late 1 end]
@@ -160,12 +164,15 @@ while {[llength $late] > 0} {
   set sum_x 0
   set sum_y 0
   set wanted 0.0
+  set lateness 0.0
   foreach member $group {
     lassign $member leaf y x offset input_arrival
-    set sum_x  [expr {$sum_x + $x}]
-    set sum_y  [expr {$sum_y + $y}]
-    set wanted [expr {$wanted + $input_arrival - ($offset - $port_target_ps)}]
+    set sum_x    [expr {$sum_x + $x}]
+    set sum_y    [expr {$sum_y + $y}]
+    set wanted   [expr {$wanted + $input_arrival - ($offset - $port_target_ps)}]
+    set lateness [expr {$lateness + $offset - $port_target_ps}]
   }
+  set lateness [expr {$lateness / [llength $group]}]
   set x      [expr {$sum_x / [llength $group]}]
   set y      [expr {$sum_y / [llength $group]}]
   set wanted [expr {$wanted / [llength $group] - $buffer_ps}]
@@ -178,6 +185,8 @@ while {[llength $late] > 0} {
   }
   set best ""
   set best_score 1e9
+  set best_arrival 0.0
+  set best_distance 0.0
   foreach point $points {
     lassign $point net point_root px py arrival
     if {$point_root ne $root || [lsearch -exact $below $net] >= 0} {
@@ -189,13 +198,22 @@ while {[llength $late] > 0} {
     }
     set score [expr {abs($arrival - $wanted) + $port_tap_weight * $distance}]
     if {$score < $best_score} {
-      set best_score $score
-      set best $net
+      set best_score    $score
+      set best          $net
+      set best_arrival  $arrival
+      set best_distance $distance
     }
   }
-  if {$best eq ""} {
+  # A tap is taken only where it brings the group nearer its aim than it is
+  # on its own leaves
+  set names [lmap member $group {[lindex $member 0] getName}]
+  if {$best eq "" || $best_arrival - $wanted >= $lateness} {
+    puts [format "port_leaves: %s keep their feed, %.1f ps late, %s" $names $lateness \
+      [expr {$best eq "" ? "no tap within reach" : [format "best tap %.1f ps late" [expr {$best_arrival - $wanted}]]}]]
     continue
   }
+  puts [format "port_leaves: %s %.1f ps late, fed from %s %.1f um away, %.1f ps after the aim" \
+    $names $lateness [$best getName] $best_distance [expr {$best_arrival - $wanted}]]
 
   while {[$block findInst clkbuf_port_$index] ne "NULL"} {
     incr index
