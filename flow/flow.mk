@@ -119,8 +119,8 @@ FLOW_VT_ECO = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco/vt_extract.tcl RUN_LOG
 vt_eco: eco
 	$(call flow_stage,vt_eco,eco,$(addprefix $(FLOW_DIR)/eco/,vt_extract.tcl vt_eco.tcl),$(FLOW_RESULTS)/5_5_vt_eco.odb,$(FLOW_VT_ECO))
 
-# Hold buffers on the same extracted block, with only the nets that they change
-# routed again. The result stands as 5_route.odb for the finish stage.
+# Drive steps for slew and hold buffers on the same extracted block, with only
+# the nets that they change routed again. The result stands as 5_route.odb for the finish stage.
 FLOW_HOLD_ECO = $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_DIR)/eco/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold_eco \
                 && cp $(FLOW_RESULTS)/5_6_hold_eco.odb $(FLOW_RESULTS)/5_route.odb \
                 && cp $(FLOW_RESULTS)/5_6_hold_eco.sdc $(FLOW_RESULTS)/5_route.sdc

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # hold_eco.tcl
-# Hold buffers on the extracted ECO block
+# Slew steps and hold buffers on the extracted ECO block
 # ------------------------------------------------------------------------------
 
 # The ECO's route moves the hold slack of paths that it never edited. In run
@@ -48,6 +48,85 @@ report_slacks before
 
 remove_fillers
 global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+
+# The timing ECO loads the new nets of its slew repair with wire capacitance
+# alone, so the resistance of a long one on the lower layers is first seen
+# here. In run P43 a BUFx2 of that repair drove the scan enable of 11 clock
+# gates over 160 um of wire and read 218 ps at its output and 328 ps at the
+# farthest gate in this view, and 324.2 ps at sign-off. The driver of each
+# load over 90% of the limit steps up through the stronger buffers or
+# inverters of its threshold voltage until that load is under 85% of it, and
+# its nets are routed again with those of the hold buffers.
+set slew_limit_ps 320
+set drive_steps {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+set_max_transition [expr {0.9 * $slew_limit_ps}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition $slew_limit_ps [current_design]
+
+set stepped [dict create]
+foreach line [split $slew_report "\n"] {
+  if {[string first "(VIOLATED)" $line] < 0} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit slew]} {
+    utl::error FLW 963 "Unread slew report line: $line"
+  }
+  if {[string first "/" $name] < 0} {
+    continue
+  }
+  set pin   [sta::find_pin $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net   [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$driver getInst] eq [$iterm getInst]} {
+    continue
+  }
+  set inst   [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV)(x[0-9a-z]+)_ASAP7_75t_(R|L)$} $master -> kind size vt]} {
+    continue
+  }
+  # A driver stepped up for an earlier load may already serve this one
+  set slew [get_property $pin slew_max]
+  if {$slew <= 0.85 * $slew_limit_ps} {
+    continue
+  }
+  set best [$inst getMaster]
+  set steps [dict get $drive_steps $kind]
+  foreach step [lrange $steps [expr {[lsearch $steps $kind$size] + 1}] end] {
+    set candidate [[ord::get_db] findMaster ${step}_ASAP7_75t_$vt]
+    if {$candidate eq "NULL" || [lsearch -exact $::env(DONT_USE_CELLS) [$candidate getName]] >= 0} {
+      continue
+    }
+    $inst swapMaster $candidate
+    set step_slew [get_property $pin slew_max]
+    if {$step_slew < $slew} {
+      set slew $step_slew
+      set best $candidate
+    }
+    if {$slew <= 0.85 * $slew_limit_ps} {
+      break
+    }
+  }
+  $inst swapMaster $best
+  if {[$best getName] ne $master} {
+    dict set stepped $inst [$inst getLocation]
+    puts [format "hold eco: %s %s -> %s, slew at %s %.1f ps" [$inst getName] $master [$best getName] $name $slew]
+  }
+}
+puts "hold eco: [dict size $stepped] drivers stepped up for slew"
 
 # ------------------------------------------------------------------------------
 # Hold buffers
@@ -119,7 +198,8 @@ report_slacks buffered
 # their nets had not ended after 18 minutes.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [string match hold_late_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || [string match hold_late_* [$inst getName]] ||
+      [dict exists $stepped $inst]} {
     continue
   }
   $inst setPlacementStatus LOCKED
@@ -172,13 +252,27 @@ dict for {iterm edit} $hold_edits {
   dict set nets $source_net 1
 }
 puts "hold eco: buffers taken out again on $reverted endpoints"
+
+dict for {inst location} $stepped {
+  lassign $location x0 y0
+  lassign [$inst getLocation] x y
+  puts [format "hold eco: %s placed %.1f um from its old seat" [$inst getName] \
+    [expr {double(abs($x - $x0) + abs($y - $y0)) / $dbu}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $net 1
+    }
+  }
+}
 report_slacks placed
 
 # ------------------------------------------------------------------------------
 # Routing of the changed nets
 # ------------------------------------------------------------------------------
 
-# The nets of every cell within 10 um of a new buffer are routed again too.
+# The nets of every cell within 10 um of a new buffer or a stepped driver are
+# routed again too.
 # Kept, their wires left a neighbouring register's scan input with no access
 # point (DRT-1231) in the trial on run P38's block. Every other net keeps its
 # wires and its guides, so the router has a guide for any net that it rips up
@@ -187,7 +281,7 @@ set reach [expr {10 * $dbu}]
 set bin   [expr {10 * $dbu}]
 set boxes [dict create]
 foreach inst [$block getInsts] {
-  if {![string match hold_late_* [$inst getName]]} {
+  if {![string match hold_late_* [$inst getName]] && ![dict exists $stepped $inst]} {
     continue
   }
   set box [$inst getBBox]
@@ -284,3 +378,4 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_6_hold_eco.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_slacks after
+report_check_types -max_slew -violators
