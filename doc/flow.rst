@@ -108,7 +108,7 @@ Script                                Function
 ``flow/eco/eco.tcl``                  timing ECO on the routed block (section 8)
 ``flow/eco/vt_extract.tcl``           extraction of the ECO's routed block in a session of its own
 ``flow/eco/vt_eco.tcl``               threshold-voltage swaps for slew and setup on the extracted ECO block (section 8)
-``flow/eco/hold_eco.tcl``             hold buffers on the extracted ECO block, changed nets routed again (section 8)
+``flow/eco/hold_eco.tcl``             slew steps and hold buffers on the extracted ECO block, changed nets routed again (section 8)
 ``flow/views/abstract.tcl``           abstract LEF and netlist
 ``flow/views/corner.tcl``             SPEF and Liberty timing model of one corner (``views.sdc``)
 ``flow/views/sdc.tcl``                plain SDC and insertion delays of one mode
@@ -481,9 +481,9 @@ floorplan      ``floorplan/*.tcl``, ``scan/*.tcl``
 place          ``scan/*.tcl``, ``hooks/port_buffers.tcl``, ``hooks/post_place.tcl``, ``hooks/supply.tcl``
 cts            ``hooks/cts.tcl``, ``clock/*.tcl``
 route          ``hooks/pre_grt.tcl``, ``post_grt.tcl``, ``supply.tcl``, ``grt_record.tcl``, ``eco/timing_edits.tcl``
-eco            ``eco/extract.tcl``, ``eco/eco.tcl``, ``eco/timing_edits.tcl``
+eco            ``eco/extract.tcl``, ``eco/eco.tcl``, ``eco/timing_edits.tcl``, ``eco/route_changed.tcl``
 vt_eco         ``eco/vt_extract.tcl``, ``eco/vt_eco.tcl``
-hold_eco       ``eco/hold_eco.tcl``
+hold_eco       ``eco/hold_eco.tcl``, ``eco/route_changed.tcl``
 finish         none
 =============  ======================================================================================================
 
@@ -639,7 +639,16 @@ P38, when the ECO still routed the whole block, a fabric input's first route
 carried 13.7 fF of detour that the ECO's route did not, and its hold at FF
 fell from +11.2 to -31.8 ps. The stage reads the
 ``vt_eco`` stage's database with the ECO's extraction, which the swaps leave
-valid, and gives each endpoint under 3 ps of hold up to four ``BUFx2``
+valid. It first steps up the driver of each load over 90% of the slew limit at
+SS through the stronger buffers or inverters of its threshold voltage, until
+the load is under 85% of the limit, because the ECO loads the nets of its own
+slew repair with wire capacitance alone and the far end of a long one on the
+lower layers is first read here. In run P43 a ``BUFx2`` of that repair drove
+the scan enables of 11 clock gates over 160 um of wire and read 218 ps at its
+output and 328 ps at the farthest gate in this view, and 324.2 ps at sign-off.
+In run P44 the stage stepped it to a ``BUFx4`` (263 ps in this view), and the
+worst data pin at sign-off read 310.9 ps. The stepped cells are legalized with
+the hold buffers and routed again with them. The stage then gives each endpoint under 3 ps of hold up to four ``BUFx2``
 buffers beside it, one at a time. Each buffer is timed in place and taken out
 again where it leaves the endpoint under 30 ps of setup. The session times the
 new nets without wires, and a seat within 10 um adds only a few ps. A fixed
@@ -649,7 +658,8 @@ took at SS, left ``fab_rx_data[492]`` at -0.25 ps of hold in run P40 with
 chain seated more than 10 um from its endpoint, or more than 20 um, or 10 um
 with under 40 ps of setup left, is taken out again. Only the changed nets and
 those of the cells within 10 um of a new buffer lose their wires and are
-routed again, with the guides of every net kept. Without the second group the
+routed again, as are those of the stepped drivers and the cells within 10 um
+of them, with the guides of every net kept. Without the second group the
 router stopped on ``DRT-1231`` at a neighbouring register's scan input.
 Clock nets and nets of more than 32 pins keep their wires unless the stage
 changed them. The route restarts after ``DRT-1231`` as in the ECO above. In

@@ -47,17 +47,17 @@ The port budgets are counted from the mean arrival of ``clk`` at the block's
 registers, and the port registers lie within 55.5 ps of it. The parent must deliver ``clk``
 to the neighbouring transaction layer and memory controller with the skew
 that those budgets assume. The table below gives the insertion delay of
-``clk`` at the port registers of the routed block of run P42, the last
-finished layout of the current design, which is not signed off, from
-``signoff run`` on the extracted layout. Release 1.3 (run P33) read 395, 297
+``clk`` at the port registers of the routed block of run P44, the last
+finished layout of the current design, from ``signoff run`` on the extracted
+layout. Release 1.3 (run P33) read 395, 297
 and 242 ps, with port registers up to 37.3 ps from the mean.
 
 ========  ================================  ================================
 Corner    Mean arrival at the registers     Largest distance of a port register
 ========  ================================  ================================
-SS        412 ps                            41.5 ps
-TT        323 ps                            36.2 ps
-FF        273 ps                            33.5 ps
+SS        384 ps                            37.3 ps
+TT        298 ps                            31.1 ps
+FF        249 ps                            31.6 ps
 ========  ================================  ================================
 
 3 Resets
@@ -224,17 +224,17 @@ The written SDCs keep that pin as the ``-reference_pin`` of every port delay,
 so a timer of the parent that reads them with the netlist and SPEF times the
 ports against the same arrival. The table below gives the insertion delay that
 the port delays of ``func`` assume, from ``insertion_delay.txt`` of the views
-of run P42. Early and late are the derated arrivals at the reference pin. The
-midpoints of the register means (412.9 ps at SS, 274.2 ps at FF) agree within
+of run P44. Early and late are the derated arrivals at the reference pin. The
+midpoints of the register means (385.2 ps at SS, 250.1 ps at FF) agree within
 1 ps with the means that ``signoff run`` reads.
 
 ========  ======  ==================  ==================  ========================================
 Corner    Clock   Reference, early    Reference, late     Register mean, early to late
 ========  ======  ==================  ==================  ========================================
-SS        clk     380.5 ps            445.6 ps            378.5 to 447.2 ps (16,867 registers)
-FF        clk     253.3 ps            295.4 ps            252.5 to 295.9 ps
-SS        pclk    156.8 ps            188.4 ps            153.2 to 182.0 ps (77 registers)
-FF        pclk    88.4 ps             104.1 ps            87.9 to 102.7 ps
+SS        clk     352.2 ps            418.5 ps            352.9 to 417.4 ps (16,867 registers)
+FF        clk     230.1 ps            270.6 ps            230.2 to 270.0 ps
+SS        pclk    157.7 ps            189.4 ps            154.2 to 183.1 ps (77 registers)
+FF        pclk    88.8 ps             104.6 ps            88.3 to 103.1 ps
 ========  ======  ==================  ==================  ========================================
 
 ``make views`` times each written SDC again with ``amo.v`` and one corner's

@@ -52,26 +52,33 @@ tap only within 60 um of the tap net's driver. Its port registers lie within 41.
 arrival, every timing item passes (setup +31.9 ps, hold +5.8 ps at FF), and ``signoff run`` failed only
 on the pending row of P41's port skew, now removed, with the record open. Its clock slew check fails on
 the 11 loads of the register tree's first net, up to 185.6 ps at SS, so P42 is not signed off either.
+Clean run P43 (record of run P43) feeds each long-wire clock buffer through a copy of the upper driver
+and shares the late fabric-input leaves evenly among their feeds. Its own clock slew check passes
+(95.9 ps at worst, at FF), but sign-off failed on the slew of two scan enables behind a buffer of the
+timing ECO (324.2 ps against 320 ps). Run P44 (record of run P44) steps up such drivers in the hold ECO
+and rebuilt the hold ECO and the later stages on P43's build. ``signoff run`` gave SIGNOFF OPEN on the
+stale record alone, every own check passed, and ``signoff run --record`` on the same build gave SIGNOFF
+PASS. ``signoff run --release`` was not run, so release 1.4 is not yet released.
 The table below sets the main figures beside release 1.3.
 
-=============================================  ====================  ====================  ====================  ====================  ====================
-Figure                                         Release 1.3 (P33)     P36                   P39                   P41                   P42
-=============================================  ====================  ====================  ====================  ====================  ====================
-power on the workload (estimate)               163.1 mW              106.7 mW              106.5 mW              129.7 mW              129.8 mW
-macro clock pins (``report_power``, TT)        96.9 mW               40.1 mW               40.1 mW               not read              not read
-standard cells, cell area                      89,016, 13,600 um2    81,733, 12,887 um2    80,459, 12,773 um2    83,335, 13,231 um2    83,939, 13,302 um2
-hold buffers                                   15,395                8,083                 6,935                 not counted           not counted
-worst clock-tree pin at SS                     200.7 ps              94.6 ps               116.1 ps              115.4 ps              185.6 ps
-macro clock advance at FF                      46.0 to 114.6 ps      79.1 to 140.6 ps      79.9 to 140.1 ps      not read              not read
-setup at SS, hold at FF                        +18.0, +5.8 ps        +21.3, +2.7 ps        +17.0, +0.09 ps       +19.2, +5.7 ps        +31.9, +5.8 ps
-IR drop, VDD and VSS                           2.26%, 2.11%          1.62%, 5.30%          1.62%, 1.95%          1.70%, 1.98%          1.98% (worst rail)
-lock ECO written into the routed block         1,294 cells           none                  none                  none                  none
-=============================================  ====================  ====================  ====================  ====================  ====================
+=============================================  ====================  ====================  ====================  ====================  ====================  ====================
+Figure                                         Release 1.3 (P33)     P36                   P39                   P41                   P42                   P44
+=============================================  ====================  ====================  ====================  ====================  ====================  ====================
+power on the workload (estimate)               163.1 mW              106.7 mW              106.5 mW              129.7 mW              129.8 mW              129.8 mW
+macro clock pins (``report_power``, TT)        96.9 mW               40.1 mW               40.1 mW               not read              not read              not read
+standard cells, cell area                      89,016, 13,600 um2    81,733, 12,887 um2    80,459, 12,773 um2    83,335, 13,231 um2    83,939, 13,302 um2    83,423, 13,255 um2
+hold buffers                                   15,395                8,083                 6,935                 not counted           not counted           not counted
+worst clock-tree pin at SS                     200.7 ps              94.6 ps               116.1 ps              115.4 ps              185.6 ps              92.4 ps
+macro clock advance at FF                      46.0 to 114.6 ps      79.1 to 140.6 ps      79.9 to 140.1 ps      not read              not read              not read
+setup at SS, hold at FF                        +18.0, +5.8 ps        +21.3, +2.7 ps        +17.0, +0.09 ps       +19.2, +5.7 ps        +31.9, +5.8 ps        +23.1, +7.2 ps
+IR drop, VDD and VSS                           2.26%, 2.11%          1.62%, 5.30%          1.62%, 1.95%          1.70%, 1.98%          1.98% (worst rail)    1.70%, 1.98%
+lock ECO written into the routed block         1,294 cells           none                  none                  none                  none                  none
+=============================================  ====================  ====================  ====================  ====================  ====================  ====================
 
 The macro clock-pin power comes from ``flow/report/power_classes.tcl`` on each final block (record
 of run P35 for release 1.3, record of run P39 for P36 and P39). The macro advance of P39 was read
-on P38's block, whose tree P39 shares. The release needs the clock slew check to pass in one
-clean ``make signoff`` that passes every check, and ``signoff run --release`` on its build.
+on P38's block, whose tree P39 shares. The release needs ``signoff run --release`` on the build
+of a ``make signoff`` that passes every check.
 
 2 Release 1.3
 =============

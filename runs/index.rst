@@ -59,6 +59,8 @@ P39  flow e043f31, release 1.4 RTL  sign-off      +17.0   0.0     +0.09   0     
 P40  commit 473caae, RTL 21956b0    sign-off      +6.4    0.0     -0.25   0         0     13,228 um2 (cells), 57%
 P41  commit 0be75c0, RTL 21956b0    sign-off      +19.2   0.0     +5.7    0         0     13,231 um2 (cells), 58%
 P42  commit 702b2ff, RTL 21956b0    sign-off      +31.9   0.0     +5.8    0         0     13,302 um2 (cells), 58%
+P43  commit 41c4bae, RTL 21956b0    sign-off      +22.0   0.0     +6.9    0         0     13,255 um2 (cells), 58%
+P44  commit 7c34a6a, RTL 21956b0    sign-off      +23.1   0.0     +7.2    0         0     13,255 um2 (cells), 58%
 ===  =============================  ============  ======  ======  ======  ========  ====  ========================
 
 Records: ``p1_scan_enable.rst``, ``p2_first_placement.rst``, ``p3_clock_tree.rst``, ``p4_placement.rst``, ``p5_global_route.rst``, ``p6_scan_input_bound.rst`` (a clock-tree experiment on the database of P4, not in the table), ``p7_trial_route.rst``, ``p8_own_clock_tree.rst``, ``p9_route_signoff.rst``, ``p10_make_signoff.rst``, ``p11_eco.rst``, ``p12_eco_neighbours.rst``, ``p13_make_signoff_stop.rst``, ``p14_make_signoff.rst``, ``p15_eco_whole_route.rst`` (runs P15 to P18), ``p20_make_signoff.rst`` (runs P19 to P21), ``p22_release.rst`` (release 1.0), ``p23_make_signoff.rst`` (runs P23 and P24), ``p25_make_signoff.rst`` (runs P25 and P26), ``p26_release.rst`` (release 1.1), ``p27_make_signoff.rst`` (release 1.2), ``p28_upper_split.rst``, ``p29_base_rebuild.rst``,
@@ -89,4 +91,10 @@ from a clean checkout (SIGNOFF FAIL on port skew, a stale pending row and the re
 moved to commit 0be75c0 during its route stage, as its record gives. The figures of P42 are from
 ``signoff run signoff/amo.toml`` inside its own ``make signoff`` from a clean checkout (SIGNOFF FAIL
 on a stale pending row and the record, with the own clock-slew check failing), whose clone was moved
-to commit 702b2ff before its tree stage, as its record (``p42_clock_tree_reach.rst``) gives.
+to commit 702b2ff before its tree stage, as its record (``p42_clock_tree_reach.rst``) gives. The figures of P43 are from
+``signoff run signoff/amo.toml`` inside its own ``make signoff`` from a clean checkout (SIGNOFF FAIL
+on the slew of two data pins and the record), whose clock scripts were replaced by those of commit
+41c4bae before its tree stage, as its record (``p43_clock_slew.rst``) gives. The figures of P44 are
+from ``signoff run signoff/amo.toml`` inside its own ``make signoff`` (SIGNOFF OPEN on the record
+alone), which ran the hold ECO and every later stage again in a copy of P43's build, and its record
+(``p44_slew_steps.rst``) gives the run with ``--record`` that followed.

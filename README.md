@@ -8,9 +8,9 @@ valid/ready 512-bit memory-controller port, and an APB slave holds configuration
 block is one flat level, `amo`, with 24 SRAM macros, built on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) with
 OpenROAD-flow-scripts and the project's own floorplan, power-grid, scan and repair scripts.
 
-![Final amo block of run P42, cells coloured by unit, SRAM macros in dark grey](runs/amo_p42_placed.png)
+![Final amo block of run P44, cells coloured by unit, SRAM macros in dark grey](runs/amo_p44_placed.png)
 
-Run P42, the current design: fabric ports west, lanes between the line-buffer and old-data macros,
+Run P44, the current design: fabric ports west, lanes between the line-buffer and old-data macros,
 memory port east, lock banks in the west half.
 
 ## Status
@@ -21,17 +21,19 @@ cycles, read data tagged with a context above NUM_CONTEXTS reached the context t
 requests could hold back a grant's set-write until a freed slot was refused (Boehmite-AMO Design
 Review, cases R6-1 to R6-6). The bench tests each, at 32 and 24 contexts, and every bench run passes.
 
-Run P42 (record `runs/p42_clock_tree_reach.rst`), a clean `make signoff` of this design at commit
-702b2ff, is its last finished layout, and it is not signed off. `signoff run` gave SIGNOFF FAIL with 27
-checks passing. Every timing item passes, with setup +31.9 ps at SS and hold +5.8 ps at FF in both
-modes, and every port register lies within 41.5 ps of the mean clock arrival (55.55 ps allowed). The
-one failure is the pending row of run P41's port skew miss, which no longer fails and is now removed,
-and the record stays open. IR drop is 1.98% on the worst rail and workload power 129.8 mW (an estimate,
-against the 155.0 mW goal), with 83,939 cells placed and 13,302 um2 of cell area. Of the own checks,
-the floorplan (51.3% first utilization), scan shift (44 chains, longest 392), four-state reset, SLVT
-share (0.48%), RC correlation (1.89%, bias 0.06%) and stage margins pass. The clock slew check fails
-on 11 pins of the register tree's first net at up to 185.6 ps at SS against 100 ps, worse than run
-P41's 115.4 ps, so the block is not signed off.
+Run P44 (record `runs/p44_slew_steps.rst`), a `make signoff` of this design at commit 7c34a6a, is its
+last finished layout. It reused the stages of run P43 up to the threshold-voltage ECO, whose keys equal
+those of a clean checkout, and built the hold ECO and every later stage again. `signoff run` gave
+SIGNOFF OPEN with 28 checks passing and only the record open, because the record still held release
+1.4's figures. `signoff run signoff/amo.toml --record` on the same build then renewed the record and
+gave SIGNOFF PASS, and every own check of the `make signoff` passed. Setup is +23.1 ps at SS and hold
++7.2 ps at FF in both modes, every port register lies within 37.3 ps of the mean clock arrival
+(55.55 ps allowed), no data pin is over 320 ps (worst 310.9 ps at SS) and no clock-tree pin over
+100 ps (worst 95.9 ps at FF). IR drop is 1.98% on the worst rail and workload power 129.8 mW (an
+estimate, against the 155.0 mW goal), with 83,423 cells placed and 13,255 um2 of cell area. The own
+checks cover the floorplan (51.3% first utilization), scan shift (44 chains, longest 392), four-state
+reset, SLVT share (0.19%), RC correlation (2.29%, bias 0.21%), stage margins and clock slew.
+`signoff run --release` was not run on this build.
 
 Release 1.3 (run P33) was signed off and is rebuilt by `git checkout e3aa86a` in a clean clone and
 `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8`, but it has the three faults above and misses
@@ -41,35 +43,35 @@ the sustained two-line CAS rate. Release 1.4 (power recovery, record of run P39)
 
 The three rate rows come from the bench of the current design. The other rows give release 1.3, the ECO
 block of run P33, from the sign-off run inside its `make signoff` unless the row says otherwise. The last
-column gives run P42, the last finished layout of the current design, from the sign-off run and the own
+column gives run P44, the last finished layout of the current design, from the sign-off run and the own
 checks inside its `make signoff`. Each figure names its run (records in `runs/`), and figures that rest on
 the typical-only SRAM views are estimates.
 
-| Target | Requirement | Release 1.3 or as the row says | Run, commit | Run P42, current design (702b2ff) |
+| Target | Requirement | Release 1.3 or as the row says | Run, commit | Run P44, current design (7c34a6a) |
 |---|---|---|---|---|
 | Single-line masked atomic rate | 1 per 2 cycles | 2.000 cycles over 700-request streams (sequential and 4 KiB stride), every response at its uncontended 61 or 62 cycles; release 1.3 the same | bench `+test=workload`, 21956b0 | 2.0 cycles (sign-off bench figure) |
 | Two-line CAS rate | 1 per 5 cycles | 5.000 cycles over 700-request streams, every response at its uncontended latency; release 1.3 misses it (5.13 to 5.46 cycles, responses up to 3,453 cycles, RETRYs) | bench `+test=workload`, 21956b0 | 5.0 cycles (sign-off bench figure) |
 | Round trip covered at full rate | 47 cycles | 48 for the masked rate and 138 for the CAS rate at 32 contexts, with no RETRY; the same bench passes at 24 contexts | bench `+test=workload`, `make bench-contexts`, 21956b0 | bench passes in the sign-off run |
 | Uncontended abort latency | within 6 cycles of the header | in the egress register at edge 5, taken at 6 | bench `+test=contention` in P33, e3aa86a | bench passes in the sign-off run |
-| Core clock, setup at SS with OCV | 1.111 ns | WNS +18.0 ps, no endpoint misses (extracted); +140.0 ps at TT | P33, e3aa86a | +31.9 ps; +141.2 ps at TT |
-| Hold at FF | met | +5.8 ps (+21.1 ps at SS) | P33, e3aa86a | +5.8 ps (+7.5 ps at SS) |
-| Port registers against the mean clock arrival | within 55.5 ps | within 37.3 ps at every corner; mean arrival 395 ps SS, 297 ps TT, 242 ps FF | P33, e3aa86a | within 41.5 ps at SS, 36.2 ps at TT, 33.5 ps at FF; mean 412, 323, 273 ps |
+| Core clock, setup at SS with OCV | 1.111 ns | WNS +18.0 ps, no endpoint misses (extracted); +140.0 ps at TT | P33, e3aa86a | +23.1 ps; +144.0 ps at TT |
+| Hold at FF | met | +5.8 ps (+21.1 ps at SS) | P33, e3aa86a | +7.2 ps (+13.9 ps at SS) |
+| Port registers against the mean clock arrival | within 55.5 ps | within 37.3 ps at every corner; mean arrival 395 ps SS, 297 ps TT, 242 ps FF | P33, e3aa86a | within 37.3 ps at SS, 31.1 ps at TT, 31.6 ps at FF; mean 384, 298, 249 ps |
 | Macro clock advance at FF (architecture plan) | at least 60 ps | 46.0 to 114.6 ps; two of 24 macros under 60 ps, hold met at every macro input | `make macro-advance` on P33's build, 08d7233 | not read; hold met at every macro input |
-| Instances | about 50,000 (estimate) | 70,870 cells after synthesis, 89,016 standard cells in the final block (specification, section 7.1) | P33, e3aa86a | 72,679 cells after synthesis, 83,939 placed |
+| Instances | about 50,000 (estimate) | 70,870 cells after synthesis, 89,016 standard cells in the final block (specification, section 7.1) | P33, e3aa86a | 72,679 cells after synthesis, 83,423 placed |
 | NUM_CONTEXTS | 24 to 32, nearest 50,000 | 32 (Boehmite-AMO Specification, section 7.1) | | 32 |
 | Utilization at the first floorplan | 50% | 49.8%; die area 33,198 um2 against the 33,200 goal | base floorplan of P33, e3aa86a | 51.3% |
 | Outline | 1.6:1, long side east-west | 229.4 x 144.7 um (1.585:1) | P33, e3aa86a | 229.4 x 144.7 um |
 | Scan | full scan, at most 400 flops a chain | 44 chains (1 pclk, 43 clk), longest 397; shift simulation of the final netlist passes | `make eco-own-checks` in P33, e3aa86a | 44 chains, longest 392; shift simulation passes |
 | Reset | no control output unknown after reset | four-state simulation of the final netlist passes | `make eco-own-checks` in P33, e3aa86a | four-state simulation passes |
-| SLVT share | at most 25% of instances | 0.22% | `make eco-own-checks` in P33, e3aa86a | 0.48% |
+| SLVT share | at most 25% of instances | 0.22% | `make eco-own-checks` in P33, e3aa86a | 0.19% |
 | Static IR drop (estimate, typical SRAM views) | within 3% per rail | 2.26% VDD, 2.11% VSS (feed at assumed bumps, 50 um apart per rail) | P33, e3aa86a | 1.98% on the worst rail |
-| Signal layers | M2 to M7; M8, M9 for power | signals on M2 to M7 only, 799 mm of wire; no router marker | P33, e3aa86a | M2 to M7, 826 mm of wire; no router marker |
-| Slew, capacitance, port buffers | Liberty limits, a buffer at every port | no pin over 320 ps at any corner (worst 300.5 ps at SS, on a new cell of the ECO); capacitance passes; every port buffered | P33, e3aa86a | electrical check passes |
-| Clock-pin slew at TT | at most 60 ps | 44.2 ps at worst on the 16,367 register clock pins | P33, e3aa86a | 39.9 ps (sign-off figure); the own clock-path check fails, 11 tree pins up to 185.6 ps at SS against 100 |
-| RC correlation | 500 worst endpoints within 5%, bias under 2% | worst -3.47%, mean bias 0.26%, on the base block's route before its ECO stage; not run on the ECO block | `make own-checks` in P33, e3aa86a | worst 1.89%, mean bias 0.06%, on the route stage's wires |
-| Stage margins | each at least the next stage's loss | placement 25 ps against 12.9, tree 10 ps against 0, global route 40 ps against 25.9, route 10 ps against 0 (base flow) | `make own-checks` in P33, e3aa86a | placement 25 ps against 16.1, tree 10 ps against 0, global route 40 ps against 11.7, route 10 ps against 0 |
+| Signal layers | M2 to M7; M8, M9 for power | signals on M2 to M7 only, 799 mm of wire; no router marker | P33, e3aa86a | M2 to M7, 824 mm of wire; no router marker |
+| Slew, capacitance, port buffers | Liberty limits, a buffer at every port | no pin over 320 ps at any corner (worst 300.5 ps at SS, on a new cell of the ECO); capacitance passes; every port buffered | P33, e3aa86a | no pin over 320 ps at any corner (worst 310.9 ps at SS); capacitance passes; every port buffered |
+| Clock-pin slew at TT | at most 60 ps | 44.2 ps at worst on the 16,367 register clock pins | P33, e3aa86a | 49.2 ps (sign-off figure); the own clock-path check passes, every tree pin within 100 ps (worst 92.4 ps at SS, 95.9 ps at FF) |
+| RC correlation | 500 worst endpoints within 5%, bias under 2% | worst -3.47%, mean bias 0.26%, on the base block's route before its ECO stage; not run on the ECO block | `make own-checks` in P33, e3aa86a | worst 2.29%, mean bias 0.21%, on the route stage's wires |
+| Stage margins | each at least the next stage's loss | placement 25 ps against 12.9, tree 10 ps against 0, global route 40 ps against 25.9, route 10 ps against 0 (base flow) | `make own-checks` in P33, e3aa86a | placement 25 ps against 15.9, tree 10 ps against 7.2, global route 40 ps against 4.8, route 10 ps against 0 |
 | DRC and LVS | clean | no marker outside the rules that stock blocks break; LVS passes | P33, e3aa86a | no marker outside the rules that stock blocks break; LVS passes |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passing with `--release`, the lock check included | P33's build, e3aa86a | SIGNOFF FAIL on the stale `amo:clocks` row alone, record open; not signed off |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passing with `--release`, the lock check included | P33's build, e3aa86a | SIGNOFF OPEN on the record alone inside `make signoff`; SIGNOFF PASS, 28 checks passing, with `--record` on the same build |
 
 ## How to build
 
@@ -118,20 +120,18 @@ with a C compiler for `make model`.
 
 ## Open items
 
-`signoff/pending` lists what run P42 left unmet. The weaknesses and remaining work are listed below.
+`signoff/pending` lists what run P44 left unmet among the project's own figures. The weaknesses and
+remaining work are listed below.
 
-- The clock-path slew limit of 100 ps is missed on the 11 loads of `clknet_0_clk` in P42, up to
-  185.6 ps at SS. `flow/clock/long_wires.tcl` feeds each new buffer from the input of the long net's
-  driver, and for the two first-level nets of the register tree that input is `clknet_0_clk`, which
-  then reaches loads 63 um away in several directions. The wire to each buffer needs a driver of its
-  own beside the feed's driver.
-- The sign-off record (`runs/signoff.csv`) holds release 1.4's figures and is not renewed while the
-  block is not signed off.
-- P42's timing ECO route stopped twice on `DRT-1231` and ended clean at its third attempt. Why a pin
-  far from every edit loses its access point was not established.
+- The clock-tree pins of `clknet_4_4_0_clk_regs`, which feeds seven fabric-input leaf feeds, read up
+  to 95.9 ps at FF against the 100 ps clock-path limit.
+- The worst data pin reads 310.9 ps at SS against 320 ps (`_083300_/A`, driven by a logic gate, which
+  the hold ECO's drive steps leave alone).
+- Both ECO routes of P44 stopped once or twice on `DRT-1231` and ended clean at a later attempt. Why
+  a pin far from every edit loses its access point was not established.
 - The RC correlation and the stage losses are read on the route stage's wires. The delivered block of
-  P42 keeps them except on the 15.7% of signal nets that the timing ECO routed again and the 924 nets
-  that the hold ECO routed again.
+  P44 keeps them except on the 24.0% of signal nets that the timing ECO routed again and the 4,868
+  nets that the hold ECO routed again.
 - The refusal of a lookup by a waiting set-write of its slot can no longer act and stays on the
   decision path as a guard (Boehmite-AMO Design Review, case R6-5).
 - Mutants: 28 of 30 and 19 of 20 caught. The survivors are the reset term of an old-data read gate's
