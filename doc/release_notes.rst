@@ -58,7 +58,8 @@ and shares the late fabric-input leaves evenly among their feeds. Its own clock 
 timing ECO (324.2 ps against 320 ps). Run P44 (record of run P44) steps up such drivers in the hold ECO
 and rebuilt the hold ECO and the later stages on P43's build. ``signoff run`` gave SIGNOFF OPEN on the
 stale record alone, every own check passed, and ``signoff run --record`` on the same build gave SIGNOFF
-PASS. ``signoff run --release`` was not run, so release 1.4 is not yet released.
+PASS. A second ``make signoff`` at commit d260e78, with the renewed record, found every stage up to
+date, gave SIGNOFF PASS with 29 checks and passed every own check. ``signoff run --release`` was not run, so release 1.4 is not yet released.
 The table below sets the main figures beside release 1.3.
 
 =============================================  ====================  ====================  ====================  ====================  ====================  ====================

@@ -97,4 +97,5 @@ on the slew of two data pins and the record), whose clock scripts were replaced 
 41c4bae before its tree stage, as its record (``p43_clock_slew.rst``) gives. The figures of P44 are
 from ``signoff run signoff/amo.toml`` inside its own ``make signoff`` (SIGNOFF OPEN on the record
 alone), which ran the hold ECO and every later stage again in a copy of P43's build, and its record
-(``p44_slew_steps.rst``) gives the run with ``--record`` that followed.
+(``p44_slew_steps.rst``) gives the run with ``--record`` that followed and a second ``make signoff``
+at commit d260e78 (SIGNOFF PASS).

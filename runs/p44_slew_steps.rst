@@ -79,6 +79,14 @@ check of ``make signoff`` passed, the clock slew at 92.4 ps at SS, 92.0 ps at TT
 106.7 mW and 13,255 um2 of cells against 12,887), so ``signoff run signoff/amo.toml --record`` on the
 same build renewed ``runs/signoff.csv``, with the ``amo:record`` pending row removed.
 
+A second ``make signoff`` in the same clone at commit d260e78, which holds the renewed record and
+changes no stage input, found every stage up to date and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS amo: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   own-checks: passed
+
 The table below sets P44 beside P43.
 
 =====================================  ====================  ====================

@@ -26,18 +26,22 @@ last finished layout. It reused the stages of run P43 up to the threshold-voltag
 those of a clean checkout, and built the hold ECO and every later stage again. `signoff run` gave
 SIGNOFF OPEN with 28 checks passing and only the record open, because the record still held release
 1.4's figures. `signoff run signoff/amo.toml --record` on the same build then renewed the record and
-gave SIGNOFF PASS, and every own check of the `make signoff` passed. Setup is +23.1 ps at SS and hold
+gave SIGNOFF PASS, and every own check of the `make signoff` passed. A second `make signoff` at
+commit d260e78, which holds the renewed record, found every stage up to date and gave SIGNOFF PASS
+with 29 checks (the record compared), and its own checks passed. Setup is +23.1 ps at SS and hold
 +7.2 ps at FF in both modes, every port register lies within 37.3 ps of the mean clock arrival
 (55.55 ps allowed), no data pin is over 320 ps (worst 310.9 ps at SS) and no clock-tree pin over
 100 ps (worst 95.9 ps at FF). IR drop is 1.98% on the worst rail and workload power 129.8 mW (an
 estimate, against the 155.0 mW goal), with 83,423 cells placed and 13,255 um2 of cell area. The own
 checks cover the floorplan (51.3% first utilization), scan shift (44 chains, longest 392), four-state
 reset, SLVT share (0.19%), RC correlation (2.29%, bias 0.21%), stage margins and clock slew.
-`signoff run --release` was not run on this build.
+The current design is therefore signed off on P44's build. A clean checkout of d260e78 has the same
+stage keys, but its `make signoff` was not run from an empty `build/` in one piece, and `signoff run
+--release` was not run on this build.
 
 Release 1.3 (run P33) was signed off and is rebuilt by `git checkout e3aa86a` in a clean clone and
 `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_JOBS=8`, but it has the three faults above and misses
-the sustained two-line CAS rate. Release 1.4 (power recovery, record of run P39) is not signed off.
+the sustained two-line CAS rate. Release 1.4 (power recovery and the mends above) is not yet released.
 
 ## Targets and measured results
 
@@ -71,7 +75,7 @@ the typical-only SRAM views are estimates.
 | RC correlation | 500 worst endpoints within 5%, bias under 2% | worst -3.47%, mean bias 0.26%, on the base block's route before its ECO stage; not run on the ECO block | `make own-checks` in P33, e3aa86a | worst 2.29%, mean bias 0.21%, on the route stage's wires |
 | Stage margins | each at least the next stage's loss | placement 25 ps against 12.9, tree 10 ps against 0, global route 40 ps against 25.9, route 10 ps against 0 (base flow) | `make own-checks` in P33, e3aa86a | placement 25 ps against 15.9, tree 10 ps against 7.2, global route 40 ps against 4.8, route 10 ps against 0 |
 | DRC and LVS | clean | no marker outside the rules that stock blocks break; LVS passes | P33, e3aa86a | no marker outside the rules that stock blocks break; LVS passes |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passing with `--release`, the lock check included | P33's build, e3aa86a | SIGNOFF OPEN on the record alone inside `make signoff`; SIGNOFF PASS, 28 checks passing, with `--record` on the same build |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passing with `--release`, the lock check included | P33's build, e3aa86a | SIGNOFF PASS, 29 checks passing, in `make signoff` at d260e78 on P44's build (the first `make signoff`, at 7c34a6a, was OPEN on the old record alone) |
 
 ## How to build
 
